@@ -1,0 +1,172 @@
+Spume-MSD design review
+=======================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second reading of the plan followed. Each
+row below is a fault that was shown with a concrete case, the change that
+answers it, and the testbench run, flow run or check that covers it. Bench
+runs are named by their ``+test=`` argument. The specification named in the
+fix column is *Spume-MSD specification*.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At six lanes a list fills only on the last insertion of a symbol, so
+       an issue controller that pruned with the list's radius used the
+       previous symbol's radius in the next symbol's first cycles. Results
+       then depended on the gaps between symbols.
+     - high
+     - The issue controller prunes against the initial radius only. The
+       list's radius is read only by the insertion test (specification,
+       Search and List insertion).
+     - ``random`` and ``random2``: finite initial radius, random valid and
+       ready gaps, bit-exact against the model.
+   * - R2
+     - A symbol could end after one cycle while a list takes four cycles to
+       write and four to read, so the one snapshot register was
+       overwritten. With ``m_axis_tready`` low for 1,100 cycles the 128 list
+       slots filled and nothing held the search.
+     - high
+     - A symbol lasts at least four cycles. The search starts a symbol only
+       when the list store has a free slot for it. A full buffer drops
+       ``s_axis_tready`` early enough for the samples in flight.
+     - ``short_symbols`` (one-node and empty symbols at one sample a cycle)
+       and ``backpressure`` (``m_axis_tready`` low for 2,000 cycles); both
+       check that no symbol is lost or repeated.
+   * - R3
+     - After a core reset released between pilot blocks the first data had
+       no tables, the next two blocks filled both table sets, and the input
+       then waited for the search: a deadlock.
+     - high
+     - After a core reset the input stage accepts and drops samples until a
+       complete pilot block has been correlated (specification, Input
+       stage).
+     - ``core_reset``: resets at several positions, including a stream that
+       starts with data.
+   * - R4
+     - Loading every shadow copy at the input let up to 1,024 buffered
+       symbols of the old frame be searched with the new radius and LLR
+       scale.
+     - medium
+     - Each unit takes its values where it meets the frame start: the table
+       set carries the radius and LLR scale of its block, and the list word
+       0 carries the LLR scale (specification, Configuration).
+     - ``config``: a configuration change under traffic with the buffer
+       nearly full and nearly empty.
+   * - R5
+     - A configuration spread over several registers was loaded half old,
+       half new when a frame start fell between two writes.
+     - medium
+     - A commit register copies every staging register into the committed
+       set at once. Units load only the committed set.
+     - ``config``: partial writes and commits at varied offsets from a frame
+       start.
+   * - R6
+     - Seven or eight lanes give at most 12 of the 16 candidates, because
+       floor(48/8) = 6 cycles at two insertions a cycle.
+     - medium
+     - LANES is set between four and six.
+     - Trial synthesis run record: cell counts at LANES = 6 and 4, and the
+       chosen value.
+   * - R7
+     - A fabric reset that fell just before a shadow-load edge cleared the
+       configuration at a time unrelated to ``core_clk``, so the load took a
+       mix of old and default bits.
+     - medium
+     - Every reset is synchronized on assertion and release, and all
+       registers reset synchronously, so a load sees either the old set or
+       the defaults (see S4).
+     - ``fabric_reset``: the fabric reset in the load cycle, accepted as
+       either the old set or the defaults, and a core reset during a read.
+   * - R8
+     - The list-store channels open only to the west, so an LLR unit at
+       their east ends sent 104 read bits a pair on a 1.6 mm detour and
+       filled 60% of the channel mouths' tracks.
+     - high
+     - The insertion and LLR units sit at the west mouths. Only the
+       soft-bit word travels east.
+     - Global route of the first placement: overflow at the channel mouths
+       and the congestion map in the run record.
+   * - R9
+     - Lanes that shared row bands with the insertion were confined to 141
+       rows and were 56% full before the table fan-out.
+     - medium
+     - The lanes use the full height of the middle column, and the
+       insertion has its own rows fed from the registered best-two stage.
+     - The slice report and the placed density map of the first placement.
+   * - R10
+     - 2.5 ns of clock insertion delay was subtracted from the 3.6 ns output
+       budget.
+     - not accepted
+     - Port budgets count from the mean clock arrival, so insertion delay
+       does not consume them. The port registers are clocked without a clock
+       gate so that they stay near the mean arrival.
+     - The sign-off clocks and slack checks of the first full pass.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Units loaded their shadow copies from the staging registers, so a
+       ring ratio written after a commit, and before or just after the frame
+       start, reached the tables of a frame whose loop gains came from the
+       commit.
+     - high
+     - A commit copies all staging registers into a committed set in the
+       fabric domain. The core loads only that set. ``COMMIT_PENDING``
+       shows the set that is not yet loaded, and a new commit is refused
+       while it is set.
+     - ``config``: staging writes after a commit and before the frame
+       start; ``axil``: commit while pending returns SLVERR.
+   * - S2
+     - A core reset released inside a pilot block made the correlator take
+       the block's tail for a whole block, or misaligned every later block.
+     - high
+     - After a core reset the input stage first waits for a data sample,
+       then takes the next pilot as chip 0, and drops data until that block
+       has been correlated.
+     - ``core_reset``: a reset released with 12 pilots of a block left.
+   * - S3
+     - The plan did not say what a core reset alone does to the core's
+       shadow copies, so later frames could run with defaults while software
+       read back its own values.
+     - medium
+     - The committed set lives in the fabric domain, and the core loads it
+       when its reset ends.
+     - ``config``: a core reset alone after a commit.
+   * - S4
+     - An asynchronous assertion of a reset cleared port handshakes and
+       crossing registers at any time in the cycle, inside the neighbours'
+       timing budgets.
+     - high
+     - Both resets are synchronized on assertion as well as release and act
+       synchronously everywhere. The minimum reset length covers the two
+       synchronizer stages.
+     - Bench port checks in every run; the crossings check of the sign-off
+       command.
+   * - S5
+     - A frame start flagged on a data symbol between pilot blocks changed
+       the search and LLR values but not the tables.
+     - medium
+     - A frame starts only at the first pilot of a block. F on any other
+       sample is ignored and sets ``FLAG_MISPLACED``.
+     - ``pilot_faults``: F on a data symbol and on a later pilot.

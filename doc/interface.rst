@@ -1,0 +1,158 @@
+Spume-MSD interface
+===================
+
+This is what you see at the ports and registers of ``spume_msd``. The
+algorithm behind them, the word formats and the meaning of each register
+value are in *Spume-MSD specification*.
+
+Ports
+-----
+
+==================  =====  ======  ============  =====================================
+Port                Dir    Width   Clock         Function
+==================  =====  ======  ============  =====================================
+core_clk            in     1                     core clock, 140 MHz
+fabric_clk          in     1                     register clock, 70 MHz, edge-aligned
+core_rst_n          in     1       async         core reset, active low
+fabric_rst_n        in     1       async         register reset, active low
+s_axis_tdata        in     32      core_clk      sample word
+s_axis_tvalid       in     1       core_clk      sample valid
+s_axis_tready       out    1       core_clk      sample ready
+m_axis_tdata        out    32      core_clk      soft-bit word
+m_axis_tvalid       out    1       core_clk      soft-bit valid
+m_axis_tready       in     1       core_clk      soft-bit ready
+s_axil_awaddr       in     8       fabric_clk    write address (byte)
+s_axil_awvalid      in     1       fabric_clk
+s_axil_awready      out    1       fabric_clk
+s_axil_wdata        in     32      fabric_clk
+s_axil_wstrb        in     4       fabric_clk
+s_axil_wvalid       in     1       fabric_clk
+s_axil_wready       out    1       fabric_clk
+s_axil_bresp        out    2       fabric_clk    OKAY (0) or SLVERR (2)
+s_axil_bvalid       out    1       fabric_clk
+s_axil_bready       in     1       fabric_clk
+s_axil_araddr       in     8       fabric_clk    read address (byte)
+s_axil_arvalid      in     1       fabric_clk
+s_axil_arready      out    1       fabric_clk
+s_axil_rdata        out    32      fabric_clk
+s_axil_rresp        out    2       fabric_clk    always OKAY
+s_axil_rvalid       out    1       fabric_clk
+s_axil_rready       in     1       fabric_clk
+test_mode           in     1       static        0 in functional use
+scan_en             in     1       both          scan shift enable, 0 in functional use
+scan_in             in     8       both          scan chain inputs
+scan_out            out    8       both          scan chain outputs
+==================  =====  ======  ============  =====================================
+
+``test_mode``, ``scan_en`` and ``scan_in`` must be held at 0 in functional
+use. Before scan insertion ``scan_out`` is driven low.
+
+Sample stream
+-------------
+
+The stream follows AXI4-Stream. A transfer takes place on a rising edge of
+``core_clk`` where ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
+``s_axis_tready`` may fall at any time, also while ``s_axis_tvalid`` is low,
+and it does not depend combinationally on ``s_axis_tvalid``. It is low while
+the core reset is in effect, and it is low at other times only for the waits
+listed in the specification's input stage.
+
+The front end sends each pilot block as 32 consecutive pilot samples (P = 1)
+and at least one data sample between blocks. A frame starts with a pilot
+block, and the front end sets F on the block's first pilot only.
+
+Soft-bit stream
+---------------
+
+One soft-bit word leaves for each data symbol, in the order of the samples.
+``m_axis_tvalid``, once high, stays high with ``m_axis_tdata`` unchanged
+until the transfer, unless a core reset drops the word. ``m_axis_tready`` may
+stay low for any time. The block then fills its list store and elastic buffer
+and holds ``s_axis_tready`` low. No word is lost or repeated.
+
+Register map
+------------
+
+Registers are 32 bits at byte addresses with bits 1:0 zero. Write strobes
+select bytes. Bits not listed read as zero and ignore writes. An address not
+listed reads as zero and ignores writes, with an OKAY response.
+
+=======  ================  ======  ========  =========================================
+Address  Name              Access  Default   Fields
+=======  ================  ======  ========  =========================================
+0x00     CAPABILITY        RO      0x0001_0L [3:0] LANES, [15:8] version (1)
+0x04     COMMIT            WO      0         [0] write 1 to commit the staging registers
+0x08     STATUS            RO/W1C  0         [0] COMMIT_PENDING (RO), [8] FLAG_MISPLACED,
+                                             [9] SHORT_BLOCK, [10] EXTRA_PILOT,
+                                             [11] SPACING_MISMATCH (sticky, write 1 to clear)
+0x10     RING_RATIO        RW      1437      [11:0] rho = R1/R2, unsigned Q0.12
+0x14     LOOP_GAIN         RW      0x0602    [3:0] kp, [11:8] ki
+0x18     PILOT_SPACING     RW      256       [15:0] data samples between pilot blocks
+0x1C     INIT_RADIUS       RW      262143    [17:0] initial radius R0
+0x20     LLR_SCALE         RW      64        [7:0] LLR scale g, unsigned Q2.6
+=======  ================  ======  ========  =========================================
+
+In CAPABILITY, L stands for the value of LANES. Reads of 0x10 to 0x20 return
+the staging registers, which is what software last wrote, not the set in
+force. COMMIT reads as zero.
+
+The sticky status bits are set in the core domain and cleared by a core
+reset or by a write of 1 to the bit. A write that clears a bit in the same
+``core_clk`` cycle as an event sets it leaves the bit set.
+
+Requests that meet
+------------------
+
+The AXI4-Lite slave takes a write only when both the address and the data are
+present. ``s_axil_awready`` and ``s_axil_wready`` rise together, in the cycle
+after both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and only while
+no write response is waiting. It takes a read when ``s_axil_arvalid`` is high
+and no read data is waiting.
+
+===========================================  =========================================
+Case                                         Outcome
+===========================================  =========================================
+AW before W, or W before AW                  The first waits, with its ready low, until
+                                             the other arrives. The write takes place
+                                             once, when both are taken.
+A read and a write of one address taken in   The read returns the value before the
+the same cycle                               write.
+A commit while COMMIT_PENDING is set         Refused with SLVERR; the committed set
+                                             and the pending bit stay as they were.
+A staging write while COMMIT_PENDING is set  Taken. It changes only the staging
+                                             register, and reaches the core only with a
+                                             later commit.
+A staging write after a commit and before    As above: the frame uses the committed set.
+the next frame start
+A commit in the same core_clk cycle as a     The core loads the committed set as it was
+frame start                                  before the commit. The new set waits for the
+                                             next frame start and COMMIT_PENDING stays
+                                             set.
+A configuration write in the middle of a     No effect on that frame.
+frame
+STATUS write of 1 in the cycle that the same The bit stays set.
+event sets it again
+Core reset during an AXI4-Lite transfer      The transfer completes. A STATUS read
+                                             returns the sticky bits as cleared once the
+                                             core reset is in effect.
+Fabric reset during an AXI4-Lite transfer    The transfer is abandoned. No response is
+                                             sent for it.
+Fabric reset in the cycle that the core      The core loads either the old committed set
+loads the committed set                      or the defaults, never a mix; in either case
+                                             COMMIT_PENDING is set after the reset and
+                                             the defaults load at the next frame start.
+Core reset while COMMIT_PENDING is set       The core loads the committed set when the
+                                             reset ends, and COMMIT_PENDING clears.
+Both resets together                         Both domains restart. The core loads the
+                                             defaults when its reset ends.
+===========================================  =========================================
+
+Resets
+------
+
+Each reset pin must be held low for at least four ``fabric_clk`` cycles. A
+reset takes effect two rising edges of its own clock after the pin falls, and
+ends two rising edges after the pin rises. Each port accepts its first
+transfer in the first cycle after its reset ends. After a core reset the
+input stage accepts samples at once but drops them until a complete pilot
+block has been correlated, as the specification describes.

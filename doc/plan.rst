@@ -1,0 +1,517 @@
+Spume-MSD specification
+=======================
+
+Spume-MSD is the joint two-stream 16APSK detector of a multibeam terminal's
+baseband chip. It takes matched-filtered samples from the front end, removes
+the residual carrier phase, estimates the 2x1 channel from orthogonal pilot
+blocks, runs a list sphere search over the 256 pairs of own and co-beam
+symbols, and sends four max-log soft bits for each own symbol to the LDPC
+decoder. It is hardened as one flat IHP SG13G2 macro, ``spume_msd``, clocked
+at 140 MHz.
+
+This document fixes every number and rule that the reference model, the RTL
+and the testbench share. The ports and registers, with the outcome of every
+collision between requests, are in *Spume-MSD interface*. The reference model
+(``model/msd_model.py``) follows this document bit for bit, and where the two
+disagree this document wins.
+
+Notation
+--------
+
+All arithmetic is on integers. ``x >> n`` is an arithmetic shift (floor).
+
+``rnd(x, n)``
+   Division by 2\ :sup:`n`, rounded to nearest with ties away from zero:
+   ``sign(x) * ((|x| + 2^(n-1)) >> n)`` for n >= 1, and x for n = 0.
+   Every product in the design is rounded with it.
+
+``sat(x, lo, hi)``
+   x clamped to [lo, hi]. ``satN(x)`` clamps to the N-bit two's complement
+   range [-2^(N-1), 2^(N-1)-1].
+
+``MSAT``
+   The saturated metric, 2^18 - 1 = 262143.
+
+Data flow
+---------
+
+Every block runs on ``core_clk`` except the register file, which runs on
+``fabric_clk``. A sample passes through these steps:
+
+1. The input stage accepts it, splits the word and counts pilot blocks.
+2. The derotator multiplies it by the numerically controlled oscillator's
+   (NCO) phasor.
+3. A pilot symbol goes to the correlators of the gain estimator. A data symbol
+   goes to the elastic buffer.
+4. At the end of a pilot block the phase tracker updates the NCO, and the
+   table builder writes the scaled constellations of both beams into the
+   table set that the search is not using. The data symbols that follow the
+   block form a table epoch and are detected with that set.
+5. The search reads one data symbol at a time from the buffer, evaluates up
+   to 48 pairs and keeps the 16 best in a sorted list.
+6. The list store keeps finished lists until the LLR unit reads them and
+   sends the soft bits.
+
+Waits in any step change only the timing. The soft bits depend only on the
+accepted samples, the committed configuration and the resets.
+
+Sample and soft-bit words
+-------------------------
+
+=========  ======  ==================================================
+Word       Bits    Content
+=========  ======  ==================================================
+sample     11:0    I, two's complement
+sample     23:12   Q, two's complement
+sample     24      pilot flag (P)
+sample     25      frame-start flag (F)
+sample     31:26   reserved, not read
+soft bits  5:0     LLR of label bit 0, two's complement, -31 to +31
+soft bits  11:6    LLR of label bit 1
+soft bits  17:12   LLR of label bit 2
+soft bits  23:18   LLR of label bit 3
+soft bits  24      frame start: first data symbol of a frame
+soft bits  25      empty list: no candidate was found for the symbol
+soft bits  31:26   zero
+=========  ======  ==================================================
+
+A positive LLR means that the bit is more likely 0.
+
+Constellation
+-------------
+
+The constellation is 16APSK with four points on the inner ring and twelve on
+the outer ring, with the bit labels of ETSI EN 302 307-1 (DVB-S2), clause
+5.4.3. The label of a point is its index ``a`` (0 to 15), and label bit i is
+bit i of ``a``. The unit points ``U[a]`` are scaled by 2048 and rounded:
+
+=====  ========  =============  =====  ========  ============
+a      angle     U[a]           a      angle     U[a]
+=====  ========  =============  =====  ========  ============
+0      45        (1448, 1448)   8      75        (530, 1978)
+1      -45       (1448, -1448)  9      -75       (530, -1978)
+2      135       (-1448, 1448)  10     105       (-530, 1978)
+3      -135      (-1448,-1448)  11     -105      (-530,-1978)
+4      15        (1978, 530)    12     45 inner  (1448, 1448)
+5      -15       (1978, -530)   13     -45 inner (1448, -1448)
+6      165       (-1978, 530)   14     135 inner (-1448, 1448)
+7      -165      (-1978, -530)  15     -135 inner (-1448,-1448)
+=====  ========  =============  =====  ========  ============
+
+Points 0 to 11 are on the outer ring and 12 to 15 on the inner ring. The
+ring ratio register holds rho = R1/R2, the inner radius over the outer
+radius, as an unsigned Q0.12 number (default 1437, rho = 0.3508, gamma =
+2.85). The scaled point is ``S[a] = U[a]`` on the outer ring and
+``S[a] = (rnd(rho * U[a].I, 12), rnd(rho * U[a].Q, 12))`` on the inner ring.
+
+Input stage
+-----------
+
+A sample is accepted on a rising edge of ``core_clk`` where ``s_axis_tvalid``
+and ``s_axis_tready`` are both high. Every accepted sample is derotated and
+advances the NCO. The input stage then sorts it by these rules.
+
+A pilot block is a run of exactly 32 accepted samples with P = 1. Its chip
+index k counts 0 to 31. A block starts at a pilot that follows an accepted
+data sample (P = 0), and it ends at its pilot with k = 31.
+
+- A pilot that arrives after k = 31 and before the next data sample is an
+  extra pilot. It is dropped and sets the sticky status bit ``EXTRA_PILOT``.
+- A data sample that arrives before k = 31 abandons the block. The block's
+  correlations are discarded, nothing is updated, and ``SHORT_BLOCK`` is set.
+  The data sample is then handled like any other.
+- F is read only on the pilot with k = 0. There it marks the start of a
+  frame. On any other sample it is ignored and sets ``FLAG_MISPLACED``.
+- The number of data samples accepted between the end of one block and the
+  start of the next is compared with the pilot spacing register in force at
+  the new block's first pilot. A difference sets ``SPACING_MISMATCH``.
+  The comparison is skipped for the first block after a core reset.
+
+After a core reset the input stage accepts and drops samples until one
+complete pilot block has been correlated. It first waits for an accepted
+data sample, so that a block already in progress at the reset is never
+taken for a whole one. The next pilot then starts the first block. Data
+samples before that block ends are dropped. From the end of that block on,
+every data sample goes to the elastic buffer.
+
+The input stage also holds ``s_axis_tready`` low in three cases. These
+change only the timing:
+
+- after the last pilot of a block, until the new phase is in the derotator's
+  coefficient register, so that the first data symbol after a block is always
+  derotated with the new phase;
+- at the end of a block whose table set is still in use by the search (the
+  search is still in the epoch two blocks back), until the search moves on;
+- when the elastic buffer cannot take the samples that are already in the
+  input stage and the derotator.
+
+NCO and derotator
+-----------------
+
+The NCO holds a phase theta of 24 bits (2^24 is one turn) and a frequency f,
+a 24-bit two's complement number of phase units per sample. A core reset
+clears both.
+
+The phase index of a phase phi is ``idx(phi) = ((phi + 2^14) mod 2^24) >> 15``,
+a 9-bit value. The phasor table holds, for i = 0 to 511,
+``COS[i] = round(2047 * cos(2 pi i / 512))`` and
+``SIN[i] = round(2047 * sin(2 pi i / 512))``, rounded to nearest (no value
+lies on a tie). ``model/msd_tables.py`` generates the table, and the RTL's
+copy of it says so.
+
+Sample n (counting every accepted sample) is derotated with theta_n. With
+c = COS[idx(theta_n)] and s = SIN[idx(theta_n)]:
+
+- I' = sat12(rnd(I * c + Q * s, 11))
+- Q' = sat12(rnd(Q * c - I * s, 11))
+
+After sample n, theta_(n+1) = theta_n + f (mod 2^24), except after the last
+pilot of a block, where the loop updates f first and
+theta_(n+1) = theta_n + f_new + p (mod 2^24), with p from the loop below.
+
+Gain estimator
+--------------
+
+The own beam's pilot code is ``c1[k] = +1`` where bit 1 of k is 0 and -1
+otherwise. The co-beam's code is ``c2[k] = +1`` where bit 0 of k is 0 and -1
+otherwise. The two are orthogonal over every four chips. The transmitted
+pilot amplitude equals the outer ring radius, so the average correlation is
+the outer-ring point of each beam as received.
+
+Over the 32 derotated pilots of a block, the correlators form the complex
+sums C1 = sum of c1[k] * y'_k and C2 = sum of c2[k] * y'_k. The gains are
+``h1 = rnd(C1, 5)`` and ``h2 = rnd(C2, 5)``, each component separately
+(13-bit two's complement).
+
+Phase tracker
+-------------
+
+The phase detector measures the angle of C1 with a CORDIC in vectoring mode.
+Its x and y registers are 20-bit two's complement and its angle z is 16 bits
+(2^16 is one turn):
+
+1. Start with x = C1.I, y = C1.Q and z = 0. If x < 0, set x = -x, y = -y and
+   z = 32768.
+2. For i = 0 to 11: if y >= 0, then x = x + (y >> i), y = y - (x >> i) and
+   z = z + A[i]; otherwise x = x - (y >> i), y = y + (x >> i) and
+   z = z - A[i]. All right-hand sides use the values before the step.
+3. The phase error e is z read as a 16-bit two's complement number.
+
+The angle constants are A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41,
+20, 10, 5 (``round(65536 * atan(2^-i) / (2 pi))``).
+
+The loop gain register holds two shifts, kp and ki (0 to 15). At the end of
+a block, with E = e * 256:
+
+- p = rnd(E, kp) is the proportional correction
+- f_new = sat24(f + rnd(E, ki))
+
+The defaults are kp = 2 and ki = 6.
+
+Table builder
+-------------
+
+The gains were measured on pilots derotated with the old phase, and the data
+after the block are derotated with p more. The table builder therefore
+rotates both gains by -p: with c = COS[idx(p mod 2^24)] and
+s = SIN[idx(p mod 2^24)],
+
+- h'.I = sat13(rnd(h.I * c + h.Q * s, 11))
+- h'.Q = sat13(rnd(h.Q * c - h.I * s, 11))
+
+It then writes, for a = 0 to 15, into the idle table set:
+
+- T_own[a] = h1' x S[a] and T_co[a] = h2' x S[a], where
+  ``g x S = (sat13(rnd(g.I * S.I - g.Q * S.Q, 11)), sat13(rnd(g.I * S.Q + g.Q * S.I, 11)))``
+
+The ring ratio, initial radius and LLR scale that the set carries are the
+values in force at the block's last pilot. A table set therefore holds 32
+complex entries of 13-bit components, an 18-bit initial radius R0 and an
+8-bit LLR scale.
+
+Table epochs and frames
+-----------------------
+
+Each complete block starts a table epoch. Epoch j holds the data symbols
+accepted after block j ends and before block j+1 ends, and it is detected
+with the tables that block j built. Epochs alternate between table sets 0
+and 1. An epoch always holds at least one data symbol, because a block only
+starts after a data sample.
+
+A frame starts at a block whose first pilot carries F. The configuration
+registers load at that pilot (see Configuration). The first data symbol of
+that block's epoch carries the frame-start bit in its soft-bit word. If the
+block is abandoned, the frame start passes to the next block that completes.
+
+Elastic buffer
+--------------
+
+The buffer holds 1,024 derotated data samples of 24 bits in two
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` memories. Samples are paired into 48-bit
+words (the earlier sample in bits 23:0) and written one word per two
+samples; word w goes to memory w mod 2 at address (w >> 1) mod 256.
+
+At the end of a block, a data sample that waits for its partner is written
+at once with an empty upper half. The new epoch then starts on a word
+boundary. A data sample is therefore searched only once its partner or the
+end of the next block has been accepted.
+
+A marker queue beside the buffer records, for each epoch, the word where it
+starts, whether the previous epoch's last word has an empty upper half, and
+the frame-start flag.
+
+Search
+------
+
+The search handles one data symbol y (the derotated sample) at a time with
+the table set and R0 of its epoch. LANES is the number of node-evaluation
+lanes (capability register) and C = floor(48 / LANES) is the cycle cap
+(8 at six lanes).
+
+Pre-stage. For each co-beam symbol b = 0 to 15:
+
+- the residual r_b = y - T_co[b] (14-bit components)
+- for each own symbol a, the distance L(a, b) = \|r_b.I - T_own[a].I\| +
+  \|r_b.Q - T_own[a].Q\|
+- the slice a0[b], the a with the least L(a, b), the lower a on a tie, and
+  its distance D[b] = L(a0[b], b)
+- the lower bound lb[b] = min(MSAT, floor(D[b]^2 / 128))
+
+lb[b] is a lower bound of the metric of every pair under b, because
+e.I^2 + e.Q^2 >= (\|e.I\| + \|e.Q\|)^2 / 2.
+
+The pre-stage then orders the 16 nodes by D ascending, the lower b first on a
+tie, giving order[0] to order[15].
+
+Issue. In issue cycle i (i = 0, 1, ...) the search stops if i = C, i = 16 or
+lb[order[i]] >= R0. Otherwise it issues b = order[i] to every lane, and lane
+j (0 to LANES - 1) evaluates own symbol ``a_j = NB[a0[b]][j]``. NB is the
+fixed neighbour list below. The symbol then lasts max(4, issued cycles)
+cycles. It evaluates at most 48 pairs, and no pair twice.
+
+Lanes. Lane j computes e = r_b - T_own[a_j] (14-bit components) and the
+metric ``m_j = min(MSAT, (e.I^2 + e.Q^2 + 32) >> 6)``.
+
+Best two. The two smallest of the lane metrics in one cycle, with the lower
+lane first on a tie, go to the list insertion as c1 and c2 (c1 first).
+
+Neighbour list. NB[a] holds the 16APSK points in order of distance from
+point a, with the inner ring at the default ring ratio, the lower index first
+on a tie. The first LANES entries are used.
+
+====  =========================  ====  =========================
+a     NB[a][0..7]                a     NB[a][0..7]
+====  =========================  ====  =========================
+0     0 4 8 12 5 10 13 14        8     8 10 0 12 14 2 4 13
+1     1 5 9 13 4 11 12 15        9     9 11 1 13 15 3 5 12
+2     2 6 10 14 7 8 12 15        10    10 8 2 14 12 0 6 15
+3     3 7 11 15 6 9 13 14        11    11 9 3 15 13 1 7 14
+4     4 5 0 12 13 1 8 14         12    12 13 14 0 15 4 8 5
+5     5 4 1 13 12 0 9 15         13    13 12 15 1 14 5 9 4
+6     6 7 2 14 15 3 10 12        14    14 12 15 2 13 6 10 7
+7     7 6 3 15 14 2 11 13        15    15 13 14 3 12 7 11 6
+====  =========================  ====  =========================
+
+List insertion
+--------------
+
+The list holds 16 entries, each a pair index (own symbol a in bits 7:4,
+co-beam symbol b in bits 3:0) and an 18-bit metric, sorted by metric. An
+entry that holds no candidate has the metric MSAT and the pair index 0. A
+symbol's list starts with all 16 entries empty.
+
+The radius is min(R0, metric of entry 15). In every cycle that brings a best
+two, each candidate whose metric is below the radius (read before this
+cycle's insertion) is accepted. The new list is the first 16 entries of the
+merge of the old list with the accepted candidates, in which an old entry
+comes before a new one of equal metric and c1 before c2. Insertion and radius
+update take one cycle, so the next cycle's test reads the new radius.
+
+No accepted candidate has the metric MSAT, because R0 <= MSAT.
+
+The issue controller prunes against R0 alone. The list's radius is read only
+by the insertion test.
+
+List store
+----------
+
+Four ``RM_IHPSG13_1P_256x64_c2_bm_bist`` memories form pair A (``u_ram_0``,
+``u_ram_1``) and pair B (``u_ram_2``, ``u_ram_3``). Symbol n goes to pair
+n mod 2, in slot s = (n >> 1) mod 64 of that pair. A list takes eight 64-bit
+words: word j (0 to 7) goes to memory j mod 2 of the pair at address
+4 s + (j >> 1). Word j holds entry 2j in bits 25:0 and entry 2j+1 in bits
+51:26, each as pair index (bits 25:18) and metric (bits 17:0). Word 0 also
+holds the frame-start flag in bit 52 and the LLR scale in bits 60:53. Other
+bits are written as zero.
+
+The store holds 128 lists. A list is written in four cycles and read in four,
+a write going first where both want one pair.
+
+LLR unit
+--------
+
+For each label bit i (0 to 3), M0 is the least metric among the list's
+entries other than empty ones whose own symbol has bit i = 0, and M1 the
+same for bit i = 1. With the LLR scale g (unsigned Q2.6, default 64 = 1.0):
+
+- both present: LLR_i = sat(rnd((M1 - M0) * g, 6), -31, 31)
+- only M0 present: +31
+- only M1 present: -31
+- neither (the list is empty): 0, and the soft-bit word's empty-list bit is 1
+
+Configuration
+-------------
+
+Software writes the staging registers and then the commit register. A commit
+copies every staging register at once into the committed set, in the fabric
+domain, and sets the status bit ``COMMIT_PENDING``. The core loads the
+committed set as its active set at the first pilot of every frame (a pilot
+with k = 0 and F = 1) and when a core reset ends, and ``COMMIT_PENDING``
+clears once the core has loaded the set that was last committed. A commit
+written while ``COMMIT_PENDING`` is set is refused with SLVERR and changes
+nothing.
+
+Each unit uses the active set as follows, so that every frame is detected
+with one committed set whatever the buffer holds:
+
+- the input stage and the phase tracker use kp, ki and the pilot spacing
+  from the load on;
+- the table builder takes the ring ratio, R0 and LLR scale with the block's
+  correlations, at the block's last pilot;
+- the search takes R0 from the table set of the symbol's epoch;
+- the LLR unit takes the LLR scale from word 0 of the symbol's list.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low. Each is sampled by a
+two-stage synchronizer in its own clock domain, with no asynchronous clear,
+so that both the start and the end of a reset fall on that clock's edges. In
+``test_mode`` the synchronizers are bypassed and the pins act directly as
+synchronous resets. Each reset must be held low for at least four
+``fabric_clk`` cycles (57.2 ns), which covers both synchronizers and a full
+cycle of the slower clock.
+
+A core reset alone:
+
+- clears the NCO, the correlators, the elastic buffer, the marker queue,
+  both table sets' valid flags, the search, the lists, the list store and the
+  LLR unit, and the sticky status bits;
+- holds ``s_axis_tready`` and ``m_axis_tvalid`` low while it lasts, and drops
+  any soft-bit word not yet taken;
+- leaves the registers of the fabric domain and any AXI4-Lite transfer in
+  progress as they are;
+- on its end, loads the committed set as the active set, so that the
+  configuration in force is the last committed one, and restarts the input
+  stage's block search.
+
+A fabric reset alone:
+
+- returns the staging and committed registers to their defaults and sets
+  ``COMMIT_PENDING``, so that the core loads the defaults at the next frame
+  start;
+- holds every AXI4-Lite ready and valid output low while it lasts, and
+  abandons any transfer in progress;
+- leaves the core domain running with its active set.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Clocks
+------
+
+``core_clk`` runs at 140 MHz (7.1428 ns). ``fabric_clk`` runs at 70 MHz
+(14.2856 ns), and each of its rising edges coincides with a rising edge of
+``core_clk``. Paths between the two are synchronous and timed with no
+exception. Only the two reset inputs are asynchronous, and each reaches only
+its synchronizer.
+
+In the scan shift mode ``shift`` both clocks run at 25 MHz (40 ns).
+
+Every register group with a load enable is clocked through a clock gate
+(``msd_clock_gate``, built on ``sg13g2_slgcp_1``) whose test enable is
+``scan_en``. The port registers of the sample and soft-bit interfaces are
+clocked without a gate.
+
+Test
+----
+
+Full scan uses eight chains of balanced length, stitched by location after
+the first global placement. ``scan_in[i]`` and ``scan_out[i]`` are the ends
+of chain i. A chain crosses between the two clock domains only through a
+lockup latch. While ``scan_en`` is high, every SRAM's ``A_MEN`` is low.
+``test_mode`` bypasses the reset synchronizers.
+
+Latency and rate budgets
+------------------------
+
+============================================  ========  ===================
+Path                                          Budget    Plan
+============================================  ========  ===================
+last pilot at the port to the new phase       11        10 cycles
+at the derotator
+insertion of two candidates and radius        1         1 cycle
+update
+search                                        4 to C    no gap between
+                                              cycles    symbols at full
+                                              a symbol  rate
+SRAM read                                     7.14 ns   A_DOUT into a
+                                                        capture register
+elastic buffer accesses                       1 a cycle 0.5 + 1/8
+list store, one pair                          1 a cycle 8 of 16 cycles
+============================================  ========  ===================
+
+The phase path is: input register 1, derotator 2, correlator 1, phase
+detector 3, loop gain 1, NCO update 1, phasor table into the coefficient
+register 1.
+
+At six lanes the worst case is one symbol every 8 cycles, 17.5 Msym/s at
+140 MHz.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle. The six SRAMs stand in strips along the west
+and east edges, all with their pins facing the logic:
+
+====  ===================  =================  ===========  ===============
+Name  Instance             Lower left (um)    Orientation  Pins face
+====  ===================  =================  ===========  ===============
+EB0   u_ebuf.u_ram_0       (10, 10)           MX           north
+EB1   u_ebuf.u_ram_1       (10, 1064)         R0           south
+L0    u_lstore.u_ram_0     (995, 10)          MX           north
+L1    u_lstore.u_ram_1     (995, 209)         R0           south
+L2    u_lstore.u_ram_2     (995, 865)         MX           north
+L3    u_lstore.u_ram_3     (995, 1064)        R0           south
+====  ===================  =================  ===========  ===============
+
+Samples enter at the west edge, soft bits leave at the east edge, and the
+AXI4-Lite port, the clocks and the resets use the middle of the north edge.
+The test ports use the middle of the south edge.
+
+The list-store pairs face each other across 80 um channels that open only to
+the west. The list insertion and the LLR unit sit at the channel mouths, and
+only the registered soft-bit word travels east to the port register. The
+middle column between the SRAM strips carries the lanes as columns over its
+full height, bit i of every stage in row band i, stages from west to east.
+The list insertion has 16 entry columns in its own rows east of the lanes.
+The derotator is sliced by I and Q bit beside the input.
+
+Signals route on Metal1 to Metal5. The power grid has Metal1 rails,
+TopMetal1 straps over the whole core, which are the block's supply pins, and
+Metal5 straps over each SRAM. TopMetal2 stays empty.
+
+Sizes and margins
+-----------------
+
+The first estimate is 31,000 cells: about 5,800 scan flip-flops at
+63.5 um^2 and 25,000 other cells near 10.5 um^2, 650,000 um^2 of standard
+cells. The SRAMs add 2 x 70,850 + 4 x 93,180 = 514,400 um^2. At 56% starting
+utilization the core needs (650,000 + 514,400) / 0.56 = 2.08 mm^2, so with
+a 3:2 outline the die is about 1,790 x 1,193 um, with the core 10 um inside.
+Trial synthesis replaces these figures, and the outline is fixed at RTL
+freeze.
+
+The port budgets count from the mean clock arrival at the registers. Of the
+7.14 ns cycle, the setup uncertainty takes 0.21 ns, and 5% on-chip variation
+about another 0.3 ns on a full-length path, leaving about 6.6 ns of logic and
+wire for each pipeline stage.
