@@ -86,10 +86,10 @@ Address  Name              Access  Default   Fields
                                              [9] SHORT_BLOCK, [10] EXTRA_PILOT,
                                              [11] SPACING_MISMATCH (sticky, write 1 to clear)
 0x10     RING_RATIO        RW      1437      [11:0] rho = R1/R2, unsigned Q0.12
-0x14     LOOP_GAIN         RW      0x0602    [3:0] kp, [11:8] ki
+0x14     LOOP_GAIN         RW      0x0E02    [3:0] kp, [11:8] ki
 0x18     PILOT_SPACING     RW      256       [15:0] data samples between pilot blocks
 0x1C     INIT_RADIUS       RW      262143    [17:0] initial radius R0
-0x20     LLR_SCALE         RW      64        [7:0] LLR scale g, unsigned Q2.6
+0x20     LLR_SCALE         RW      4         [7:0] LLR scale g, unsigned Q2.6
 =======  ================  ======  ========  =========================================
 
 In CAPABILITY, L stands for the value of LANES. Reads of 0x10 to 0x20 return

@@ -206,7 +206,10 @@ a block, with E = e * 256:
 - p = rnd(E, kp) is the proportional correction
 - f_new = sat24(f + rnd(E, ki))
 
-The defaults are kp = 2 and ki = 6.
+The defaults are kp = 2 and ki = 14. The first block's error holds the own
+channel's phase as well, which the tables absorb. A large integral gain would
+turn that static phase into a frequency step, and the loop is stable over a
+288-sample block period only for ki >= 7 at kp = 2.
 
 Table builder
 -------------
@@ -352,7 +355,8 @@ LLR unit
 
 For each label bit i (0 to 3), M0 is the least metric among the list's
 entries other than empty ones whose own symbol has bit i = 0, and M1 the
-same for bit i = 1. With the LLR scale g (unsigned Q2.6, default 64 = 1.0):
+same for bit i = 1. With the LLR scale g (unsigned Q2.6, default 4 = 0.0625, which keeps most LLRs
+inside the 6-bit range at the nominal input level of an outer ring near 900):
 
 - both present: LLR_i = sat(rnd((M1 - M0) * g, 6), -31, 31)
 - only M0 present: +31
@@ -515,3 +519,11 @@ The port budgets count from the mean clock arrival at the registers. Of the
 7.14 ns cycle, the setup uncertainty takes 0.21 ns, and 5% on-chip variation
 about another 0.3 ns on a full-length path, leaving about 6.6 ns of logic and
 wire for each pipeline stage.
+
+The datapath widths follow from the sample range. A correlation sum is at
+most 32 x 2048, so each gain component is at most 2048 and the gain's
+magnitude at most 2896. Rotation keeps the magnitude, and a scaled point has
+a magnitude of at most 2048 in Q1.11, so every table component lies within
++-2897 and fits 13 bits. The residual r_b is then within 2048 + 2897 = 4945
+and the lane error e within 7842, both inside 14 bits, so neither needs a
+saturation. The sum e.I^2 + e.Q^2 needs 27 bits before the shift.
