@@ -1,0 +1,56 @@
+// Node-evaluation lane
+
+module msd_lane (
+  input  logic        core_clk,
+
+  // Broadcast residual and the selected own-table entry
+  input  logic [13:0] residual_i,
+  input  logic [13:0] residual_q,
+  input  logic [25:0] own_entry,
+
+  output logic [17:0] metric
+);
+
+  localparam logic [17:0] MSAT = 18'h3FFFF;
+
+  logic signed [14:0] error_i;
+  logic signed [14:0] error_q;
+  logic [14:0]        absolute_i;
+  logic [14:0]        absolute_q;
+
+  logic [11:0]        magnitude_i_q;
+  logic [11:0]        magnitude_q_q;
+  logic               overflow_q;
+
+  logic [23:0]        square_i;
+  logic [23:0]        square_q;
+  logic [18:0]        scaled;
+  logic [17:0]        metric_q;
+
+  // Subtract the own point
+  assign error_i = 15'(signed'(residual_i)) - 15'(signed'(own_entry[12:0]));
+  assign error_q = 15'(signed'(residual_q)) - 15'(signed'(own_entry[25:13]));
+  assign absolute_i = error_i[14] ? 15'(-error_i) : 15'(error_i);
+  assign absolute_q = error_q[14] ? 15'(-error_q) : 15'(error_q);
+
+  // Register the magnitudes
+  // A component of 4096 or more already gives a square above MSAT, so only
+  // twelve bits and an overflow flag go on to the squares.
+  always_ff @(posedge core_clk) begin
+    magnitude_i_q <= absolute_i[11:0];
+    magnitude_q_q <= absolute_q[11:0];
+    overflow_q <= (|absolute_i[14:12]) | (|absolute_q[14:12]);
+  end
+
+  // Square, round and saturate
+  assign square_i = magnitude_i_q * magnitude_i_q;
+  assign square_q = magnitude_q_q * magnitude_q_q;
+  assign scaled = 19'((25'(square_i) + 25'(square_q) + 25'd32) >> 6);
+
+  always_ff @(posedge core_clk) begin
+    metric_q <= (overflow_q | scaled[18]) ? MSAT : scaled[17:0];
+  end
+
+  assign metric = metric_q;
+
+endmodule

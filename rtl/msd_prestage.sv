@@ -1,0 +1,391 @@
+// Search pre-stage
+
+module msd_prestage (
+  input  logic              core_clk,
+  input  logic              core_rst_n_s,
+  input  logic              scan_en,
+
+  // Symbol intake
+  output logic              accept,
+  input  logic              start,
+  input  logic [23:0]       start_sample,
+  input  logic              start_set,
+  input  logic              start_frame,
+
+  // Tables of the sets that the stages read
+  output logic              co_set,
+  input  logic [15:0][25:0] co_entries,
+  output logic              own_set,
+  input  logic [15:0][25:0] own_entries,
+  output logic              limit_set,
+  input  logic [12:0]       limit,
+
+  // Ordered nodes to the issue controller
+  output logic              result_valid,
+  input  logic              result_take,
+  output logic [15:0][3:0]  result_rank,
+  output logic [15:0][3:0]  result_slice,
+  output logic [4:0]        result_count,
+  output logic [23:0]       result_sample,
+  output logic              result_set,
+  output logic              result_frame,
+
+  output logic [1:0]        set_in_use
+);
+
+  localparam logic [12:0] DISTANCE_MAX = 13'h1FFF;
+
+  logic              advance;
+  logic              stall;
+
+  logic              symbol_valid;
+  logic [1:0]        symbol_group;
+  logic [23:0]       symbol_sample;
+  logic              symbol_set;
+  logic              symbol_frame;
+  logic              symbol_clock;
+
+  logic [23:0]       held_sample;
+  logic              held_set;
+  logic              held_frame;
+  logic              held_clock;
+
+  logic              residual_valid;
+  logic [1:0]        residual_group;
+  logic              residual_set;
+  logic [3:0][13:0]  residual_i;
+  logic [3:0][13:0]  residual_q;
+  logic              residual_clock;
+
+  logic              pair_valid;
+  logic [1:0]        pair_group;
+  logic              pair_set;
+  logic [3:0][7:0][12:0] pair_distance;
+  logic [3:0][7:0]   pair_index;
+  logic              pair_clock;
+
+  logic              node_valid;
+  logic [1:0]        node_group;
+  logic              node_set;
+  logic [3:0][12:0]  node_distance;
+  logic [3:0][3:0]   node_slice;
+  logic              node_clock;
+
+  logic              sort_write;
+  logic              sort_full;
+  wire  [11:0][12:0] sort_distance;
+  logic [15:0][3:0]  sort_rank;
+  wire  [15:0][3:0]  sort_slice;
+  logic [4:0]        sort_count;
+  logic [3:0]        sort_group_clock;
+  logic              sort_rank_clock;
+
+  // Freeze the stages while a finished symbol waits and the next would overwrite it
+  assign stall = sort_full & ~result_take & node_valid;
+  assign advance = ~stall;
+
+  // Take a symbol
+  assign accept = ~symbol_valid | ((symbol_group == 2'd3) & advance);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_s) begin
+      symbol_valid <= 1'b0;
+      symbol_group <= 2'd0;
+    end else if (start) begin
+      symbol_valid <= 1'b1;
+      symbol_group <= 2'd0;
+    end else if (advance & symbol_valid) begin
+      symbol_valid <= (symbol_group != 2'd3);
+      symbol_group <= symbol_group + 2'd1;
+    end
+  end
+
+  msd_clock_gate u_symbol_gate (
+    .clk         (core_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clock)
+  );
+
+  always_ff @(posedge symbol_clock) begin
+    symbol_sample <= start_sample;
+    symbol_set <= start_set;
+    symbol_frame <= start_frame;
+  end
+
+  // Hold the sample for the issue controller once the last group has left
+  msd_clock_gate u_held_gate (
+    .clk         (core_clk),
+    .enable      (advance & symbol_valid & (symbol_group == 2'd3)),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_sample <= symbol_sample;
+    held_set <= symbol_set;
+    held_frame <= symbol_frame;
+  end
+
+  // Form four co-beam residuals a cycle
+  assign co_set = symbol_set;
+
+  msd_clock_gate u_residual_gate (
+    .clk         (core_clk),
+    .enable      (advance & symbol_valid),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clock)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_s) begin
+      residual_valid <= 1'b0;
+    end else if (advance) begin
+      residual_valid <= symbol_valid;
+    end
+  end
+
+  always_ff @(posedge residual_clock) begin
+    residual_group <= symbol_group;
+    residual_set <= symbol_set;
+    for (int j = 0; j < 4; j++) begin
+      residual_i[j] <= 14'(signed'(symbol_sample[11:0])) - 14'(signed'(co_entries[{symbol_group, 2'(j)}][12:0]));
+      residual_q[j] <= 14'(signed'(symbol_sample[23:12])) - 14'(signed'(co_entries[{symbol_group, 2'(j)}][25:13]));
+    end
+  end
+
+  // Measure the sixteen own points and keep the nearer of each pair
+  // Distances saturate at 8191, because a node at 5793 or more has a bound
+  // above MSAT and is never issued, so neither its order nor its slice matters.
+  assign own_set = residual_set;
+
+  logic [3:0][15:0][12:0] distance;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int a = 0; a < 16; a++) begin
+        logic signed [14:0] delta_i;
+        logic signed [14:0] delta_q;
+        logic [14:0]        flip_i;
+        logic [14:0]        flip_q;
+        logic [15:0]        sum;
+        delta_i = 15'(signed'(residual_i[j])) - 15'(signed'(own_entries[a][12:0]));
+        delta_q = 15'(signed'(residual_q[j])) - 15'(signed'(own_entries[a][25:13]));
+        flip_i = delta_i ^ {15{delta_i[14]}};
+        flip_q = delta_q ^ {15{delta_q[14]}};
+        sum = 16'(flip_i) + 16'(flip_q) + 16'(delta_i[14]) + 16'(delta_q[14]);
+        distance[j][a] = (|sum[15:13]) ? DISTANCE_MAX : sum[12:0];
+      end
+    end
+  end
+
+  msd_clock_gate u_pair_gate (
+    .clk         (core_clk),
+    .enable      (advance & residual_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_s) begin
+      pair_valid <= 1'b0;
+    end else if (advance) begin
+      pair_valid <= residual_valid;
+    end
+  end
+
+  // Keep the lower own index on a tie
+  always_ff @(posedge pair_clock) begin
+    pair_group <= residual_group;
+    pair_set <= residual_set;
+    for (int j = 0; j < 4; j++) begin
+      for (int p = 0; p < 8; p++) begin
+        if (distance[j][2 * p + 1] < distance[j][2 * p]) begin
+          pair_distance[j][p] <= distance[j][2 * p + 1];
+          pair_index[j][p] <= 1'b1;
+        end else begin
+          pair_distance[j][p] <= distance[j][2 * p];
+          pair_index[j][p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Reduce the pairs to the slice and its distance
+  msd_clock_gate u_node_gate (
+    .clk         (core_clk),
+    .enable      (advance & pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (node_clock)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_s) begin
+      node_valid <= 1'b0;
+    end else if (advance) begin
+      node_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge node_clock) begin
+    node_group <= pair_group;
+    node_set <= pair_set;
+    for (int j = 0; j < 4; j++) begin
+      logic [7:0][12:0] level_distance;
+      logic [7:0][3:0]  level_slice;
+      for (int p = 0; p < 8; p++) begin
+        level_distance[p] = pair_distance[j][p];
+        level_slice[p] = {3'(p), pair_index[j][p]};
+      end
+      for (int width = 4; width >= 1; width = width / 2) begin
+        for (int p = 0; p < width; p++) begin
+          if (level_distance[2 * p + 1] < level_distance[2 * p]) begin
+            level_distance[p] = level_distance[2 * p + 1];
+            level_slice[p] = level_slice[2 * p + 1];
+          end else begin
+            level_distance[p] = level_distance[2 * p];
+            level_slice[p] = level_slice[2 * p];
+          end
+        end
+      end
+      node_distance[j] <= level_distance[0];
+      node_slice[j] <= level_slice[0];
+    end
+  end
+
+  // Test the lower bounds against R0 by the set's distance limit
+  assign limit_set = node_set;
+
+  logic [3:0] below;
+  logic [2:0] below_count;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      below[j] = node_distance[j] < limit;
+    end
+    below_count = 3'(below[0]) + 3'(below[1]) + 3'(below[2]) + 3'(below[3]);
+  end
+
+  // Rank the new group against the earlier groups and among itself
+  // An earlier node goes first on equal distance, so it compares with <=.
+  logic [11:0] earlier;
+  logic [11:0][3:0] earlier_first;
+  logic [3:0][3:0] new_rank;
+  logic [11:0][2:0] rank_step;
+
+  always_comb begin
+    for (int s = 0; s < 12; s++) begin
+      earlier[s] = (s / 4) < int'(node_group);
+      for (int j = 0; j < 4; j++) begin
+        earlier_first[s][j] = sort_distance[s] <= node_distance[j];
+      end
+    end
+
+    for (int j = 0; j < 4; j++) begin
+      logic [3:0] count;
+      count = 4'd0;
+      for (int s = 0; s < 12; s++) begin
+        count = count + 4'(earlier[s] & earlier_first[s][j]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (k < j) begin
+          count = count + 4'(node_distance[k] <= node_distance[j]);
+        end else if (k > j) begin
+          count = count + 4'(node_distance[k] < node_distance[j]);
+        end
+      end
+      new_rank[j] = count;
+    end
+
+    for (int s = 0; s < 12; s++) begin
+      rank_step[s] = 3'(~earlier_first[s][0]) + 3'(~earlier_first[s][1])
+                   + 3'(~earlier_first[s][2]) + 3'(~earlier_first[s][3]);
+    end
+  end
+
+  // Write the group into the sort registers
+  assign sort_write = advance & node_valid;
+
+  for (genvar g = 0; g < 4; g++) begin : g_sort_group
+    logic [3:0][3:0] slice;
+
+    msd_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (sort_write & (node_group == 2'(g))),
+      .test_enable (scan_en),
+      .gated_clk   (sort_group_clock[g])
+    );
+
+    always_ff @(posedge sort_group_clock[g]) begin
+      slice <= node_slice;
+    end
+
+    assign sort_slice[4 * g +: 4] = slice;
+
+    // The last group is ranked as it arrives and needs no copy
+    if (g < 3) begin : g_distance
+      logic [3:0][12:0] kept;
+
+      always_ff @(posedge sort_group_clock[g]) begin
+        kept <= node_distance;
+      end
+
+      assign sort_distance[4 * g +: 4] = kept;
+    end
+  end
+
+  msd_clock_gate u_rank_gate (
+    .clk         (core_clk),
+    .enable      (sort_write),
+    .test_enable (scan_en),
+    .gated_clk   (sort_rank_clock)
+  );
+
+  always_ff @(posedge sort_rank_clock) begin
+    for (int s = 0; s < 16; s++) begin
+      if ((s / 4) == int'(node_group)) begin
+        sort_rank[s] <= new_rank[s % 4];
+      end else if (s < 12 && earlier[s]) begin
+        sort_rank[s] <= sort_rank[s] + 4'(rank_step[s]);
+      end
+    end
+  end
+
+  // Count the nodes below R0
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_s) begin
+      sort_count <= 5'd0;
+      sort_full <= 1'b0;
+    end else begin
+      if (sort_write) begin
+        sort_count <= ((node_group == 2'd0) ? 5'd0 : sort_count) + 5'(below_count);
+      end
+      if (sort_write & (node_group == 2'd3)) begin
+        sort_full <= 1'b1;
+      end else if (result_take) begin
+        sort_full <= 1'b0;
+      end
+    end
+  end
+
+  // Hand the ordered symbol over
+  assign result_valid = sort_full;
+  assign result_rank = sort_rank;
+  assign result_slice = sort_slice;
+  assign result_count = sort_count;
+  assign result_sample = held_sample;
+  assign result_set = held_set;
+  assign result_frame = held_frame;
+
+  // Report the table sets still read here
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      set_in_use[s] = (symbol_valid & (symbol_set == 1'(s)))
+                    | (residual_valid & (residual_set == 1'(s)))
+                    | (pair_valid & (pair_set == 1'(s)))
+                    | (node_valid & (node_set == 1'(s)))
+                    | (sort_full & (held_set == 1'(s)));
+    end
+  end
+
+endmodule
