@@ -1,0 +1,14 @@
+# Tool commands
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+IMAGE_TOOL := openroad
+
+# Synthesize: file list, LANES, units kept apart (0 or 1), netlist or -, report, log
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS) > $(6) 2>&1
+
+# Run a layout script with its log
+run_layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Draw the layout from DEF; the layout tool draws no pictures
+draw_layout = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
