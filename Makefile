@@ -1,0 +1,88 @@
+# Spume-MSD build
+
+DESIGN := spume_msd
+THREADS := 8
+LANES := 6
+BUILD := build/$(DESIGN)
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place groute check-floorplan clean FORCE
+
+synth: $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/reports/cells.rpt
+floorplan: $(BUILD)/pdn/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+groute: $(BUILD)/groute/$(DESIGN).odb
+
+# Write a stamp of the inputs' content, touching it only when that changes,
+# so that a stage reruns on new content and never on a new date alone
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LAYOUT_COMMON := flow/settings.tcl constraints/$(DESIGN)_func.sdc
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints/$(DESIGN)_func.sdc,LANES=$(LANES))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@echo "Synthesis at LANES = $(LANES)"
+	$(call synthesize,$(RTL_LIST),$(LANES),0,$@.tmp,$(@D)/reports/flat_$(LANES).rpt,$(@D)/logs/synth.log)
+	@mv $@.tmp $@
+
+$(BUILD)/synth/reports/cells.rpt: $(BUILD)/synth/$(DESIGN).v
+	@echo "Cell counts by unit at LANES = 6 and 4"
+	$(call synthesize,$(RTL_LIST),6,1,-,$(@D)/units_6.rpt,$(BUILD)/synth/logs/units_6.log)
+	$(call synthesize,$(RTL_LIST),4,0,-,$(@D)/flat_4.rpt,$(BUILD)/synth/logs/flat_4.log)
+	$(call synthesize,$(RTL_LIST),4,1,-,$(@D)/units_4.rpt,$(BUILD)/synth/logs/units_4.log)
+	@cat $(@D)/flat_$(LANES).rpt $(@D)/units_6.rpt $(@D)/flat_4.rpt $(@D)/units_4.rpt > $@
+	@cat $@
+
+# Floorplan and power grid
+$(BUILD)/floorplan/inputs.sha: FORCE
+	$(call stamp,$(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(LAYOUT_COMMON))
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha $(BUILD)/synth/$(DESIGN).v
+	@mkdir -p $(@D)/reports
+	NETLIST=$(BUILD)/synth/$(DESIGN).v STAGE_OUT=$@ REPORTS=$(@D)/reports \
+	  $(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+# Later stages each start from the database of the one before
+define layout_stage
+$(BUILD)/$(1)/inputs.sha: FORCE
+	$$(call stamp,$(BUILD)/$(2)/$(DESIGN).odb flow/$(1).tcl $(LAYOUT_COMMON) $(3))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha $(BUILD)/$(2)/$(DESIGN).odb
+	@mkdir -p $$(@D)/reports
+	@echo "Stage $(1)"
+	STAGE_IN=$(BUILD)/$(2)/$(DESIGN).odb STAGE_OUT=$$@ REPORTS=$$(@D)/reports \
+	  $$(call run_layout,flow/$(1).tcl,$$(@D)/$(1).log)
+endef
+
+$(eval $(call layout_stage,pdn,floorplan))
+$(eval $(call layout_stage,scan_swap,pdn))
+$(eval $(call layout_stage,slices,scan_swap))
+$(eval $(call layout_stage,place,slices,flow/scan_stitch.tcl flow/timing.tcl))
+$(eval $(call layout_stage,groute,place))
+
+$(BUILD)/groute/$(DESIGN).png: $(BUILD)/groute/$(DESIGN).odb flow/picture.tcl
+	LAYOUT_DEF=$(BUILD)/groute/$(DESIGN).def IMAGE=$@ \
+	  $(call draw_layout,flow/picture.tcl,$(BUILD)/groute/picture.log)
+
+groute: $(BUILD)/groute/$(DESIGN).png
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	STAGE_IN=$< SLICE_MAP=$(BUILD)/slices/reports/slices.tsv \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

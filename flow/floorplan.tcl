@@ -1,0 +1,179 @@
+# Spume-MSD floorplan
+
+source flow/settings.tcl
+
+# Read the netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design spume_msd
+read_sdc constraints/spume_msd_func.sdc
+source $platform/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Measure the cells with their scan flops
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_equivalents [$master getName]]} {
+        set master [$db findMaster [dict get $scan_equivalents [$master getName]]]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Size a 3:2 die for the target utilization
+# Core = die less the margin on each side, so (aspect * h - 2m) * (h - 2m) = core area.
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set m2 [expr {2 * $core_margin}]
+set a $aspect
+set b [expr {-$m2 * ($aspect + 1)}]
+set c [expr {$m2 * $m2 - $core_area}]
+set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+
+# Snap the core to whole rows and sites
+# Rows and sites count from the die's corner, so the margins are rounded up to that grid.
+foreach lib [$db getLibs] {
+    if {[$lib findSite $site] ne "NULL"} {
+        set site_object [$lib findSite $site]
+    }
+}
+set site_width [expr {[$site_object getWidth] / double($dbu)}]
+set row_height [expr {[$site_object getHeight] / double($dbu)}]
+set margin_x [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
+set sites [expr {int(ceil(($aspect * $die_height - 2 * $margin_x) / $site_width))}]
+set rows [expr {int(ceil(($die_height - 2 * $margin_y) / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+set out [open $reports/outline.rpt w]
+puts $out [format "%-34s %10s %10s %12s" outline die_x_um die_y_um core_um2]
+lassign $planned_die planned_width planned_height
+puts $out [format "%-34s %10.2f %10.2f %12.0f" "planned estimate" $planned_width $planned_height \
+    [expr {($planned_width - $m2) * ($planned_height - $m2)}]]
+puts $out [format "%-34s %10.2f %10.2f %12.0f" "measured at [expr {round($utilization * 100)}]% (used)" \
+    $die_width $die_height [expr {$core_width * $core_height}]]
+puts $out [format "standard cells with scan flops %.0f um2, memories %.0f um2" $cell_area $macro_area]
+close $out
+puts [format "Outline %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Routing tracks
+# The cells' pins sit on a 0.48 by 0.42 grid, which the kit's own tracks miss.
+lassign $track_pitch x_pitch y_pitch
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch $y_pitch
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+lassign $signal_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+
+# Find the memories by master and hierarchy
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+set memories {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $sram_masters} continue
+    if {![regexp {^(u_ebuf|u_lstore)[./]u_ram_([0-9])[./]} [$inst getName] -> unit index]} {
+        error "memory [$inst getName] of $master is in no known unit"
+    }
+    dict set memories $unit$index $inst
+}
+if {[dict size $memories] != 6} {
+    error "found [dict size $memories] memories, not six"
+}
+
+# Snap a coordinate down or up to the site or row grid
+proc snap {value origin pitch direction} {
+    set steps [expr {($value - $origin) / $pitch}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    return [expr {$origin + $steps * $pitch}]
+}
+
+# Place the memory strips
+# The elastic buffer stands at the west edge and the list store at the east edge, each pair
+# with its pins facing the other across a channel.
+set memory_height [expr {[[[dict get $memories u_ebuf0] getMaster] getHeight] / double($dbu)}]
+set ebuf_width [expr {[[[dict get $memories u_ebuf0] getMaster] getWidth] / double($dbu)}]
+set lstore_width [expr {[[[dict get $memories u_lstore0] getMaster] getWidth] / double($dbu)}]
+set lstore_left [snap [expr {$core_right - $lstore_width}] $core_left $site_width down]
+set north_bottom [snap [expr {$core_top - $memory_height}] $core_bottom $row_height down]
+set channel_a [snap [expr {$core_bottom + $memory_height + $channel_height}] $core_bottom $row_height up]
+set channel_b [snap [expr {$north_bottom - $channel_height - $memory_height}] $core_bottom $row_height down]
+set placements [list \
+    u_ebuf0   $core_left   $core_bottom  MX \
+    u_ebuf1   $core_left   $north_bottom R0 \
+    u_lstore0 $lstore_left $core_bottom  MX \
+    u_lstore1 $lstore_left $channel_a    R0 \
+    u_lstore2 $lstore_left $channel_b    MX \
+    u_lstore3 $lstore_left $north_bottom R0]
+set out [open $reports/macros.rpt w]
+puts $out [format "%-30s %-34s %10s %10s %6s" instance master x_um y_um orient]
+foreach {key x y orient} $placements {
+    set inst [dict get $memories $key]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts $out [format "%-30s %-34s %10.2f %10.2f %6s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+close $out
+
+# Keep cells off the memory edges
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pin groups by edge
+# The north and south pins share the middle column between the memory strips.
+set gap_left [expr {$core_left + $ebuf_width}]
+set gap_right $lstore_left
+set gap_middle [expr {($gap_left + $gap_right) / 2}]
+set die_middle [expr {$die_height / 2}]
+proc bus_pins {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set ports [get_ports $pattern]
+        set sorted [lsort -dictionary [lmap port $ports {get_name $port}]]
+        lappend names {*}$sorted
+    }
+    return $names
+}
+set sample_pins [bus_pins {s_axis_tdata* s_axis_tvalid s_axis_tready}]
+set soft_bit_pins [bus_pins {m_axis_tdata* m_axis_tvalid m_axis_tready}]
+set north_pins [bus_pins {core_clk fabric_clk core_rst_n fabric_rst_n s_axil_*}]
+set south_pins [bus_pins {test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $sample_pins -region left:[expr {$die_middle - 90}]-[expr {$die_middle + 90}]
+set_io_pin_constraint -pin_names $sample_pins -group -order
+set_io_pin_constraint -pin_names $soft_bit_pins -region right:[expr {$die_middle - 90}]-[expr {$die_middle + 90}]
+set_io_pin_constraint -pin_names $soft_bit_pins -group -order
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$gap_left + 8}]-[expr {$gap_right - 8}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$gap_middle - 60}]-[expr {$gap_middle + 60}]
+set_io_pin_constraint -pin_names $south_pins -group -order
+lassign $pin_layers horizontal_pin_layer vertical_pin_layer
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 2 -min_distance_in_tracks
+
+report_design_area
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,34 @@
+# Spume-MSD global route
+
+source flow/settings.tcl
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $::env(STAGE_IN)
+read_sdc constraints/spume_msd_func.sdc
+source $platform/setRC.tcl
+set reports $::env(REPORTS)
+
+# Routing resources
+# Metal2 loses most to pin access and Metal3 to the rails' vias, so both keep more spare.
+lassign $signal_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Route
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+
+# Timing on the routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/timing_summary.rpt
+report_tns -digits 3 >> $reports/timing_summary.rpt
+report_worst_slack -min -digits 3 >> $reports/timing_summary.rpt
+report_tns -min -digits 3 >> $reports/timing_summary.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/setup_paths.rpt
+puts [read [open $reports/timing_summary.rpt]]
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
