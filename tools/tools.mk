@@ -12,3 +12,12 @@ run_layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $
 
 # Draw the layout from DEF; the layout tool draws no pictures
 draw_layout = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Prove a layout netlist equal to the RTL: file list, netlist, folder
+prove_equal = tools/equiv.sh $(1) $(2) $(3) $(THREADS)
+
+# Messages of the timer for a constraint that matches nothing
+UNMATCHED_CONSTRAINT := STA-0363|STA-0366|STA-0471|STA-0473|not found
+
+# Sign-off command
+SIGNOFF := signoff
