@@ -26,7 +26,13 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Connect the supplies of the new buffers and ties
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 source flow/timing.tcl
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
+write_verilog [file rootname $::env(STAGE_OUT)].v

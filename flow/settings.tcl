@@ -3,13 +3,21 @@
 # Kit
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Take the LEF views from the flow's platform, which the sign-off reads too.
+# The kit's own technology LEF names via rules (viaTop1Array) that the platform's lacks.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
     lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
+set sram_lefs [lmap master $sram_masters {string cat $platform/lef/$master.lef}]
+set sram_gds [lmap master $sram_masters {string cat $kit/sg13g2_sram/gds/$master.gds}]
+set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set site CoreSite
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
@@ -21,6 +29,10 @@ set core_margin 10.0
 set planned_die {1790.0 1193.0}
 set channel_height 80.22
 set macro_halo 4.0
+set channel_density 30
+set mouth_width 80.0
+set mouth_overhang 40.0
+set mouth_density 50
 set pin_layers {Metal3 Metal2}
 set signal_layers {Metal2 Metal5}
 set track_pitch {0.48 0.42}
@@ -53,3 +65,24 @@ set derot_band_rows 3
 
 # Placement
 set place_density 0.62
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn*}
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
+# No buffer distance is given: at 160 um it stretched the core_clk tree to 24 levels and 2.9 ns.
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set hold_margin 0.08
+
+# Routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode {sg13g2_antennanp A}
+set antenna_margin 10
+set route_setup_limit 0.1
+set route_threads 8
+set route_time_limit 5400
+
+# Finish
+# Decap cells break the kit's Metal1 spacing rule next to some cells, so the rows get plain fill only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

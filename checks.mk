@@ -1,0 +1,33 @@
+# Spume-MSD checks that CI runs
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CHECKS := $(BUILD)/checks
+
+.PHONY: ci bench-signoff check-constraints equiv early
+
+# Bench, lock, design description and mutants
+bench-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CHECKS)/function
+
+# Fail on a gap in the constraints of either mode, or one that matches nothing
+check-constraints: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(CHECKS)
+	@for mode in func shift; do \
+	  STAGE_IN=$< MODE=$$mode REPORT=$(CHECKS)/check_setup_$$mode.rpt \
+	    $(call run_layout,scripts/check_constraints.tcl,$(CHECKS)/constraints_$$mode.log) || exit 1; \
+	  if grep -E '$(UNMATCHED_CONSTRAINT)' $(CHECKS)/constraints_$$mode.log; then \
+	    echo "check_constraints: FAIL, a constraint of mode $$mode matches nothing"; exit 1; \
+	  fi; \
+	done
+
+# Prove the placed netlist equal to the RTL
+equiv: $(BUILD)/place/$(DESIGN).odb
+	$(call prove_equal,$(RTL_LIST),$(BUILD)/place/$(DESIGN).v,$(CHECKS)/equiv)
+
+# Constraints and taps of the placed design in every mode and corner
+early: $(BUILD)/place/$(DESIGN).odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(CHECKS)/early
+
+# Everything CI runs, in order of cost
+ci: bench-signoff place check-constraints check-floorplan equiv early
+	@echo "ci: all checks passed"
