@@ -7,7 +7,7 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from msd_channel import Channel, Stream  # noqa: E402
+from msd_channel import Channel, Stream, pilot_chips, sample_word  # noqa: E402
 from msd_model import (CAPABILITY, COMMIT, EMPTY, INIT_RADIUS, LLR_SCALE,  # noqa: E402
                        LOOP_GAIN, MSAT, OKAY, PILOT_SPACING, RING_RATIO, SLVERR, STATUS,
                        Detector, build_tables, fits, llr_word, prestage, read_hex,
@@ -144,6 +144,23 @@ class Case:
         self.pilots(32, frame=frame)
         self.data(data)
 
+    def channel(self, seed, **channel):
+        """Send the following samples through another channel."""
+        self.stream.channel = Channel(seed, **channel)
+
+    def values(self, values, pilot=False, frame=False):
+        """Samples at the given complex values, outside any channel."""
+        for n, value in enumerate(values):
+            self.stream.words.append(sample_word(value, pilot, frame and n == 0))
+            self.stream.own.append(None)
+            self.stream.co.append(None)
+        self._send()
+
+    def gain_pilots(self, own_gain, co_gain, frame=False):
+        """A pilot block that carries exactly the given own and co-beam gains."""
+        chips = [pilot_chips(k) for k in range(32)]
+        self.values([c1 * own_gain + c2 * co_gain for c1, c2 in chips], pilot=True, frame=frame)
+
     # Registers
 
     def write(self, address, value, strobe=None, response=OKAY):
@@ -253,7 +270,9 @@ class Case:
 
     def summary(self):
         words = self.detector.words_expected
-        errors, bits = self.stream.bit_errors(self.detector.expect)
+        sent = [entry for entry in self.detector.expect
+                if entry[0] != "word" or self.stream.own[entry[2]] is not None]
+        errors, bits = self.stream.bit_errors(sent)
         empty = sum(1 for kind, word, _ in self.detector.expect
                     if kind == "word" and (word >> 25) & 1)
         cycles = [len(s.result.cycles) for s in self.detector.symbols]
@@ -320,7 +339,108 @@ def case_random2(lanes):
         return build_random("random2", lanes, radius, seed=303, blocks_per_frame=3, frames=2,
                             spacing=200, scale=2, loop_gain=0x0E01, ring_ratio=1400,
                             co_level_db=-2.5)
-    return builder(lanes, bound_quantile(builder, lanes, 6, 0.4))
+    case = builder(lanes, bound_quantile(builder, lanes, 6, 0.4))
+    add_fine_scales(case)
+    add_phase_sweep(case)
+    add_extremes(case)
+    return case
+
+
+def add_fine_scales(case):
+    # Close the epoch of the last block with data
+    case.data(200)
+
+    case.note("faint stream at LLR scale 1.0, so that single metric units reach the soft bits")
+    case.configure({LOOP_GAIN: TRACKING, LLR_SCALE: 64})
+    case.channel(3131, snr_db=16.0, co_level_db=-3.0, amplitude=100.0)
+    case.block(200, frame=True)
+    case.block(200)
+
+    case.note("weak stream at the smallest scale, where few soft bits saturate")
+    case.configure({LLR_SCALE: 1})
+    case.channel(3232, snr_db=16.0, co_level_db=-3.0, amplitude=500.0)
+    case.block(200, frame=True)
+    case.block(200)
+
+    # Scale 0 turns every soft bit into a presence test of its two classes
+    case.note("LLR scale 0 with a finite radius")
+    case.configure({LLR_SCALE: 0, INIT_RADIUS: 2000})
+    case.channel(3333, snr_db=18.0, co_level_db=-3.0)
+    case.block(200, frame=True)
+    case.block(200)
+
+
+def add_phase_sweep(case):
+    case.note("frequency offset of 1/1000 turn a sample, so the NCO phase crosses every index")
+    case.configure({LOOP_GAIN: 0x0901, LLR_SCALE: 4, INIT_RADIUS: MSAT})
+    case.channel(3434, snr_db=22.0, co_level_db=-3.0, frequency=1e-3)
+    first = case.detector.sample_count
+    for block in range(10):
+        case.block(200, frame=block == 0)
+    indices = {sample.index for sample in case.detector.samples[first:]}
+    assert len(indices) == 512, f"phase sweep reaches {len(indices)} of 512 indices"
+
+    # Zero gain shifts let each block's error act at full size on the frequency
+    case.note("loop gains kp 0 and ki 0 drive the NCO frequency into saturation")
+    case.configure({LOOP_GAIN: 0x0000})
+    limits = {(1 << 23) - 1, -(1 << 23)}
+    for block in range(16):
+        case.block(200, frame=block == 0)
+        if case.detector.blocks[-1].f_new in limits:
+            break
+    else:
+        raise AssertionError("frequency does not saturate within 16 blocks")
+
+
+def lane_errors(symbol):
+    """Lane index and error components of every issued node of a symbol."""
+    y, t_own, t_co = symbol.y, symbol.t_own, symbol.t_co
+    for cycle in symbol.result.cycles:
+        residual = (y[0] - t_co[cycle.b][0], y[1] - t_co[cycle.b][1])
+        for lane, pair in enumerate(cycle.pairs):
+            point = t_own[pair >> 4]
+            yield lane, residual[0] - point[0], residual[1] - point[1]
+
+
+def add_extremes(case):
+    """Full-scale pilots build the largest tables, and samples on the edges of the
+    input range then give lane errors of 4096 and more and saturated distances."""
+    case.drain()
+    case.note("full-scale pilots and samples on the edges of the input range")
+    case.configure({LOOP_GAIN: 0x0F0F, RING_RATIO: 3000, PILOT_SPACING: 256,
+                    INIT_RADIUS: MSAT, LLR_SCALE: 4})
+    case.core_reset()
+    first = len(case.detector.symbols)
+
+    steps = range(-2048, 2048, 64)
+    edges = ([complex(i, 2047) for i in steps] + [complex(i, -2048) for i in steps]
+             + [complex(-2048, q) for q in steps] + [complex(2047, q) for q in steps])
+
+    # Keep the own gain real and positive, so that the loop sees no phase error
+    case.values([0])
+    case.note("own beam about 51 dB under a full-scale co-beam")
+    case.gain_pilots(complex(8, 0), complex(-2039, -2047), frame=True)
+    case.values(edges)
+    case.note("strong own and co-beam gains")
+    case.gain_pilots(complex(1536, 0), complex(-511, -2047))
+    case.values(edges)
+    case.gain_pilots(complex(1536, 0), complex(-511, -2047))
+
+    # Check that every lane overflows in I alone and in Q alone
+    symbols = case.detector.symbols[first:]
+    errors = [error for symbol in symbols for error in lane_errors(symbol)]
+    for lane in range(case.lanes):
+        assert any(k == lane and abs(i) >= 4096 > abs(q) for k, i, q in errors), lane
+        assert any(k == lane and abs(q) >= 4096 > abs(i) for k, i, q in errors), lane
+    assert any(i * i + q * q + 32 >= 1 << 24 for _, i, q in errors), "no lane square above MSAT"
+    # Check the saturated distances of the pre-stage
+    far = 0
+    for symbol in symbols:
+        for t_co in symbol.t_co:
+            for t_own in symbol.t_own:
+                far += (abs(symbol.y[0] - t_co[0] - t_own[0])
+                        + abs(symbol.y[1] - t_co[1] - t_own[1]) >= 8192)
+    assert far, "no pre-stage distance of 8192 or more"
 
 
 def case_short_symbols(lanes):
@@ -720,6 +840,17 @@ def case_pilot_faults(lanes):
     case.pilots(31)
     case.data(2)
     case.read(STATUS)
+    case.pilots(32)
+
+    # An odd gap leaves a half word at the block end, and a gap of one makes
+    # an epoch of a single padded word
+    case.note("odd gaps between blocks, down to a single data sample")
+    for number, gap in enumerate((1, 1, 1, 3, 1, 5, 2, 1, 127, 1, 1, 4, 1)):
+        case.data(gap)
+        case.pilots(32, frame=number % 4 == 1)
+    case.read(STATUS)
+    clear()
+    case.data(255)
     case.pilots(32)
     return case
 
