@@ -451,7 +451,7 @@ Latency and rate budgets
 ============================================  ========  ===================
 Path                                          Budget    Plan
 ============================================  ========  ===================
-last pilot at the port to the new phase       11        10 cycles
+last pilot at the port to the new phase       11        11 cycles
 at the derotator
 insertion of two candidates and radius        1         1 cycle
 update
@@ -465,8 +465,11 @@ list store, one pair                          1 a cycle 8 of 16 cycles
 ============================================  ========  ===================
 
 The phase path is: input register 1, derotator 2, correlator 1, phase
-detector 3, loop gain 1, NCO update 1, phasor table into the coefficient
-register 1.
+detector 4, loop gain 1, NCO update 1, phasor table into the coefficient
+register 1. The phase detector was planned in three stages of four CORDIC
+steps, but four chained 20-bit additions missed the clock at placement by
+0.23 ns, so it takes four stages of three steps and the path uses the whole
+budget. The testbench of the front end measures it on every block.
 
 At six lanes the worst case is one symbol every 8 cycles, 17.5 Msym/s at
 140 MHz.

@@ -15,7 +15,7 @@ module msd_prestage (
   // Tables of the sets that the stages read
   output logic              co_set,
   input  logic [15:0][25:0] co_entries,
-  output logic              own_set,
+  output logic [3:0]        own_set,
   input  logic [15:0][25:0] own_entries,
   output logic              limit_set,
   input  logic [12:0]       limit,
@@ -53,8 +53,9 @@ module msd_prestage (
   logic              residual_valid;
   logic [1:0]        residual_group;
   logic              residual_set;
-  logic [3:0][13:0]  residual_i;
-  logic [3:0][13:0]  residual_q;
+  logic [3:0]        own_select;
+  logic [1:0][3:0][13:0] residual_i;
+  logic [1:0][3:0][13:0] residual_q;
   logic              residual_clock;
 
   logic              pair_valid;
@@ -67,9 +68,25 @@ module msd_prestage (
   logic              node_valid;
   logic [1:0]        node_group;
   logic              node_set;
+  logic [3:0][1:0][12:0] node_half_distance;
+  logic [3:0][1:0][3:0]  node_half_slice;
   logic [3:0][12:0]  node_distance;
   logic [3:0][3:0]   node_slice;
   logic              node_clock;
+
+  logic              rank_valid;
+  logic [1:0]        rank_group;
+  logic              rank_set;
+  logic [2:0]        rank_below;
+  logic [11:0][3:0]  rank_first;
+  logic [5:0]        rank_within;
+  logic [3:0][3:0]   rank_slice;
+  logic              rank_clock;
+
+  logic [23:0]       sorted_sample;
+  logic              sorted_set;
+  logic              sorted_frame;
+  logic              sorted_clock;
 
   logic              sort_write;
   logic              sort_full;
@@ -77,11 +94,12 @@ module msd_prestage (
   logic [15:0][3:0]  sort_rank;
   wire  [15:0][3:0]  sort_slice;
   logic [4:0]        sort_count;
+  logic [2:0]        sort_kept_clock;
   logic [3:0]        sort_group_clock;
   logic              sort_rank_clock;
 
   // Freeze the stages while a finished symbol waits and the next would overwrite it
-  assign stall = sort_full & ~result_take & node_valid;
+  assign stall = sort_full & ~result_take & rank_valid;
   assign advance = ~stall;
 
   // Take a symbol
@@ -113,7 +131,7 @@ module msd_prestage (
     symbol_frame <= start_frame;
   end
 
-  // Hold the sample for the issue controller once the last group has left
+  // Keep the sample once the last group has left
   msd_clock_gate u_held_gate (
     .clk         (core_clk),
     .enable      (advance & symbol_valid & (symbol_group == 2'd3)),
@@ -145,36 +163,53 @@ module msd_prestage (
     end
   end
 
+  // Keep a copy of each residual for each half of the own points, which
+  // halves the fanout of every register bit.
   always_ff @(posedge residual_clock) begin
     residual_group <= symbol_group;
     residual_set <= symbol_set;
-    for (int j = 0; j < 4; j++) begin
-      residual_i[j] <= 14'(signed'(symbol_sample[11:0])) - 14'(signed'(co_entries[{symbol_group, 2'(j)}][12:0]));
-      residual_q[j] <= 14'(signed'(symbol_sample[23:12])) - 14'(signed'(co_entries[{symbol_group, 2'(j)}][25:13]));
+    own_select <= {4{symbol_set}};
+    for (int h = 0; h < 2; h++) begin
+      for (int j = 0; j < 4; j++) begin
+        residual_i[h][j] <= 14'(signed'(symbol_sample[11:0])) - 14'(signed'(co_entries[{symbol_group, 2'(j)}][12:0]));
+        residual_q[h][j] <= 14'(signed'(symbol_sample[23:12])) - 14'(signed'(co_entries[{symbol_group, 2'(j)}][25:13]));
+      end
     end
   end
+
+  // Read the own table with four copies of the set select
+  // Each copy drives the multiplexers of four own entries, because a single
+  // register would drive 416 of them.
+  assign own_set = own_select;
 
   // Measure the sixteen own points and keep the nearer of each pair
   // Distances saturate at 8191, because a node at 5793 or more has a bound
   // above MSAT and is never issued, so neither its order nor its slice matters.
-  assign own_set = residual_set;
-
   logic [3:0][15:0][12:0] distance;
+  logic [3:0][15:0][13:0] raw_distance;
+  logic [3:0][15:0]       capped;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       for (int a = 0; a < 16; a++) begin
         logic signed [14:0] delta_i;
         logic signed [14:0] delta_q;
-        logic [14:0]        flip_i;
-        logic [14:0]        flip_q;
-        logic [15:0]        sum;
-        delta_i = 15'(signed'(residual_i[j])) - 15'(signed'(own_entries[a][12:0]));
-        delta_q = 15'(signed'(residual_q[j])) - 15'(signed'(own_entries[a][25:13]));
-        flip_i = delta_i ^ {15{delta_i[14]}};
-        flip_q = delta_q ^ {15{delta_q[14]}};
-        sum = 16'(flip_i) + 16'(flip_q) + 16'(delta_i[14]) + 16'(delta_q[14]);
-        distance[j][a] = (|sum[15:13]) ? DISTANCE_MAX : sum[12:0];
+        logic               outside;
+        logic [12:0]        flip_i;
+        logic [12:0]        flip_q;
+        logic [13:0]        sum;
+        delta_i = 15'(signed'(residual_i[a / 8][j])) - 15'(signed'(own_entries[a][12:0]));
+        delta_q = 15'(signed'(residual_q[a / 8][j])) - 15'(signed'(own_entries[a][25:13]));
+
+        // Saturate a difference beyond 8191 on its own, so that the sum needs only 14 bits
+        outside = (delta_i < -15'sd8191) | (delta_i > 15'sd8191)
+                | (delta_q < -15'sd8191) | (delta_q > 15'sd8191);
+        flip_i = delta_i[12:0] ^ {13{delta_i[14]}};
+        flip_q = delta_q[12:0] ^ {13{delta_q[14]}};
+        sum = 14'(flip_i) + 14'(flip_q) + 14'(delta_i[14]) + 14'(delta_q[14]);
+        distance[j][a] = (outside | sum[13]) ? DISTANCE_MAX : sum[12:0];
+        raw_distance[j][a] = sum | {14{outside}};
+        capped[j][a] = outside | sum[13] | (&sum[12:0]);
       end
     end
   end
@@ -195,12 +230,14 @@ module msd_prestage (
   end
 
   // Keep the lower own index on a tie
+  // The test compares the sums before saturation, so that it does not wait
+  // for it. A sum that saturates to 8191 never goes first.
   always_ff @(posedge pair_clock) begin
     pair_group <= residual_group;
     pair_set <= residual_set;
     for (int j = 0; j < 4; j++) begin
       for (int p = 0; p < 8; p++) begin
-        if (distance[j][2 * p + 1] < distance[j][2 * p]) begin
+        if ((raw_distance[j][2 * p + 1] < raw_distance[j][2 * p]) & ~capped[j][2 * p + 1]) begin
           pair_distance[j][p] <= distance[j][2 * p + 1];
           pair_index[j][p] <= 1'b1;
         end else begin
@@ -211,7 +248,7 @@ module msd_prestage (
     end
   end
 
-  // Reduce the pairs to the slice and its distance
+  // Reduce the pairs to the nearest of each half
   msd_clock_gate u_node_gate (
     .clk         (core_clk),
     .enable      (advance & pair_valid),
@@ -237,7 +274,7 @@ module msd_prestage (
         level_distance[p] = pair_distance[j][p];
         level_slice[p] = {3'(p), pair_index[j][p]};
       end
-      for (int width = 4; width >= 1; width = width / 2) begin
+      for (int width = 4; width >= 2; width = width / 2) begin
         for (int p = 0; p < width; p++) begin
           if (level_distance[2 * p + 1] < level_distance[2 * p]) begin
             level_distance[p] = level_distance[2 * p + 1];
@@ -248,8 +285,21 @@ module msd_prestage (
           end
         end
       end
-      node_distance[j] <= level_distance[0];
-      node_slice[j] <= level_slice[0];
+      node_half_distance[j] <= level_distance[1:0];
+      node_half_slice[j] <= level_slice[1:0];
+    end
+  end
+
+  // Take the nearer half, the lower on a tie
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (node_half_distance[j][1] < node_half_distance[j][0]) begin
+        node_distance[j] = node_half_distance[j][1];
+        node_slice[j] = node_half_slice[j][1];
+      end else begin
+        node_distance[j] = node_half_distance[j][0];
+        node_slice[j] = node_half_slice[j][0];
+      end
     end
   end
 
@@ -266,75 +316,139 @@ module msd_prestage (
     below_count = 3'(below[0]) + 3'(below[1]) + 3'(below[2]) + 3'(below[3]);
   end
 
-  // Rank the new group against the earlier groups and among itself
+  // Compare the new group with the earlier groups and within itself
   // An earlier node goes first on equal distance, so it compares with <=.
-  logic [11:0] earlier;
+  logic [11:0]      earlier;
   logic [11:0][3:0] earlier_first;
-  logic [3:0][3:0] new_rank;
-  logic [11:0][2:0] rank_step;
+  logic [5:0]       within_first;
 
   always_comb begin
     for (int s = 0; s < 12; s++) begin
       earlier[s] = (s / 4) < int'(node_group);
       for (int j = 0; j < 4; j++) begin
-        earlier_first[s][j] = sort_distance[s] <= node_distance[j];
+        earlier_first[s][j] = earlier[s] & (sort_distance[s] <= node_distance[j]);
       end
+    end
+
+    // Pair (k, j) with k < j sits at bit j * (j - 1) / 2 + k
+    for (int j = 1; j < 4; j++) begin
+      for (int k = 0; k < j; k++) begin
+        within_first[j * (j - 1) / 2 + k] = node_distance[k] <= node_distance[j];
+      end
+    end
+  end
+
+  // Register the comparisons
+  msd_clock_gate u_rank_gate (
+    .clk         (core_clk),
+    .enable      (advance & node_valid),
+    .test_enable (scan_en),
+    .gated_clk   (rank_clock)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_s) begin
+      rank_valid <= 1'b0;
+    end else if (advance) begin
+      rank_valid <= node_valid;
+    end
+  end
+
+  always_ff @(posedge rank_clock) begin
+    rank_group <= node_group;
+    rank_set <= node_set;
+    rank_below <= below_count;
+    rank_first <= earlier_first;
+    rank_within <= within_first;
+    rank_slice <= node_slice;
+  end
+
+  // Keep the distances of the first three groups for the groups after them
+  // They are written as the group is compared, so that the next group sees them.
+  for (genvar g = 0; g < 3; g++) begin : g_sort_kept
+    logic [3:0][12:0] kept;
+
+    msd_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (advance & node_valid & (node_group == 2'(g))),
+      .test_enable (scan_en),
+      .gated_clk   (sort_kept_clock[g])
+    );
+
+    always_ff @(posedge sort_kept_clock[g]) begin
+      kept <= node_distance;
+    end
+
+    assign sort_distance[4 * g +: 4] = kept;
+  end
+
+  // Hold the sample for the issue controller once the last group is compared
+  msd_clock_gate u_sorted_gate (
+    .clk         (core_clk),
+    .enable      (advance & node_valid & (node_group == 2'd3)),
+    .test_enable (scan_en),
+    .gated_clk   (sorted_clock)
+  );
+
+  always_ff @(posedge sorted_clock) begin
+    sorted_sample <= held_sample;
+    sorted_set <= held_set;
+    sorted_frame <= held_frame;
+  end
+
+  // Sum the comparisons into ranks
+  logic [11:0]      ranked;
+  logic [3:0][3:0]  new_rank;
+  logic [11:0][2:0] rank_step;
+
+  always_comb begin
+    for (int s = 0; s < 12; s++) begin
+      ranked[s] = (s / 4) < int'(rank_group);
     end
 
     for (int j = 0; j < 4; j++) begin
       logic [3:0] count;
       count = 4'd0;
       for (int s = 0; s < 12; s++) begin
-        count = count + 4'(earlier[s] & earlier_first[s][j]);
+        count = count + 4'(rank_first[s][j]);
       end
       for (int k = 0; k < 4; k++) begin
         if (k < j) begin
-          count = count + 4'(node_distance[k] <= node_distance[j]);
+          count = count + 4'(rank_within[j * (j - 1) / 2 + k]);
         end else if (k > j) begin
-          count = count + 4'(node_distance[k] < node_distance[j]);
+          count = count + 4'(!rank_within[k * (k - 1) / 2 + j]);
         end
       end
       new_rank[j] = count;
     end
 
     for (int s = 0; s < 12; s++) begin
-      rank_step[s] = 3'(~earlier_first[s][0]) + 3'(~earlier_first[s][1])
-                   + 3'(~earlier_first[s][2]) + 3'(~earlier_first[s][3]);
+      rank_step[s] = 3'(!rank_first[s][0]) + 3'(!rank_first[s][1])
+                   + 3'(!rank_first[s][2]) + 3'(!rank_first[s][3]);
     end
   end
 
   // Write the group into the sort registers
-  assign sort_write = advance & node_valid;
+  assign sort_write = advance & rank_valid;
 
   for (genvar g = 0; g < 4; g++) begin : g_sort_group
     logic [3:0][3:0] slice;
 
     msd_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (sort_write & (node_group == 2'(g))),
+      .enable      (sort_write & (rank_group == 2'(g))),
       .test_enable (scan_en),
       .gated_clk   (sort_group_clock[g])
     );
 
     always_ff @(posedge sort_group_clock[g]) begin
-      slice <= node_slice;
+      slice <= rank_slice;
     end
 
     assign sort_slice[4 * g +: 4] = slice;
-
-    // The last group is ranked as it arrives and needs no copy
-    if (g < 3) begin : g_distance
-      logic [3:0][12:0] kept;
-
-      always_ff @(posedge sort_group_clock[g]) begin
-        kept <= node_distance;
-      end
-
-      assign sort_distance[4 * g +: 4] = kept;
-    end
   end
 
-  msd_clock_gate u_rank_gate (
+  msd_clock_gate u_sort_gate (
     .clk         (core_clk),
     .enable      (sort_write),
     .test_enable (scan_en),
@@ -343,9 +457,9 @@ module msd_prestage (
 
   always_ff @(posedge sort_rank_clock) begin
     for (int s = 0; s < 16; s++) begin
-      if ((s / 4) == int'(node_group)) begin
+      if ((s / 4) == int'(rank_group)) begin
         sort_rank[s] <= new_rank[s % 4];
-      end else if (s < 12 && earlier[s]) begin
+      end else if (s < 12 && ranked[s]) begin
         sort_rank[s] <= sort_rank[s] + 4'(rank_step[s]);
       end
     end
@@ -358,9 +472,9 @@ module msd_prestage (
       sort_full <= 1'b0;
     end else begin
       if (sort_write) begin
-        sort_count <= ((node_group == 2'd0) ? 5'd0 : sort_count) + 5'(below_count);
+        sort_count <= ((rank_group == 2'd0) ? 5'd0 : sort_count) + 5'(rank_below);
       end
-      if (sort_write & (node_group == 2'd3)) begin
+      if (sort_write & (rank_group == 2'd3)) begin
         sort_full <= 1'b1;
       end else if (result_take) begin
         sort_full <= 1'b0;
@@ -373,9 +487,9 @@ module msd_prestage (
   assign result_rank = sort_rank;
   assign result_slice = sort_slice;
   assign result_count = sort_count;
-  assign result_sample = held_sample;
-  assign result_set = held_set;
-  assign result_frame = held_frame;
+  assign result_sample = sorted_sample;
+  assign result_set = sorted_set;
+  assign result_frame = sorted_frame;
 
   // Report the table sets still read here
   always_comb begin
@@ -384,7 +498,8 @@ module msd_prestage (
                     | (residual_valid & (residual_set == 1'(s)))
                     | (pair_valid & (pair_set == 1'(s)))
                     | (node_valid & (node_set == 1'(s)))
-                    | (sort_full & (held_set == 1'(s)));
+                    | (rank_valid & (rank_set == 1'(s)))
+                    | (sort_full & (sorted_set == 1'(s)));
     end
   end
 

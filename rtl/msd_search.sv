@@ -86,7 +86,8 @@ module msd_search #(
   logic              prestage_accept;
 
   logic              prestage_co_set;
-  logic              prestage_own_set;
+  logic [3:0]        prestage_own_set;
+  logic [15:0][25:0] prestage_own_entries;
   logic              prestage_limit_set;
   logic              result_valid;
   logic              result_take;
@@ -111,7 +112,7 @@ module msd_search #(
   logic              issue_node;
   logic [3:0]        result_capped;
 
-  logic [15:0]       order_match;
+  logic [15:0]       issue_match;
   logic [3:0]        order_co_index;
   logic [3:0]        order_slice;
   logic [25:0]       order_co_entry;
@@ -126,7 +127,7 @@ module msd_search #(
   logic [3:0]        dispatch_slice;
   logic [13:0]       dispatch_residual_i;
   logic [13:0]       dispatch_residual_q;
-  logic [LANES-1:0][3:0] dispatch_own_index;
+  logic [LANES-1:0][25:0] dispatch_own_entry;
 
   logic              error_valid;
   logic              error_first;
@@ -137,6 +138,15 @@ module msd_search #(
   logic [3:0]        error_co_index;
   logic [3:0]        error_slice;
 
+  logic              sum_valid;
+  logic              sum_first;
+  logic              sum_last;
+  logic              sum_issued;
+  logic              sum_set;
+  logic              sum_frame;
+  logic [3:0]        sum_co_index;
+  logic [3:0]        sum_slice;
+
   logic              metric_valid;
   logic              metric_first;
   logic              metric_last;
@@ -146,8 +156,9 @@ module msd_search #(
   logic [3:0]        metric_co_index;
   logic [3:0]        metric_slice;
 
-  logic [15:0][25:0]      lane_table;
-  logic [LANES-1:0][25:0] lane_entry;
+  logic [LANES-1:0][18:0] lane_sum;
+  logic [LANES-1:0]       lane_full;
+  logic [LANES*(LANES-1)/2-1:0] lane_ahead;
   logic [LANES-1:0][17:0] lane_metric;
   logic [LANES-1:0][7:0]  lane_pair;
 
@@ -247,11 +258,13 @@ module msd_search #(
                        | (issue_valid & ~issue_set)
                        | (dispatch_valid & ~dispatch_set)
                        | (error_valid & ~error_set)
+                       | (sum_valid & ~sum_set)
                        | (metric_valid & ~metric_set);
   assign set_in_use[1] = prestage_in_use[1]
                        | (issue_valid & issue_set)
                        | (dispatch_valid & dispatch_set)
                        | (error_valid & error_set)
+                       | (sum_valid & sum_set)
                        | (metric_valid & metric_set);
 
   always_ff @(posedge core_clk) begin
@@ -315,7 +328,7 @@ module msd_search #(
     .co_set        (prestage_co_set),
     .co_entries    (co_table[prestage_co_set]),
     .own_set       (prestage_own_set),
-    .own_entries   (own_table[prestage_own_set]),
+    .own_entries   (prestage_own_entries),
     .limit_set     (prestage_limit_set),
     .limit         (set_limit[prestage_limit_set]),
     .result_valid  (result_valid),
@@ -328,6 +341,11 @@ module msd_search #(
     .result_frame  (result_frame),
     .set_in_use    (prestage_in_use)
   );
+
+  // Select the pre-stage's own table, four entries for each copy of the select
+  for (genvar a = 0; a < 16; a++) begin : g_prestage_own
+    assign prestage_own_entries[a] = own_table[prestage_own_set[a / 4]][a];
+  end
 
   // Load the next symbol when the current one ends
   assign issue_end = issue_valid & (issue_cycle == issue_final);
@@ -367,7 +385,20 @@ module msd_search #(
     issue_frame <= result_frame;
   end
 
-  // Pick the co-beam node of this cycle by its rank
+  // Mark the node of each issue cycle a cycle ahead
+  // Bit b is set where rank b equals the issue cycle. It is only read while a
+  // symbol issues, so it needs no enable.
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < 16; b++) begin
+      if (result_take) begin
+        issue_match[b] <= result_rank[b] == 4'd0;
+      end else begin
+        issue_match[b] <= issue_rank[b] == issue_cycle + 4'd1;
+      end
+    end
+  end
+
+  // Pick the co-beam node of this cycle
   assign issue_node = issue_valid & (issue_cycle < issue_count);
 
   always_comb begin
@@ -375,10 +406,9 @@ module msd_search #(
     order_slice = 4'd0;
     order_co_entry = 26'd0;
     for (int b = 0; b < 16; b++) begin
-      order_match[b] = issue_rank[b] == issue_cycle;
-      order_co_index = order_co_index | ({4{order_match[b]}} & 4'(b));
-      order_slice = order_slice | ({4{order_match[b]}} & issue_slice[b]);
-      order_co_entry = order_co_entry | ({26{order_match[b]}} & co_table[issue_set][b]);
+      order_co_index = order_co_index | ({4{issue_match[b]}} & 4'(b));
+      order_slice = order_slice | ({4{issue_match[b]}} & issue_slice[b]);
+      order_co_entry = order_co_entry | ({26{issue_match[b]}} & co_table[issue_set][b]);
     end
   end
 
@@ -406,22 +436,25 @@ module msd_search #(
     dispatch_slice <= order_slice;
     dispatch_residual_i <= 14'(signed'(issue_sample[11:0])) - 14'(signed'(order_co_entry[12:0]));
     dispatch_residual_q <= 14'(signed'(issue_sample[23:12])) - 14'(signed'(order_co_entry[25:13]));
+  end
+
+  // Read each lane's own point beside the table
+  // The entry is registered here, so that the lane's first stage starts from
+  // the selected entry instead of the table multiplexer.
+  always_ff @(posedge core_clk) begin
     for (int j = 0; j < LANES; j++) begin
-      dispatch_own_index[j] <= NEIGHBOUR[order_slice][j];
+      dispatch_own_entry[j] <= own_table[issue_set][NEIGHBOUR[order_slice][j]];
     end
   end
 
-  // Lanes, each fed by its own-table multiplexer
-  assign lane_table = own_table[dispatch_set];
-
+  // Lanes
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    assign lane_entry[j] = lane_table[dispatch_own_index[j]];
-
     msd_lane u_lane (
       .core_clk   (core_clk),
       .residual_i (dispatch_residual_i),
       .residual_q (dispatch_residual_q),
-      .own_entry  (lane_entry[j]),
+      .own_entry  (dispatch_own_entry[j]),
+      .sum        (lane_sum[j]),
       .metric     (lane_metric[j])
     );
   end
@@ -435,6 +468,12 @@ module msd_search #(
       error_issued <= 1'b0;
       error_set <= 1'b0;
       error_frame <= 1'b0;
+      sum_valid <= 1'b0;
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
+      sum_issued <= 1'b0;
+      sum_set <= 1'b0;
+      sum_frame <= 1'b0;
       metric_valid <= 1'b0;
       metric_first <= 1'b0;
       metric_last <= 1'b0;
@@ -448,23 +487,49 @@ module msd_search #(
       error_issued <= dispatch_issued;
       error_set <= dispatch_set;
       error_frame <= dispatch_frame;
-      metric_valid <= error_valid;
-      metric_first <= error_first;
-      metric_last <= error_last;
-      metric_issued <= error_issued;
-      metric_set <= error_set;
-      metric_frame <= error_frame;
+      sum_valid <= error_valid;
+      sum_first <= error_first;
+      sum_last <= error_last;
+      sum_issued <= error_issued;
+      sum_set <= error_set;
+      sum_frame <= error_frame;
+      metric_valid <= sum_valid;
+      metric_first <= sum_first;
+      metric_last <= sum_last;
+      metric_issued <= sum_issued;
+      metric_set <= sum_set;
+      metric_frame <= sum_frame;
     end
   end
 
   always_ff @(posedge core_clk) begin
     error_co_index <= dispatch_co_index;
     error_slice <= dispatch_slice;
-    metric_co_index <= error_co_index;
-    metric_slice <= error_slice;
+    sum_co_index <= error_co_index;
+    sum_slice <= error_slice;
+    metric_co_index <= sum_co_index;
+    metric_slice <= sum_slice;
   end
 
-  // Select the best two, the lower lane first on a tie
+  // Order the lanes a cycle ahead from their sums, the lower lane first on a tie
+  // A sum with bit 18 set or bits 17:0 all ones becomes MSAT, so it is taken
+  // as MSAT here. Pair (k, j) with k < j sits at bit j * (j - 1) / 2 + k and
+  // is set where lane k goes first.
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      lane_full[j] = lane_sum[j][18] | (&lane_sum[j][17:0]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int j = 1; j < LANES; j++) begin
+      for (int k = 0; k < j; k++) begin
+        lane_ahead[j * (j - 1) / 2 + k] <= (lane_sum[k] <= lane_sum[j]) | lane_full[j];
+      end
+    end
+  end
+
+  // Select the best two
   always_comb begin
     logic [LANES-1:0][LANES-1:0] beaten;
     logic [LANES-1:0][2:0]       losses;
@@ -476,9 +541,9 @@ module msd_search #(
     for (int j = 0; j < LANES; j++) begin
       for (int k = 0; k < LANES; k++) begin
         if (k < j) begin
-          beaten[j][k] = lane_metric[k] <= lane_metric[j];
+          beaten[j][k] = lane_ahead[j * (j - 1) / 2 + k];
         end else if (k > j) begin
-          beaten[j][k] = lane_metric[k] < lane_metric[j];
+          beaten[j][k] = !lane_ahead[k * (k - 1) / 2 + j];
         end else begin
           beaten[j][k] = 1'b0;
         end

@@ -47,24 +47,32 @@ module msd_track (
   vector_t      second_x;
   vector_t      second_y;
   logic [15:0]  second_z;
-  // The last stage keeps only the angle
-  /* verilator lint_off UNUSEDSIGNAL */
   vector_t      third_x;
   vector_t      third_y;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]  third_z;
+  // The last stage keeps only the angle
+  /* verilator lint_off UNUSEDSIGNAL */
+  vector_t      fourth_x;
+  vector_t      fourth_y;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]  fourth_z;
   vector_t      stage1_x;
   vector_t      stage1_y;
   logic [15:0]  stage1_z;
   vector_t      stage2_x;
   vector_t      stage2_y;
   logic [15:0]  stage2_z;
+  vector_t      stage3_x;
+  vector_t      stage3_y;
+  logic [15:0]  stage3_z;
   logic [15:0]  phase_error;
   logic         stage1_valid;
   logic         stage2_valid;
+  logic         stage3_valid;
   logic         error_valid;
   logic         stage1_clk;
   logic         stage2_clk;
+  logic         stage3_clk;
   logic         error_clk;
 
   logic [23:0]  error_scaled;
@@ -161,9 +169,9 @@ module msd_track (
     end
   end
 
-  // Run steps 0 to 2 after the half-plane flip
+  // Run steps 0 and 1 after the half-plane flip
   always_comb begin
-    cordic_steps(start_x, start_y, start_z, 0, 2, first_x, first_y, first_z);
+    cordic_steps(start_x, start_y, start_z, 0, 1, first_x, first_y, first_z);
   end
 
   msd_clock_gate u_stage1_gate (
@@ -179,9 +187,9 @@ module msd_track (
     stage1_z <= first_z;
   end
 
-  // Run steps 3 to 6
+  // Run steps 2 to 4
   always_comb begin
-    cordic_steps(stage1_x, stage1_y, stage1_z, 3, 6, second_x, second_y, second_z);
+    cordic_steps(stage1_x, stage1_y, stage1_z, 2, 4, second_x, second_y, second_z);
   end
 
   msd_clock_gate u_stage2_gate (
@@ -197,34 +205,54 @@ module msd_track (
     stage2_z <= second_z;
   end
 
-  // Run steps 7 to 11
-  // Step 11 needs only the sign of y, so this stage has four adders in
+  // Run steps 5 to 7
+  always_comb begin
+    cordic_steps(stage2_x, stage2_y, stage2_z, 5, 7, third_x, third_y, third_z);
+  end
+
+  msd_clock_gate u_stage3_gate (
+    .clk         (core_clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_x <= third_x;
+    stage3_y <= third_y;
+    stage3_z <= third_z;
+  end
+
+  // Run steps 8 to 11
+  // Step 11 needs only the sign of y, so this stage has three adders in
   // series like the others.
   always_comb begin
-    cordic_steps(stage2_x, stage2_y, stage2_z, 7, 11, third_x, third_y, third_z);
+    cordic_steps(stage3_x, stage3_y, stage3_z, 8, 11, fourth_x, fourth_y, fourth_z);
   end
 
   msd_clock_gate u_error_gate (
     .clk         (core_clk),
-    .enable      (stage2_valid),
+    .enable      (stage3_valid),
     .test_enable (scan_en),
     .gated_clk   (error_clk)
   );
 
   always_ff @(posedge error_clk) begin
-    phase_error <= third_z;
+    phase_error <= fourth_z;
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_s) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
       error_valid <= 1'b0;
       loop_valid <= 1'b0;
     end else begin
       stage1_valid <= corr_valid;
       stage2_valid <= stage1_valid;
-      error_valid <= stage2_valid;
+      stage3_valid <= stage2_valid;
+      error_valid <= stage3_valid;
       loop_valid <= error_valid;
     end
   end
