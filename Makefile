@@ -86,3 +86,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include checks.mk

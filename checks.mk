@@ -7,7 +7,7 @@ CHECKS := $(BUILD)/checks
 
 # Bench, lock, design description and mutants
 bench-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CHECKS)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CHECKS)/function
 
 # Fail on a gap in the constraints of either mode, or one that matches nothing
 check-constraints: $(BUILD)/place/$(DESIGN).odb
@@ -26,7 +26,7 @@ equiv: $(BUILD)/place/$(DESIGN).odb
 
 # Constraints and taps of the placed design in every mode and corner
 early: $(BUILD)/place/$(DESIGN).odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(CHECKS)/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def -j $(THREADS) --out $(CHECKS)/early
 
 # Everything CI runs, in order of cost
 ci: bench-signoff place check-constraints check-floorplan equiv early
