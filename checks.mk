@@ -29,5 +29,8 @@ early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def -j $(THREADS) --out $(CHECKS)/early
 
 # Everything CI runs, in order of cost
-ci: bench-signoff place check-constraints check-floorplan equiv early
-	@echo "ci: all checks passed"
+CI_CHECKS := bench-signoff place check-constraints check-floorplan equiv early
+
+# Make stops at the first check that fails, so reaching the end means all passed
+ci: $(CI_CHECKS)
+	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
