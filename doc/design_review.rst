@@ -170,3 +170,92 @@ Second review
      - A frame starts only at the first pilot of a block. F on any other
        sample is ignored and sets ``FLAG_MISPLACED``.
      - ``pilot_faults``: F on a data symbol and on a later pilot.
+
+Review of the changes after trial synthesis
+-------------------------------------------
+
+The changes that trial synthesis and placement brought (a four-stage phase
+detector, the design's size and outline, synchronized reset assertion, new
+defaults, the commit rules and the buffer's half-word rule) were reviewed
+again by a reader who had only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With synchronous resets, a register behind a clock gate whose enable
+       is low sees no clock edge during a reset, so a staging register
+       written before a fabric reset would keep its value.
+     - high
+     - Already so in the design: every gate of registers with a reset value
+       takes its domain's reset into its enable. The specification now says
+       so (Clocks).
+     - ``fabric_reset`` and ``core_reset``: resets at the minimum length
+       after non-default values, read back and compared with the model.
+   * - T2
+     - The loop integrated the own channel's static phase after every core
+       reset: at ki = 14 and a channel phase of 170 degrees the NCO drifted
+       up to 7.9 degrees an epoch for about 25 blocks.
+     - medium
+     - The first complete block after a core reset sets the phase reference:
+       its whole error goes to the phase and none to the frequency
+       (specification, Phase tracker).
+     - ``config``: a core reset with a static channel phase, with the
+       frequency checked after the first block by the case generator.
+   * - T3
+     - The register map gave STATUS a reset value of 0, while a fabric reset
+       alone sets ``COMMIT_PENDING``, and the value after both resets
+       depended on which reset ended first.
+     - medium
+     - The interface gives both values. When the resets overlap the core's
+       load at the end of its reset clears the bit whichever ends first.
+     - ``resets_together``: both resets swept over the cycles of a commit
+       and a STATUS read; ``fabric_reset``.
+   * - T4
+     - The specification's sizes and floorplan table still gave the
+       31,000-cell estimate and the 1,790 x 1,193 um outline.
+     - medium
+     - Sizes, outline and macro positions are derived from the frozen
+       netlist with scan flops counted (specification, Sizes and margins
+       and Floorplan).
+     - The floorplan check in CI, which compares the placed macros,
+       outline and utilization with the targets.
+   * - T5
+     - The pre-stage keeps up with four-cycle symbols, which the throughput
+       requirement does not ask for, and costs about a third of the die.
+       At four-cycle symbols the list store is busy 16 cycles of 16.
+     - medium
+     - Accepted and not done in this pass: a pre-stage sized for eight-cycle
+       symbols is an architecture change that needs its own trial
+       synthesis. It stays open in the project's pending list. The rate
+       table now gives the list store's load at both symbol lengths.
+     - Open; pending row ``prestage_rate``.
+   * - T6
+     - A frame start that loads a new pilot spacing set
+       ``SPACING_MISMATCH`` although the front end kept the old spacing.
+     - low
+     - Already so in the design: the comparison uses the spacing in force
+       before the load. The specification now says so.
+     - ``pilot_faults`` and ``config``.
+   * - T7
+     - A stream that stops after an odd number of data samples keeps its
+       last symbol in the input stage.
+     - low
+     - Not changed: a stream of pilot-framed data goes on, and the next
+       data sample or block end releases the symbol. The specification and
+       the integration notes state it.
+     - None; stated behaviour.
+   * - T8
+     - A valid output stays high for the two synchronizer cycles after a
+       reset pin falls.
+     - low
+     - Not changed, since assertion is synchronized to keep the ports timed
+       (S4). The integration notes ask for the neighbours' resets to last at
+       least as long.
+     - Bench port checks, which allow the two cycles.

@@ -82,7 +82,7 @@ Address  Name              Access  Default   Fields
 =======  ================  ======  ========  =========================================
 0x00     CAPABILITY        RO      0x0001_0L [3:0] LANES, [15:8] version (1)
 0x04     COMMIT            WO      0         [0] write 1 to commit the staging registers
-0x08     STATUS            RO/W1C  0         [0] COMMIT_PENDING (RO), [8] FLAG_MISPLACED,
+0x08     STATUS            RO/W1C  see text  [0] COMMIT_PENDING (RO), [8] FLAG_MISPLACED,
                                              [9] SHORT_BLOCK, [10] EXTRA_PILOT,
                                              [11] SPACING_MISMATCH (sticky, write 1 to clear)
 0x10     RING_RATIO        RW      1437      [11:0] rho = R1/R2, unsigned Q0.12
@@ -92,7 +92,9 @@ Address  Name              Access  Default   Fields
 0x20     LLR_SCALE         RW      4         [7:0] LLR scale g, unsigned Q2.6
 =======  ================  ======  ========  =========================================
 
-In CAPABILITY, L stands for the value of LANES. Reads of 0x10 to 0x20 return
+In CAPABILITY, L stands for the value of LANES. STATUS reads 0 after both
+resets, and 0x0000_0001 after a fabric reset alone, because the defaults then
+wait to be loaded at the next frame start. Reads of 0x10 to 0x20 return
 the staging registers, which is what software last wrote, not the set in
 force. COMMIT reads as zero.
 

@@ -123,9 +123,11 @@ data sample (P = 0), and it ends at its pilot with k = 31.
 - F is read only on the pilot with k = 0. There it marks the start of a
   frame. On any other sample it is ignored and sets ``FLAG_MISPLACED``.
 - The number of data samples accepted between the end of one block and the
-  start of the next is compared with the pilot spacing register in force at
-  the new block's first pilot. A difference sets ``SPACING_MISMATCH``.
-  The comparison is skipped for the first block after a core reset.
+  start of the next is compared with the pilot spacing in force before the
+  new block's first pilot, so that a frame start that loads a new spacing is
+  judged by the old one. A difference sets ``SPACING_MISMATCH``. The
+  comparison is skipped for the first block after a core reset. A frame
+  whose last epoch is shorter than the spacing sets the bit too.
 
 After a core reset the input stage accepts and drops samples until one
 complete pilot block has been correlated. It first waits for an accepted
@@ -253,11 +255,15 @@ The buffer holds 1,024 derotated data samples of 24 bits in two
 ``RM_IHPSG13_1P_256x48_c2_bm_bist`` memories. Samples are paired into 48-bit
 words (the earlier sample in bits 23:0) and written one word per two
 samples; word w goes to memory w mod 2 at address (w >> 1) mod 256.
+The one write every two samples keeps each memory free for the search's
+reads in at least every other cycle.
 
 At the end of a block, a data sample that waits for its partner is written
 at once with an empty upper half. The new epoch then starts on a word
 boundary. A data sample is therefore searched only once its partner or the
-end of the next block has been accepted.
+end of the next block has been accepted. A stream that stops after an odd
+number of data samples leaves its last symbol in the input stage until the
+stream goes on.
 
 A marker queue beside the buffer records, for each epoch, the word where it
 starts, whether the previous epoch's last word has an empty upper half, and
@@ -413,12 +419,19 @@ A fabric reset alone:
 
 - returns the staging and committed registers to their defaults and sets
   ``COMMIT_PENDING``, so that the core loads the defaults at the next frame
-  start;
+  start (when both resets overlap, the core's load at the end of its reset
+  takes the defaults and ``COMMIT_PENDING`` reads 0 afterwards, whichever
+  reset ends first);
 - holds every AXI4-Lite ready and valid output low while it lasts, and
   abandons any transfer in progress;
 - leaves the core domain running with its active set.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+Because the reset pins are sampled, a valid output that is high when a pin
+falls stays high for the two synchronizer cycles before the reset takes
+effect. Neighbouring logic must therefore be held in reset at least as long as
+this block, and the clocks must run during a reset.
 
 Clocks
 ------
@@ -433,8 +446,10 @@ In the scan shift mode ``shift`` both clocks run at 25 MHz (40 ns).
 
 Every register group with a load enable is clocked through a clock gate
 (``msd_clock_gate``, built on ``sg13g2_slgcp_1``) whose test enable is
-``scan_en``. The port registers of the sample and soft-bit interfaces are
-clocked without a gate.
+``scan_en``. Every register resets synchronously, so a gate whose registers
+have a reset value takes its domain's reset into its enable as well: the
+registers must see clock edges while the reset lasts. The port registers of
+the sample and soft-bit interfaces are clocked without a gate.
 
 Test
 ----
@@ -462,6 +477,8 @@ SRAM read                                     7.14 ns   A_DOUT into a
                                                         capture register
 elastic buffer accesses                       1 a cycle 0.5 + 1/8
 list store, one pair                          1 a cycle 8 of 16 cycles
+                                                        (16 of 16 at
+                                                        four-cycle symbols)
 ============================================  ========  ===================
 
 The phase path is: input register 1, derotator 2, correlator 1, phase
