@@ -208,10 +208,16 @@ a block, with E = e * 256:
 - p = rnd(E, kp) is the proportional correction
 - f_new = sat24(f + rnd(E, ki))
 
-The defaults are kp = 2 and ki = 14. The first block's error holds the own
-channel's phase as well, which the tables absorb. A large integral gain would
-turn that static phase into a frequency step, and the loop is stable over a
-288-sample block period only for ki >= 7 at kp = 2.
+The first complete block after a core reset sets the phase reference. On
+that block only, p = E and f_new = f, as if kp were 0 and the integral path
+were off. Its error is mostly the own channel's static phase, which would
+otherwise charge the integrator on every block until the proportional path
+had removed it, and turn the NCO by several degrees within each epoch while
+the tables stay fixed. The table builder rotates the gains by this p as on
+any other block. Every later block follows the rule above.
+
+The defaults are kp = 2 and ki = 14. The loop is stable over a 288-sample
+block period only for ki >= 7 at kp = 2.
 
 Table builder
 -------------

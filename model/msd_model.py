@@ -93,10 +93,12 @@ def cordic_angle(c1):
     return sext(z, 16)
 
 
-def loop_update(c1, f, kp, ki):
+def loop_update(c1, f, kp, ki, reference=False):
     """Phase error e, proportional step p and new frequency f_new of a block."""
     e = cordic_angle(c1)
     error = e * 256
+    if reference:
+        return e, error, f
     return e, rnd(error, kp), sat_bits(f + rnd(error, ki), 24)
 
 
@@ -293,6 +295,7 @@ class Detector:
     def _clear_core(self):
         self.theta = 0
         self.f = 0
+        self.phase_reference = True
         self.mode = "sync"
         self.k = 0
         self.c1 = [0, 0]
@@ -362,7 +365,8 @@ class Detector:
 
     def _end_block(self):
         kp, ki = self.active[LOOP_GAIN] & 0xF, (self.active[LOOP_GAIN] >> 8) & 0xF
-        e, p, f_new = loop_update(tuple(self.c1), self.f, kp, ki)
+        e, p, f_new = loop_update(tuple(self.c1), self.f, kp, ki, self.phase_reference)
+        self.phase_reference = False
         h1 = (rnd(self.c1[0], 5), rnd(self.c1[1], 5))
         h2 = (rnd(self.c2[0], 5), rnd(self.c2[1], 5))
         rho = self.active[RING_RATIO]

@@ -80,6 +80,7 @@ module msd_track (
   logic [23:0]  integral;
   logic [24:0]  frequency_sum;
   logic [23:0]  frequency_next;
+  logic         phase_reference;
   logic         loop_enable;
   logic         loop_clk;
 
@@ -258,9 +259,12 @@ module msd_track (
   end
 
   // Apply the loop gains
+  // The first block after a core reset takes its whole error into the phase
+  // and none into the frequency, because that error is mostly the channel's
+  // static phase.
   assign error_scaled = {phase_error, 8'd0};
-  assign proportional = round_shift(error_scaled, active_kp);
-  assign integral = round_shift(error_scaled, active_ki);
+  assign proportional = round_shift(error_scaled, phase_reference ? 4'd0 : active_kp);
+  assign integral = phase_reference ? 24'd0 : round_shift(error_scaled, active_ki);
   assign frequency_sum = $signed({frequency[23], frequency}) + $signed({integral[23], integral});
 
   always_comb begin
@@ -284,9 +288,11 @@ module msd_track (
     if (!core_rst_n_s) begin
       frequency <= 24'd0;
       step <= 24'd0;
+      phase_reference <= 1'b1;
     end else begin
       frequency <= frequency_next;
       step <= proportional;
+      phase_reference <= 1'b0;
     end
   end
 
