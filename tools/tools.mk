@@ -7,11 +7,16 @@ IMAGE_TOOL := openroad
 # Synthesize: file list, LANES, units kept apart (0 or 1), netlist or -, report, log
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS) > $(6) 2>&1
 
-# Run a layout script with its log
-run_layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+# Run a layout script with its log; the hook file holds options of the router's own
+run_layout = LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 
 # Draw the layout from DEF; the layout tool draws no pictures
 draw_layout = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Stream the GDS from DEF with KLayout: DEF, LEF files, GDS files, layer map, output, log
+GDS_TOOL := $(PYTHON_EXE)
+stream_gds = $(GDS_TOOL) flow/stream_gds.py --top $(DESIGN) --def $(1) $(foreach file,$(2),--lef $(file)) \
+  $(foreach file,$(3),--gds $(file)) --map $(4) $(5) > $(6) 2>&1
 
 # Prove a layout netlist equal to the RTL: file list, netlist, folder
 prove_equal = tools/equiv.sh $(1) $(2) $(3) $(THREADS)

@@ -1,0 +1,5 @@
+# Router options beyond OpenROAD's
+
+# Bound the clock trees' skew
+# The tree builder otherwise spends skew on the data paths, which took core_clk to 470 ps.
+set clock_tree_options {-max_skew 0.15}
