@@ -9,12 +9,17 @@ RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place groute check-floorplan clean FORCE
+.PHONY: synth floorplan place groute cts route eco final gds views signoff check-floorplan clean FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/reports/cells.rpt
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 groute: $(BUILD)/groute/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
 
 # Write a stamp of the inputs' content, touching it only when that changes,
 # so that a stage reruns on new content and never on a new date alone
@@ -70,9 +75,48 @@ $(eval $(call layout_stage,scan_swap,pdn))
 $(eval $(call layout_stage,slices,scan_swap))
 $(eval $(call layout_stage,place,slices,flow/scan_stitch.tcl flow/timing.tcl))
 $(eval $(call layout_stage,groute,place))
+$(eval $(call layout_stage,cts,place,tools/layout_hooks.tcl))
+$(eval $(call layout_stage,route,cts))
+$(eval $(call layout_stage,eco,route,flow/spef.tcl))
+
+# Fill, final checks and the final database
+$(BUILD)/final/inputs.sha: FORCE
+	$(call stamp,$(BUILD)/eco/$(DESIGN).odb $(BUILD)/slices/reports/slices.tsv flow/finish.tcl flow/spef.tcl $(LAYOUT_COMMON))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha $(BUILD)/eco/$(DESIGN).odb
+	@mkdir -p $(@D)/reports
+	@echo "Stage final"
+	STAGE_IN=$(BUILD)/eco/$(DESIGN).odb STAGE_OUT=$@ REPORTS=$(@D)/reports \
+	  SLICE_MAP=$(BUILD)/slices/reports/slices.tsv \
+	  $(call run_layout,flow/finish.tcl,$(@D)/final.log)
+
+# GDS with the kit's cell and memory layouts
+KIT := $(PDK_ROOT)/ihp-sg13g2
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORIES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach memory,$(MEMORIES),$(PLATFORM)/lef/$(memory).lef)
+LAYOUT_GDS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach memory,$(MEMORIES),$(KIT)/libs.ref/sg13g2_sram/gds/$(memory).gds)
+LAYER_MAP := $(KIT)/libs.tech/klayout/tech/sg13g2.map
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/stream_gds.py
+	@echo "Stream the GDS"
+	$(call stream_gds,$(BUILD)/final/$(DESIGN).def,$(LAYOUT_LEFS),$(LAYOUT_GDS),$(LAYER_MAP),$@.tmp,$(BUILD)/final/gds.log)
+	@mv $@.tmp $@
+
+# Hand-off views, each corner in a session of its own
+VIEWS := $(BUILD)/views
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl flow/spef.tcl constraints/$(DESIGN)_func.sdc
+	@mkdir -p $(@D)
+	@echo "Views at the $* corner"
+	STAGE_IN=$< VIEWS=$(@D) VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
+
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(BUILD)/final/$(DESIGN).gds
 
 $(BUILD)/groute/$(DESIGN).png: $(BUILD)/groute/$(DESIGN).odb flow/picture.tcl
-	LAYOUT_DEF=$(BUILD)/groute/$(DESIGN).def IMAGE=$@ \
+	LAYOUT_DEF=$(BUILD)/groute/$(DESIGN).def IMAGE=$@ IMAGE_WIDTH=1600 \
 	  $(call draw_layout,flow/picture.tcl,$(BUILD)/groute/picture.log)
 
 groute: $(BUILD)/groute/$(DESIGN).png
@@ -81,6 +125,13 @@ groute: $(BUILD)/groute/$(DESIGN).png
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	STAGE_IN=$< SLICE_MAP=$(BUILD)/slices/reports/slices.tsv \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+
+# Full sign-off, after the project's own checks
+# The final stage itself fails on a register outside its slice.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+signoff: views check-floorplan
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
 
 clean:
 	rm -rf $(BUILD)

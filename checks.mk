@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CHECKS := $(BUILD)/checks
 
-.PHONY: ci bench-signoff check-constraints equiv early
+.PHONY: ci bench-signoff check-constraints equiv early picture
 
 # Bench, lock, design description and mutants
 bench-signoff:
@@ -34,3 +34,10 @@ CI_CHECKS := bench-signoff place check-constraints check-floorplan equiv early
 # Make stops at the first check that fails, so reaching the end means all passed
 ci: $(CI_CHECKS)
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
+
+# Picture of the final layout for the README
+doc/spume_msd_layout.png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl
+	LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def IMAGE=$@ IMAGE_WIDTH=900 \
+	  $(call draw_layout,flow/picture.tcl,$(BUILD)/final/picture.log)
+
+picture: doc/spume_msd_layout.png

@@ -146,6 +146,31 @@ close $out
 # Keep cells off the memory edges
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Thin out the east band beside the strip ends
+# The strips end at the core edge, so a cell placed just beyond an end, near pins in a channel,
+# is wired round the end through the die margin. Partial blockages east of the insertion
+# columns keep such cells to the west.
+set east_left [expr {round(($lstore_left + $insert_width + 2 * $slice_margin) * $dbu)}]
+set east_right [expr {round($core_right * $dbu)}]
+set lower_top [[[dict get $memories u_lstore1] getBBox] yMax]
+set upper_bottom [[[dict get $memories u_lstore2] getBBox] yMin]
+set keepout_height [expr {round($east_keepout_height * $dbu)}]
+foreach {bottom top} [list $lower_top [expr {$lower_top + $keepout_height}] \
+        [expr {$upper_bottom - $keepout_height}] $upper_bottom] {
+    set blockage [odb::dbBlockage_create $block $east_left $bottom $east_right $top]
+    $blockage setMaxDensity $east_keepout_density
+}
+
+# Thin out the channel mouths
+# Every wire between a channel and the logic passes its west end, so few cells may stand there.
+foreach {lower upper} {u_lstore0 u_lstore1 u_lstore2 u_lstore3} {
+    set bottom [[[dict get $memories $lower] getBBox] yMax]
+    set top [[[dict get $memories $upper] getBBox] yMin]
+    set left [[[dict get $memories $lower] getBBox] xMin]
+    set blockage [odb::dbBlockage_create $block $left $bottom [expr {$left + round($mouth_length * $dbu)}] $top]
+    $blockage setMaxDensity $mouth_density
+}
+
 # Pin groups by edge
 # The north and south pins share the middle column between the memory strips.
 set gap_left [expr {$core_left + $ebuf_width}]

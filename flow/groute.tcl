@@ -11,12 +11,11 @@ source $platform/setRC.tcl
 set reports $::env(REPORTS)
 
 # Routing resources
-# Metal2 loses most to pin access and Metal3 to the rails' vias, so both keep more spare.
 lassign $signal_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose

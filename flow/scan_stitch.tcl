@@ -114,6 +114,36 @@ proc port_buffer {name inst} {
     return $buffer
 }
 
+# Remove the cells that drove a net which now has no load
+# The net keeps the port's name, so a driver left on it would read as a second driver of the port.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [$net getBTermCount] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0} return
+        set next "NULL"
+        if {$driver ne ""} {
+            set cell [$driver getInst]
+            foreach input [$cell getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set next [$input getNet]
+                }
+            }
+            puts "scan_stitch: removing [$cell getName], which drove [$net getName] alone"
+            odb::dbInst_destroy $cell
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # Stitch each chain from scan_in to scan_out
 set lockups 0
 set out [open $::env(REPORTS)/scan_chains.rpt w]
@@ -168,8 +198,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # Free the output from the tie that held it low before the chains existed
     set last [lindex $cells end 0]
     set bterm [$block findBTerm "scan_out\[$chain\]"]
-    if {[$bterm getNet] ne "NULL"} {
+    set tied_net [$bterm getNet]
+    if {$tied_net ne "NULL"} {
         $bterm disconnect
+        remove_dead_drivers $tied_net
     }
     set port_net [odb::dbNet_create $block scan_out_$chain\_port]
     $bterm connect $port_net

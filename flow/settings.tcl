@@ -14,10 +14,8 @@ foreach master $sram_masters {
     lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
     lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
-set sram_lefs [lmap master $sram_masters {string cat $platform/lef/$master.lef}]
-set sram_gds [lmap master $sram_masters {string cat $kit/sg13g2_sram/gds/$master.gds}]
-set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set spef_scale {slow 1.12 fast 0.88}
 set site CoreSite
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
@@ -29,12 +27,12 @@ set core_margin 10.0
 set planned_die {1790.0 1193.0}
 set channel_height 80.22
 set macro_halo 4.0
-set channel_density 30
-set mouth_width 80.0
-set mouth_overhang 40.0
-set mouth_density 50
+set east_keepout_height 250.0
+set east_keepout_density 10
+set mouth_length 250.0
+set mouth_density 30
 set pin_layers {Metal3 Metal2}
-set signal_layers {Metal2 Metal5}
+set signal_layers {Metal1 Metal5}
 set track_pitch {0.48 0.42}
 
 # Power grid
@@ -71,17 +69,24 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_antenn
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
 # No buffer distance is given: at 160 um it stretched the core_clk tree to 24 levels and 2.9 ns.
 set clock_cluster_size 8
-set clock_max_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin 0.08
 
 # Routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Each list-store channel carries some 300 wires west along its length, which leaves its
+# mouth short of horizontal tracks at the usual reserves. Metal1 routes too, and the upper
+# layers keep only a small reserve, so that global routing ends within a few tracks there.
+set layer_adjustments {Metal1 0.25 Metal2 0.25 Metal3 0.05 Metal4 0.05 Metal5 0.0}
 set antenna_diode {sg13g2_antennanp A}
 set antenna_margin 10
+set route_overflow_limit 10
 set route_setup_limit 0.1
 set route_threads 8
-set route_time_limit 5400
+
+# ECO
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_rounds 3
 
 # Finish
 # Decap cells break the kit's Metal1 spacing rule next to some cells, so the rows get plain fill only.

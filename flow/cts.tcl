@@ -1,0 +1,96 @@
+# Spume-MSD clock tree
+
+source flow/settings.tcl
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_IN)
+read_sdc constraints/spume_msd_func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+# Buffer the ports
+# Placement leaves some ports wired straight to logic, and every switching port needs a cell
+# of its own between it and the logic.
+buffer_ports
+detailed_placement
+
+# Free the slice registers for the tree
+# dont_touch also bars new connections, so their clock pins could not join the tree.
+# They stay FIRM, which keeps them on their sites.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+    }
+}
+puts "Freed [llength $held] slice registers for the clock tree"
+
+# Build the trees
+# Options that only the present router takes come from its hook file in the tools folder.
+set clock_tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size \
+    {*}$clock_tree_options
+
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+
+# Count port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/spume_msd_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -digits 3 > $reports/skew_before_repair.rpt
+report_worst_slack -max -digits 3 > $reports/timing_before_repair.rpt
+report_worst_slack -min -digits 3 >> $reports/timing_before_repair.rpt
+puts [read [open $reports/timing_before_repair.rpt]]
+
+# Repair setup, then hold
+# Every end keeps a hold margin, because routing and extraction take some of it back,
+# most at the SRAM data inputs.
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+report_clock_skew -digits 3 > $reports/skew.rpt
+report_clock_skew -hold -digits 3 >> $reports/skew.rpt
+foreach clock {core_clk fabric_clk} {
+    foreach corner {slow fast} {
+        puts [format "%s mean arrival at %s: %.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+}
+set summary [open $reports/timing_summary.rpt w]
+foreach corner {slow fast} {
+    puts $summary [format "%-5s setup WNS %8.3f  TNS %10.3f  hold WNS %8.3f  TNS %10.3f" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+close $summary
+puts [read [open $reports/timing_summary.rpt]]
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 > $reports/setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
