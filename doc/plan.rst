@@ -506,13 +506,17 @@ and east edges, all with their pins facing the logic:
 ====  ===================  =================  ===========  ===============
 Name  Instance             Lower left (um)    Orientation  Pins face
 ====  ===================  =================  ===========  ===============
-EB0   u_ebuf.u_ram_0       (10, 10)           MX           north
-EB1   u_ebuf.u_ram_1       (10, 1064)         R0           south
-L0    u_lstore.u_ram_0     (995, 10)          MX           north
-L1    u_lstore.u_ram_1     (995, 209)         R0           south
-L2    u_lstore.u_ram_2     (995, 865)         MX           north
-L3    u_lstore.u_ram_3     (995, 1064)        R0           south
+EB0   u_ebuf.u_ram_0       (10.08, 11.34)     MX           north
+EB1   u_ebuf.u_ram_1       (10.08, 1251.18)   R0           south
+L0    u_lstore.u_ram_0     (1277.28, 11.34)   MX           north
+L1    u_lstore.u_ram_1     (1277.28, 211.68)  R0           south
+L2    u_lstore.u_ram_2     (1277.28, 1050.84) MX           north
+L3    u_lstore.u_ram_3     (1277.28, 1251.18) R0           south
 ====  ===================  =================  ===========  ===============
+
+Each strip is flush with its core edges: the list-store strips end at the
+core's east edge (x = 2062.08 um) and the top strips at its top edge
+(y = 1372.14 um), so the list-store channels open only to the west.
 
 Samples enter at the west edge, soft bits leave at the east edge, and the
 AXI4-Lite port, the clocks and the resets use the middle of the north edge.
@@ -533,13 +537,22 @@ Metal5 straps over each SRAM. TopMetal2 stays empty.
 Sizes and margins
 -----------------
 
-The first estimate is 31,000 cells: about 5,800 scan flip-flops at
-63.5 um^2 and 25,000 other cells near 10.5 um^2, 650,000 um^2 of standard
-cells. The SRAMs add 2 x 70,850 + 4 x 93,180 = 514,400 um^2. At 56% starting
-utilization the core needs (650,000 + 514,400) / 0.56 = 2.08 mm^2, so with
-a 3:2 outline the die is about 1,790 x 1,193 um, with the core 10 um inside.
-Trial synthesis replaces these figures, and the outline is fixed at RTL
-freeze.
+The plan's first estimate was 31,000 cells and a die of about 1,790 x
+1,193 um. Trial synthesis measured 71,435 cells, most of them in the search
+pre-stage, and the outline was fixed at RTL freeze (commit 8e8d5b3) from the
+frozen netlist:
+
+- synthesized standard cells 949,623 um^2 (70,355 cells, 6,881 registers)
+- the same with every flip-flop replaced by its scan twin 1,049,665 um^2
+- memories 2 x 70,850 + 4 x 93,180 = 514,422 um^2
+- core at 56%: (1,049,665 + 514,422) / 0.56 = 2,793,013 um^2
+- core at 3:2: sqrt(1.5 x 2,793,013) = 2,047 um by 1,365 um
+- die, with the core 10 um inside it and both snapped to the placement
+  sites and rows: 2,072.16 x 1,383.48 um, 2.867 mm^2
+
+Scan flops are counted because they are swapped in before placement, so the
+56% is the utilization that placement starts from. The final layout reaches
+59.5% with the clock trees, repair buffers and hold buffers.
 
 The port budgets count from the mean clock arrival at the registers. Of the
 7.14 ns cycle, the setup uncertainty takes 0.21 ns, and 5% on-chip variation
