@@ -129,9 +129,10 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 # Full sign-off, after the project's own checks
 # The final stage itself fails on a register outside its slice.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 
 signoff: views check-floorplan
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)

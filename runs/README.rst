@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is a run that decided something. Slack figures are at the slow
+corner for setup and the fast corner for hold, with 5% OCV and the
+specification's uncertainty; placed figures use ideal clocks and estimated
+wires. Area is the standard-cell area without fill; the memories add
+514,422 um^2 to every row.
+
+====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
+====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+1     5798e74   synthesis              -          -         -          -         -      939,041     ``01_trial_synthesis.rst``
+2     5798e74   global route           -0.764     -29.19    -0.233     3,743     -      1,032,506   ``02_placement_timing.rst``
+3     87e3cd5   placement              +0.085     0         -0.179     -         -      949,784     ``02_placement_timing.rst``
+4     8e8d5b3   routed, ECO, GDS       +0.067     0         +0.066     9         0      1,147,719   ``03_back_end.rst``
+5     8e8d5b3   full sign-off          +0.142     0         +0.050     9         0      1,147,719   ``03_back_end.rst``
+====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
