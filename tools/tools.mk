@@ -26,3 +26,12 @@ UNMATCHED_CONSTRAINT := STA-0363|STA-0366|STA-0471|STA-0473|not found
 
 # Sign-off command
 SIGNOFF := signoff
+
+# Simulate in four states from X: models, cell libraries, sources, top, plusargs, log
+SIM_TOOL := poppy
+simulate = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) $(1) $(foreach file,$(2),-v $(file)) \
+  $(3) --top $(4) -notimingchecks $(5) > $(6) 2>&1
+
+# Simulate a netlist at zero delay, with the cells' paths and checks off; arguments as above
+simulate_netlist = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) $(1) $(foreach file,$(2),-v $(file)) \
+  $(3) --top $(4) -nospecify $(5) > $(6) 2>&1
