@@ -131,7 +131,7 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-signoff: views check-floorplan
+signoff: views check-floorplan scan-shift xcheck
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 clean:

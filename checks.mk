@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CHECKS := $(BUILD)/checks
 
-.PHONY: ci bench-signoff check-constraints equiv early picture
+.PHONY: ci bench-signoff check-constraints equiv early picture scan-shift xcheck
 
 # Bench, lock, design description and mutants
 bench-signoff:
@@ -27,6 +27,37 @@ equiv: $(BUILD)/place/$(DESIGN).odb
 # Constraints and taps of the placed design in every mode and corner
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def -j $(THREADS) --out $(CHECKS)/early
+
+# Kit models for simulation
+SIM_MODELS := $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach memory,$(MEMORIES),$(KIT)/libs.ref/sg13g2_sram/verilog/$(memory).v)
+SIM_CELLS := $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# Shift a pattern through every scan chain of the final netlist
+# Each chain's length comes from the stitch report of the placement stage.
+SCAN_REPORT := $(BUILD)/place/reports/scan_chains.rpt
+CHAIN_LENGTHS = $(shell awk '$$1 ~ /^[0-9]+$$/ {printf "+chain_length%s=%s ", $$1, $$2}' $(SCAN_REPORT))
+
+scan-shift: $(BUILD)/final/$(DESIGN).odb tests/scan/$(DESIGN)_scan_tb.sv
+	@mkdir -p $(CHECKS)
+	@echo "Scan shift on the final netlist"
+	@$(call simulate_netlist,$(SIM_MODELS),$(SIM_CELLS),$(BUILD)/final/$(DESIGN).v tests/scan/$(DESIGN)_scan_tb.sv,$(DESIGN)_scan_tb,$(CHAIN_LENGTHS),$(CHECKS)/scan_shift.log); \
+	  status=$$?; \
+	  grep -E '^(scan|SCAN|ERROR)' $(CHECKS)/scan_shift.log | grep -v 'cycles shifted'; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(CHECKS)/scan_shift.log; then \
+	    echo "scan-shift: FAIL, see $(CHECKS)/scan_shift.log"; exit 1; \
+	  fi
+
+# Fail on a control output left unknown after reset, in four states on the RTL
+xcheck: tests/xcheck/$(DESIGN)_xcheck_tb.sv
+	@mkdir -p $(CHECKS)
+	@echo "Unknown control outputs after reset"
+	@$(call simulate,$(SIM_MODELS),$(SIM_CELLS),$(RTL_FILES) tests/xcheck/$(DESIGN)_xcheck_tb.sv,$(DESIGN)_xcheck_tb,,$(CHECKS)/xcheck.log); \
+	  status=$$?; \
+	  grep -E '^(xcheck|XCHECK|ERROR)' $(CHECKS)/xcheck.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(CHECKS)/xcheck.log; then \
+	    echo "xcheck: FAIL, see $(CHECKS)/xcheck.log"; exit 1; \
+	  fi
 
 # Everything CI runs, in order of cost
 CI_CHECKS := bench-signoff place check-constraints check-floorplan equiv early

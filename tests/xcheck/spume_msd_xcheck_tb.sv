@@ -36,6 +36,7 @@ module spume_msd_xcheck_tb;
 
   int errors = 0;
   int cycle = 0;
+  int checked = 0;
 
   spume_msd dut (
     .core_clk(core_clk),
@@ -86,6 +87,7 @@ module spume_msd_xcheck_tb;
   always @(negedge core_clk) begin
     cycle <= cycle + 1;
     if (core_rst_n && fabric_rst_n && cycle > 40) begin
+      checked++;
       if ($isunknown({s_axis_tready, m_axis_tvalid, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid})) begin
         errors++;
         if (errors < 10) begin
@@ -115,7 +117,7 @@ module spume_msd_xcheck_tb;
     $display("xcheck: resets released at %0t", $time);
     repeat (200) @(posedge core_clk);
     if (errors == 0) begin
-      $display("xcheck: control outputs known for 160 cycles after reset");
+      $display("xcheck: control outputs known in all %0d cycles checked", checked);
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK FAIL: %0d cycles with an unknown control output", errors);
