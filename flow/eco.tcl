@@ -39,12 +39,13 @@ for {set round 0} {1} {incr round} {
         read_spef -corner $corner $reports/routed_$corner.spef
     }
     set setup_slack [sta::worst_slack -max -corner slow]
-    set hold_slack [sta::worst_slack -min -corner fast]
+    # Judge hold at both corners, because port paths can miss at the slow one
+    set hold_slack [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner slow])}]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
         + [sta::max_fanout_violation_count]}]
     set line [format "round %d: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f, %d slew, load or fanout misses" \
         $round $setup_slack [sta::total_negative_slack -max -corner slow] \
-        $hold_slack [sta::total_negative_slack -min -corner fast] $electrical]
+        $hold_slack [expr {[sta::total_negative_slack -min -corner fast] + [sta::total_negative_slack -min -corner slow]}] $electrical]
     puts $line
     puts $summary $line
     set setup_missed [expr {$setup_slack < $eco_setup_margin}]
