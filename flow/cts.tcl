@@ -55,6 +55,26 @@ read_sdc constraints/spume_msd_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay fabric_clk to core_clk
+# Paths between the two clocks are timed as synchronous, and the small fabric_clk tree
+# arrives far earlier, so buffers are chained ahead of its root. The chain stops before it
+# passes the core_clk mean at the slow corner, because the placement estimate overstates
+# the long core_clk wires and that tree comes out 0.05 to 0.1 ns earlier once routed.
+set core_mean [mean_clock_arrival core_clk slow]
+set fabric_start [mean_clock_arrival fabric_clk slow]
+set fabric_stages 0
+set stage_delay 0.0
+while {$fabric_stages < 20 && [mean_clock_arrival fabric_clk slow] + $stage_delay < $core_mean} {
+    set fabric_mean [mean_clock_arrival fabric_clk slow]
+    insert_buffer -buffer_cell $clock_delay_buffer -net fabric_clk \
+        -buffer_name fabric_delay -net_name fabric_delay
+    estimate_parasitics -placement
+    incr fabric_stages
+    set stage_delay [expr {[mean_clock_arrival fabric_clk slow] - $fabric_mean}]
+}
+puts [format "Delayed fabric_clk by %d stages from %.3f to %.3f ns against core_clk at %.3f ns" \
+    $fabric_stages $fabric_start [mean_clock_arrival fabric_clk slow] $core_mean]
+
 report_clock_skew -digits 3 > $reports/skew_before_repair.rpt
 report_worst_slack -max -digits 3 > $reports/timing_before_repair.rpt
 report_worst_slack -min -digits 3 >> $reports/timing_before_repair.rpt
@@ -74,11 +94,14 @@ estimate_parasitics -placement
 # Reports
 report_clock_skew -digits 3 > $reports/skew.rpt
 report_clock_skew -hold -digits 3 >> $reports/skew.rpt
+set arrivals [open $reports/clock_arrival.rpt w]
 foreach clock {core_clk fabric_clk} {
     foreach corner {slow fast} {
-        puts [format "%s mean arrival at %s: %.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]
+        puts $arrivals [format "%-10s %-4s mean arrival %6.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]
     }
 }
+close $arrivals
+puts [read [open $reports/clock_arrival.rpt]]
 set summary [open $reports/timing_summary.rpt w]
 foreach corner {slow fast} {
     puts $summary [format "%-5s setup WNS %8.3f  TNS %10.3f  hold WNS %8.3f  TNS %10.3f" $corner \

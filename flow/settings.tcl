@@ -70,6 +70,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_antenn
 # No buffer distance is given: at 160 um it stretched the core_clk tree to 24 levels and 2.9 ns.
 set clock_cluster_size 8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The fabric_clk delay chain is built of a tree buffer, so that it follows the core_clk tree across corners.
+set clock_delay_buffer sg13g2_buf_2
 set hold_margin 0.08
 
 # Routing
