@@ -15,4 +15,9 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 3     87e3cd5   placement              +0.085     0         -0.179     -         -      949,784     ``02_placement_timing.rst``
 4     8e8d5b3   routed, ECO, GDS       +0.067     0         +0.066     9         0      1,147,719   ``03_back_end.rst``
 5     8e8d5b3   full sign-off          +0.142     0         +0.050     9         0      1,147,719   ``03_back_end.rst``
+6     b33b4ee   clean make signoff     +0.123     0         +0.036     2         0      1,145,576   ``05_final_signoff.rst``
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+
+Run 6 is the clean rebuild from which the README's figures come. It ended
+with SIGNOFF PASS. RTL freeze is at commit 8e8d5b3; the outline fixed from it
+is derived in the specification's section Sizes and margins.
