@@ -2,7 +2,7 @@
 
 DESIGN := spume_msd
 THREADS := 8
-LANES := 6
+LANES := 4
 BUILD := build/$(DESIGN)
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
@@ -42,11 +42,11 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	@mv $@.tmp $@
 
 $(BUILD)/synth/reports/cells.rpt: $(BUILD)/synth/$(DESIGN).v
-	@echo "Cell counts by unit at LANES = 6 and 4"
-	$(call synthesize,$(RTL_LIST),6,1,-,$(@D)/units_6.rpt,$(BUILD)/synth/logs/units_6.log)
-	$(call synthesize,$(RTL_LIST),4,0,-,$(@D)/flat_4.rpt,$(BUILD)/synth/logs/flat_4.log)
+	@echo "Cell counts by unit at LANES = 4, and flat and by unit at LANES = 6 for comparison"
 	$(call synthesize,$(RTL_LIST),4,1,-,$(@D)/units_4.rpt,$(BUILD)/synth/logs/units_4.log)
-	@cat $(@D)/flat_$(LANES).rpt $(@D)/units_6.rpt $(@D)/flat_4.rpt $(@D)/units_4.rpt > $@
+	$(call synthesize,$(RTL_LIST),6,0,-,$(@D)/flat_6.rpt,$(BUILD)/synth/logs/flat_6.log)
+	$(call synthesize,$(RTL_LIST),6,1,-,$(@D)/units_6.rpt,$(BUILD)/synth/logs/units_6.log)
+	@cat $(@D)/flat_4.rpt $(@D)/units_4.rpt $(@D)/flat_6.rpt $(@D)/units_6.rpt > $@
 	@cat $@
 
 # Floorplan and power grid

@@ -280,8 +280,8 @@ Search
 
 The search handles one data symbol y (the derotated sample) at a time with
 the table set and R0 of its epoch. LANES is the number of node-evaluation
-lanes (capability register) and C = floor(48 / LANES) is the cycle cap
-(8 at six lanes).
+lanes (capability register), 4 in this design, and C = floor(48 / LANES) is
+the cycle cap, 12 cycles.
 
 Pre-stage. For each co-beam symbol b = 0 to 15:
 
@@ -298,11 +298,20 @@ e.I^2 + e.Q^2 >= (\|e.I\| + \|e.Q\|)^2 / 2.
 The pre-stage then orders the 16 nodes by D ascending, the lower b first on a
 tie, giving order[0] to order[15].
 
+The pre-stage takes a new symbol at most every P = 8 cycles. It measures two
+co-beam symbols a cycle (b = 2g and 2g + 1 in its cycle g), and ranks each
+pair against the pairs before it as they arrive. Its latency is longer than
+its period. A symbol taken from the buffer in cycle t has its order ready in
+cycle t + 13, while the next symbol can be taken in cycle t + 8, so two
+symbols are in flight. The issue controller copies a finished order, its
+slices and its count into its own result register when it starts the
+symbol, which frees the pre-stage for the next one.
+
 Issue. In issue cycle i (i = 0, 1, ...) the search stops if i = C, i = 16 or
 lb[order[i]] >= R0. Otherwise it issues b = order[i] to every lane, and lane
 j (0 to LANES - 1) evaluates own symbol ``a_j = NB[a0[b]][j]``. NB is the
-fixed neighbour list below. The symbol then lasts max(4, issued cycles)
-cycles. It evaluates at most 48 pairs, and no pair twice.
+fixed neighbour list below. The symbol then lasts max(P, issued cycles)
+cycles, that is 8 to 12. It evaluates at most 48 pairs, and no pair twice.
 
 Lanes. Lane j computes e = r_b - T_own[a_j] (14-bit components) and the
 metric ``m_j = min(MSAT, (e.I^2 + e.Q^2 + 32) >> 6)``.
@@ -360,7 +369,10 @@ holds the frame-start flag in bit 52 and the LLR scale in bits 60:53. Other
 bits are written as zero.
 
 The store holds 128 lists. A list is written in four cycles and read in four,
-a write going first where both want one pair.
+a read going first where both want one pair. A read, once started, runs its
+four cycles without a gap, and a write waits while a read holds its pair.
+With writes first, a store that filled during a stall of the decoder would
+stay full once symbols arrive as fast as lists are read.
 
 LLR unit
 --------
@@ -476,15 +488,17 @@ last pilot at the port to the new phase       11        11 cycles
 at the derotator
 insertion of two candidates and radius        1         1 cycle
 update
-search                                        4 to C    no gap between
+search                                        P to C    no gap between
                                               cycles    symbols at full
                                               a symbol  rate
+pre-stage, symbol from the buffer to its      P = 8     13 cycles, a new
+order                                         cycles    symbol every 8
 SRAM read                                     7.14 ns   A_DOUT into a
                                                         capture register
 elastic buffer accesses                       1 a cycle 0.5 + 1/8
 list store, one pair                          1 a cycle 8 of 16 cycles
-                                                        (16 of 16 at
-                                                        four-cycle symbols)
+                                                        at eight-cycle
+                                                        symbols
 ============================================  ========  ===================
 
 The phase path is: input register 1, derotator 2, correlator 1, phase
@@ -494,8 +508,9 @@ steps, but four chained 20-bit additions missed the clock at placement by
 0.23 ns, so it takes four stages of three steps and the path uses the whole
 budget. The testbench of the front end measures it on every block.
 
-At six lanes the worst case is one symbol every 8 cycles, 17.5 Msym/s at
-140 MHz.
+At four lanes the worst case is one symbol every 12 cycles, 11.67 Msym/s
+at 140 MHz. Symbols shorter than 8 cycles do not occur, because the
+pre-stage delivers one order every 8 cycles.
 
 Floorplan
 ---------

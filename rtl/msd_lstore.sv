@@ -39,17 +39,19 @@ module msd_lstore (
   assign read_pair = read_list[0];
   assign list_stored = write_list != read_list;
 
-  // Write a snapshot into a free slot
-  assign write_go = snap_valid & ((write_phase != 2'd0) | (free_slots != 8'd0));
-  assign snap_ready = write_go & (write_phase == 2'd3);
-  assign slot_taken = write_go & (write_phase == 2'd0);
-
-  // Read a list unless a write has its pair
-  assign read_go = list_stored
-                 & ((read_phase != 2'd0) | llr_room)
-                 & ~(write_go & (write_pair == read_pair));
+  // Read a list whenever the LLR unit has room
+  // Reads go first on a pair. With writes first, a store filled during an
+  // output stall never drains once symbols arrive as fast as lists are read.
+  assign read_go = list_stored & ((read_phase != 2'd0) | llr_room);
   assign list_start = read_go & (read_phase == 2'd0);
   assign slot_freed = read_go & (read_phase == 2'd3);
+
+  // Write a snapshot into a free slot unless a read has its pair
+  assign write_go = snap_valid
+                  & ((write_phase != 2'd0) | (free_slots != 8'd0))
+                  & ~(read_go & (write_pair == read_pair));
+  assign snap_ready = write_go & (write_phase == 2'd3);
+  assign slot_taken = write_go & (write_phase == 2'd0);
 
   // Count the waiting snapshot as taken
   assign lstore_free = (snap_valid && write_phase == 2'd0 && free_slots != 8'd0) ? free_slots - 8'd1 : free_slots;

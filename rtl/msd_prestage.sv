@@ -35,11 +35,17 @@ module msd_prestage (
 
   localparam logic [12:0] DISTANCE_MAX = 13'h1FFF;
 
+  // Two co-beam symbols a cycle, so a symbol takes eight cycles
+  localparam int WIDTH = 2;
+  localparam int GROUPS = 16 / WIDTH;
+  localparam int KEPT = 16 - WIDTH;
+  localparam int PAIRS = WIDTH * (WIDTH - 1) / 2;
+
   logic              advance;
   logic              stall;
 
   logic              symbol_valid;
-  logic [1:0]        symbol_group;
+  logic [2:0]        symbol_group;
   logic [23:0]       symbol_sample;
   logic              symbol_set;
   logic              symbol_frame;
@@ -51,36 +57,36 @@ module msd_prestage (
   logic              held_clock;
 
   logic              residual_valid;
-  logic [1:0]        residual_group;
+  logic [2:0]        residual_group;
   logic              residual_set;
   logic [3:0]        own_select;
-  logic [1:0][3:0][13:0] residual_i;
-  logic [1:0][3:0][13:0] residual_q;
+  logic [1:0][WIDTH-1:0][13:0] residual_i;
+  logic [1:0][WIDTH-1:0][13:0] residual_q;
   logic              residual_clock;
 
   logic              pair_valid;
-  logic [1:0]        pair_group;
+  logic [2:0]        pair_group;
   logic              pair_set;
-  logic [3:0][7:0][12:0] pair_distance;
-  logic [3:0][7:0]   pair_index;
+  logic [WIDTH-1:0][7:0][12:0] pair_distance;
+  logic [WIDTH-1:0][7:0]   pair_index;
   logic              pair_clock;
 
   logic              node_valid;
-  logic [1:0]        node_group;
+  logic [2:0]        node_group;
   logic              node_set;
-  logic [3:0][1:0][12:0] node_half_distance;
-  logic [3:0][1:0][3:0]  node_half_slice;
-  logic [3:0][12:0]  node_distance;
-  logic [3:0][3:0]   node_slice;
+  logic [WIDTH-1:0][1:0][12:0] node_half_distance;
+  logic [WIDTH-1:0][1:0][3:0]  node_half_slice;
+  logic [WIDTH-1:0][12:0]  node_distance;
+  logic [WIDTH-1:0][3:0]   node_slice;
   logic              node_clock;
 
   logic              rank_valid;
-  logic [1:0]        rank_group;
+  logic [2:0]        rank_group;
   logic              rank_set;
-  logic [2:0]        rank_below;
-  logic [11:0][3:0]  rank_first;
-  logic [5:0]        rank_within;
-  logic [3:0][3:0]   rank_slice;
+  logic [1:0]        rank_below;
+  logic [KEPT-1:0][WIDTH-1:0] rank_first;
+  logic [PAIRS-1:0]  rank_within;
+  logic [WIDTH-1:0][3:0] rank_slice;
   logic              rank_clock;
 
   logic [23:0]       sorted_sample;
@@ -90,12 +96,12 @@ module msd_prestage (
 
   logic              sort_write;
   logic              sort_full;
-  wire  [11:0][12:0] sort_distance;
+  wire  [KEPT-1:0][12:0] sort_distance;
   logic [15:0][3:0]  sort_rank;
   wire  [15:0][3:0]  sort_slice;
   logic [4:0]        sort_count;
-  logic [2:0]        sort_kept_clock;
-  logic [3:0]        sort_group_clock;
+  logic [GROUPS-2:0]  sort_kept_clock;
+  logic [GROUPS-1:0]  sort_group_clock;
   logic              sort_rank_clock;
 
   // Freeze the stages while a finished symbol waits and the next would overwrite it
@@ -103,18 +109,18 @@ module msd_prestage (
   assign advance = ~stall;
 
   // Take a symbol
-  assign accept = ~symbol_valid | ((symbol_group == 2'd3) & advance);
+  assign accept = ~symbol_valid | ((symbol_group == 3'(GROUPS - 1)) & advance);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_s) begin
       symbol_valid <= 1'b0;
-      symbol_group <= 2'd0;
+      symbol_group <= 3'd0;
     end else if (start) begin
       symbol_valid <= 1'b1;
-      symbol_group <= 2'd0;
+      symbol_group <= 3'd0;
     end else if (advance & symbol_valid) begin
-      symbol_valid <= (symbol_group != 2'd3);
-      symbol_group <= symbol_group + 2'd1;
+      symbol_valid <= (symbol_group != 3'(GROUPS - 1));
+      symbol_group <= symbol_group + 3'd1;
     end
   end
 
@@ -134,7 +140,7 @@ module msd_prestage (
   // Keep the sample once the last group has left
   msd_clock_gate u_held_gate (
     .clk         (core_clk),
-    .enable      (advance & symbol_valid & (symbol_group == 2'd3)),
+    .enable      (advance & symbol_valid & (symbol_group == 3'(GROUPS - 1))),
     .test_enable (scan_en),
     .gated_clk   (held_clock)
   );
@@ -145,7 +151,7 @@ module msd_prestage (
     held_frame <= symbol_frame;
   end
 
-  // Form four co-beam residuals a cycle
+  // Form two co-beam residuals a cycle
   assign co_set = symbol_set;
 
   msd_clock_gate u_residual_gate (
@@ -170,9 +176,9 @@ module msd_prestage (
     residual_set <= symbol_set;
     own_select <= {4{symbol_set}};
     for (int h = 0; h < 2; h++) begin
-      for (int j = 0; j < 4; j++) begin
-        residual_i[h][j] <= 14'(signed'(symbol_sample[11:0])) - 14'(signed'(co_entries[{symbol_group, 2'(j)}][12:0]));
-        residual_q[h][j] <= 14'(signed'(symbol_sample[23:12])) - 14'(signed'(co_entries[{symbol_group, 2'(j)}][25:13]));
+      for (int j = 0; j < WIDTH; j++) begin
+        residual_i[h][j] <= 14'(signed'(symbol_sample[11:0])) - 14'(signed'(co_entries[{symbol_group, 1'(j)}][12:0]));
+        residual_q[h][j] <= 14'(signed'(symbol_sample[23:12])) - 14'(signed'(co_entries[{symbol_group, 1'(j)}][25:13]));
       end
     end
   end
@@ -185,12 +191,12 @@ module msd_prestage (
   // Measure the sixteen own points and keep the nearer of each pair
   // Distances saturate at 8191, because a node at 5793 or more has a bound
   // above MSAT and is never issued, so neither its order nor its slice matters.
-  logic [3:0][15:0][12:0] distance;
-  logic [3:0][15:0][13:0] raw_distance;
-  logic [3:0][15:0]       capped;
+  logic [WIDTH-1:0][15:0][12:0] distance;
+  logic [WIDTH-1:0][15:0][13:0] raw_distance;
+  logic [WIDTH-1:0][15:0]       capped;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < WIDTH; j++) begin
       for (int a = 0; a < 16; a++) begin
         logic signed [14:0] delta_i;
         logic signed [14:0] delta_q;
@@ -235,7 +241,7 @@ module msd_prestage (
   always_ff @(posedge pair_clock) begin
     pair_group <= residual_group;
     pair_set <= residual_set;
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < WIDTH; j++) begin
       for (int p = 0; p < 8; p++) begin
         if ((raw_distance[j][2 * p + 1] < raw_distance[j][2 * p]) & ~capped[j][2 * p + 1]) begin
           pair_distance[j][p] <= distance[j][2 * p + 1];
@@ -267,7 +273,7 @@ module msd_prestage (
   always_ff @(posedge node_clock) begin
     node_group <= pair_group;
     node_set <= pair_set;
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < WIDTH; j++) begin
       logic [7:0][12:0] level_distance;
       logic [7:0][3:0]  level_slice;
       for (int p = 0; p < 8; p++) begin
@@ -292,7 +298,7 @@ module msd_prestage (
 
   // Take the nearer half, the lower on a tie
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < WIDTH; j++) begin
       if (node_half_distance[j][1] < node_half_distance[j][0]) begin
         node_distance[j] = node_half_distance[j][1];
         node_slice[j] = node_half_slice[j][1];
@@ -306,32 +312,32 @@ module msd_prestage (
   // Test the lower bounds against R0 by the set's distance limit
   assign limit_set = node_set;
 
-  logic [3:0] below;
-  logic [2:0] below_count;
+  logic [WIDTH-1:0] below;
+  logic [1:0]       below_count;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < WIDTH; j++) begin
       below[j] = node_distance[j] < limit;
     end
-    below_count = 3'(below[0]) + 3'(below[1]) + 3'(below[2]) + 3'(below[3]);
+    below_count = 2'(below[0]) + 2'(below[1]);
   end
 
   // Compare the new group with the earlier groups and within itself
   // An earlier node goes first on equal distance, so it compares with <=.
-  logic [11:0]      earlier;
-  logic [11:0][3:0] earlier_first;
-  logic [5:0]       within_first;
+  logic [KEPT-1:0]             earlier;
+  logic [KEPT-1:0][WIDTH-1:0]  earlier_first;
+  logic [PAIRS-1:0]            within_first;
 
   always_comb begin
-    for (int s = 0; s < 12; s++) begin
-      earlier[s] = (s / 4) < int'(node_group);
-      for (int j = 0; j < 4; j++) begin
+    for (int s = 0; s < KEPT; s++) begin
+      earlier[s] = (s / WIDTH) < int'(node_group);
+      for (int j = 0; j < WIDTH; j++) begin
         earlier_first[s][j] = earlier[s] & (sort_distance[s] <= node_distance[j]);
       end
     end
 
     // Pair (k, j) with k < j sits at bit j * (j - 1) / 2 + k
-    for (int j = 1; j < 4; j++) begin
+    for (int j = 1; j < WIDTH; j++) begin
       for (int k = 0; k < j; k++) begin
         within_first[j * (j - 1) / 2 + k] = node_distance[k] <= node_distance[j];
       end
@@ -363,14 +369,14 @@ module msd_prestage (
     rank_slice <= node_slice;
   end
 
-  // Keep the distances of the first three groups for the groups after them
+  // Keep the distances of the first seven groups for the groups after them
   // They are written as the group is compared, so that the next group sees them.
-  for (genvar g = 0; g < 3; g++) begin : g_sort_kept
-    logic [3:0][12:0] kept;
+  for (genvar g = 0; g < GROUPS - 1; g++) begin : g_sort_kept
+    logic [WIDTH-1:0][12:0] kept;
 
     msd_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (advance & node_valid & (node_group == 2'(g))),
+      .enable      (advance & node_valid & (node_group == 3'(g))),
       .test_enable (scan_en),
       .gated_clk   (sort_kept_clock[g])
     );
@@ -379,13 +385,13 @@ module msd_prestage (
       kept <= node_distance;
     end
 
-    assign sort_distance[4 * g +: 4] = kept;
+    assign sort_distance[WIDTH * g +: WIDTH] = kept;
   end
 
   // Hold the sample for the issue controller once the last group is compared
   msd_clock_gate u_sorted_gate (
     .clk         (core_clk),
-    .enable      (advance & node_valid & (node_group == 2'd3)),
+    .enable      (advance & node_valid & (node_group == 3'(GROUPS - 1))),
     .test_enable (scan_en),
     .gated_clk   (sorted_clock)
   );
@@ -397,22 +403,22 @@ module msd_prestage (
   end
 
   // Sum the comparisons into ranks
-  logic [11:0]      ranked;
-  logic [3:0][3:0]  new_rank;
-  logic [11:0][2:0] rank_step;
+  logic [KEPT-1:0]            ranked;
+  logic [WIDTH-1:0][3:0]      new_rank;
+  logic [KEPT-1:0][1:0]       rank_step;
 
   always_comb begin
-    for (int s = 0; s < 12; s++) begin
-      ranked[s] = (s / 4) < int'(rank_group);
+    for (int s = 0; s < KEPT; s++) begin
+      ranked[s] = (s / WIDTH) < int'(rank_group);
     end
 
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < WIDTH; j++) begin
       logic [3:0] count;
       count = 4'd0;
-      for (int s = 0; s < 12; s++) begin
+      for (int s = 0; s < KEPT; s++) begin
         count = count + 4'(rank_first[s][j]);
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < WIDTH; k++) begin
         if (k < j) begin
           count = count + 4'(rank_within[j * (j - 1) / 2 + k]);
         end else if (k > j) begin
@@ -422,21 +428,20 @@ module msd_prestage (
       new_rank[j] = count;
     end
 
-    for (int s = 0; s < 12; s++) begin
-      rank_step[s] = 3'(!rank_first[s][0]) + 3'(!rank_first[s][1])
-                   + 3'(!rank_first[s][2]) + 3'(!rank_first[s][3]);
+    for (int s = 0; s < KEPT; s++) begin
+      rank_step[s] = 2'(!rank_first[s][0]) + 2'(!rank_first[s][1]);
     end
   end
 
   // Write the group into the sort registers
   assign sort_write = advance & rank_valid;
 
-  for (genvar g = 0; g < 4; g++) begin : g_sort_group
-    logic [3:0][3:0] slice;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_sort_group
+    logic [WIDTH-1:0][3:0] slice;
 
     msd_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (sort_write & (rank_group == 2'(g))),
+      .enable      (sort_write & (rank_group == 3'(g))),
       .test_enable (scan_en),
       .gated_clk   (sort_group_clock[g])
     );
@@ -445,7 +450,7 @@ module msd_prestage (
       slice <= rank_slice;
     end
 
-    assign sort_slice[4 * g +: 4] = slice;
+    assign sort_slice[WIDTH * g +: WIDTH] = slice;
   end
 
   msd_clock_gate u_sort_gate (
@@ -457,9 +462,9 @@ module msd_prestage (
 
   always_ff @(posedge sort_rank_clock) begin
     for (int s = 0; s < 16; s++) begin
-      if ((s / 4) == int'(rank_group)) begin
-        sort_rank[s] <= new_rank[s % 4];
-      end else if (s < 12 && ranked[s]) begin
+      if ((s / WIDTH) == int'(rank_group)) begin
+        sort_rank[s] <= new_rank[s % WIDTH];
+      end else if (s < KEPT && ranked[s]) begin
         sort_rank[s] <= sort_rank[s] + 4'(rank_step[s]);
       end
     end
@@ -472,9 +477,9 @@ module msd_prestage (
       sort_full <= 1'b0;
     end else begin
       if (sort_write) begin
-        sort_count <= ((rank_group == 2'd0) ? 5'd0 : sort_count) + 5'(rank_below);
+        sort_count <= ((rank_group == 3'd0) ? 5'd0 : sort_count) + 5'(rank_below);
       end
-      if (sort_write & (rank_group == 2'd3)) begin
+      if (sort_write & (rank_group == 3'(GROUPS - 1))) begin
         sort_full <= 1'b1;
       end else if (result_take) begin
         sort_full <= 1'b0;

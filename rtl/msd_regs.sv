@@ -1,7 +1,7 @@
 // Register file
 
 module msd_regs #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic        fabric_clk,
   input  logic        fabric_rst_n_s,

@@ -1,7 +1,7 @@
 // Sphere search
 
 module msd_search #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n_s,
@@ -42,6 +42,9 @@ module msd_search #(
 );
 
   localparam int CAP = 48 / LANES;
+
+  // A symbol lasts at least the pre-stage's period
+  localparam int PERIOD = 8;
   localparam logic [17:0] MSAT = 18'h3FFFF;
 
   // Neighbour lists, nearest first
@@ -362,7 +365,7 @@ module msd_search #(
       issue_valid <= 1'b1;
       issue_cycle <= 4'd0;
       issue_count <= result_capped;
-      issue_final <= (result_capped > 4'd4) ? result_capped - 4'd1 : 4'd3;
+      issue_final <= (result_capped > 4'(PERIOD)) ? result_capped - 4'd1 : 4'(PERIOD - 1);
     end else if (issue_end) begin
       issue_valid <= 1'b0;
     end else if (issue_valid) begin

@@ -1,7 +1,7 @@
 // Spume-MSD detector
 
 module spume_msd #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        fabric_clk,
