@@ -9,7 +9,7 @@ RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place groute cts route eco final gds views signoff check-floorplan clean FORCE
+.PHONY: synth outline floorplan place groute cts route eco final gds views signoff check-floorplan clean FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/reports/cells.rpt
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
@@ -48,6 +48,10 @@ $(BUILD)/synth/reports/cells.rpt: $(BUILD)/synth/$(DESIGN).v
 	$(call synthesize,$(RTL_LIST),6,1,-,$(@D)/units_6.rpt,$(BUILD)/synth/logs/units_6.log)
 	@cat $(@D)/flat_4.rpt $(@D)/units_4.rpt $(@D)/flat_6.rpt $(@D)/units_6.rpt > $@
 	@cat $@
+
+# Outline that a netlist gives, derived once at RTL freeze and typed into flow/settings.tcl
+outline: $(BUILD)/synth/$(DESIGN).v
+	NETLIST=$< $(call run_layout,scripts/derive_outline.tcl,$(BUILD)/outline.log)
 
 # Floorplan and power grid
 $(BUILD)/floorplan/inputs.sha: FORCE
@@ -123,7 +127,7 @@ groute: $(BUILD)/groute/$(DESIGN).png
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	STAGE_IN=$< SLICE_MAP=$(BUILD)/slices/reports/slices.tsv \
+	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb STAGE_IN=$< SLICE_MAP=$(BUILD)/slices/reports/slices.tsv \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
 # Full sign-off, after the project's own checks

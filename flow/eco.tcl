@@ -22,7 +22,6 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_la
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_thread_count $route_threads
 source flow/spef.tcl
 define_process_corner -ext_model_index 0 nominal
 set spef $reports/routed.spef

@@ -38,47 +38,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a 3:2 die for the target utilization
-# Core = die less the margin on each side, so (aspect * h - 2m) * (h - 2m) = core area.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set m2 [expr {2 * $core_margin}]
-set a $aspect
-set b [expr {-$m2 * ($aspect + 1)}]
-set c [expr {$m2 * $m2 - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+# Lay out the fixed outline
+lassign $die_size die_width die_height
+lassign $core_box core_left core_bottom core_right core_top
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set used [expr {($cell_area + $macro_area) / $core_area}]
 
-# Snap the core to whole rows and sites
-# Rows and sites count from the die's corner, so the margins are rounded up to that grid.
-foreach lib [$db getLibs] {
-    if {[$lib findSite $site] ne "NULL"} {
-        set site_object [$lib findSite $site]
-    }
-}
-set site_width [expr {[$site_object getWidth] / double($dbu)}]
-set row_height [expr {[$site_object getHeight] / double($dbu)}]
-set margin_x [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
-set sites [expr {int(ceil(($aspect * $die_height - 2 * $margin_x) / $site_width))}]
-set rows [expr {int(ceil(($die_height - 2 * $margin_y) / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
+# Report the starting utilization
 set out [open $reports/outline.rpt w]
-puts $out [format "%-34s %10s %10s %12s" outline die_x_um die_y_um core_um2]
-lassign $planned_die planned_width planned_height
-puts $out [format "%-34s %10.2f %10.2f %12.0f" "planned estimate" $planned_width $planned_height \
-    [expr {($planned_width - $m2) * ($planned_height - $m2)}]]
-puts $out [format "%-34s %10.2f %10.2f %12.0f" "measured at [expr {round($utilization * 100)}]% (used)" \
-    $die_width $die_height [expr {$core_width * $core_height}]]
+puts $out [format "die %.2f x %.2f um, core (%.2f, %.2f) to (%.2f, %.2f), core area %.0f um2" \
+    $die_width $die_height $core_left $core_bottom $core_right $core_top $core_area]
 puts $out [format "standard cells with scan flops %.0f um2, memories %.0f um2" $cell_area $macro_area]
+puts $out [format "starting utilization %.2f%% (target %.0f%%)" [expr {$used * 100}] [expr {$utilization * 100}]]
 close $out
-puts [format "Outline %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
-
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [read [open $reports/outline.rpt]]
 
 # Routing tracks
 # The cells' pins sit on a 0.48 by 0.42 grid, which the kit's own tracks miss.
@@ -92,10 +66,6 @@ lassign $signal_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
 # Find the memories by master and hierarchy
-set core_left $margin_x
-set core_bottom $margin_y
-set core_right [expr {$margin_x + $core_width}]
-set core_top [expr {$margin_y + $core_height}]
 set memories {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -110,6 +80,9 @@ if {[dict size $memories] != 6} {
 }
 
 # Snap a coordinate down or up to the site or row grid
+set row_site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$row_site getWidth] / double($dbu)}]
+set row_height [expr {[$row_site getHeight] / double($dbu)}]
 proc snap {value origin pitch direction} {
     set steps [expr {($value - $origin) / $pitch}]
     set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
@@ -149,7 +122,9 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Thin out the east band beside the strip ends
 # The strips end at the core edge, so a cell placed just beyond an end, near pins in a channel,
 # is wired round the end through the die margin. Partial blockages east of the insertion
-# columns keep such cells to the west.
+# columns keep such cells to the west. Between them they leave the LLR unit and the soft-bit
+# register a strip beside the east pins as tall as their area needs, or the LLR spills into
+# the far end of a channel.
 set east_left [expr {round(($lstore_left + $insert_width + 2 * $slice_margin) * $dbu)}]
 set east_right [expr {round($core_right * $dbu)}]
 set lower_top [[[dict get $memories u_lstore1] getBBox] yMax]
@@ -163,6 +138,9 @@ foreach {bottom top} [list $lower_top [expr {$lower_top + $keepout_height}] \
 
 # Thin out the channel mouths
 # Every wire between a channel and the logic passes its west end, so few cells may stand there.
+# The placer leaves these blockages practically empty, so they stay short. The capture
+# registers, hold buffers and ties of the bits beneath a long one stand in front of the mouth
+# instead, and their wires pass through it.
 foreach {lower upper} {u_lstore0 u_lstore1 u_lstore2 u_lstore3} {
     set bottom [[[dict get $memories $lower] getBBox] yMax]
     set top [[[dict get $memories $upper] getBBox] yMin]

@@ -18,7 +18,18 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Route
+# The router writes no congestion report when it ends clean, so an old one is removed first.
+file delete $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+
+# Count the overflow
+set overflow 0
+if {[file exists $reports/congestion.rpt]} {
+    foreach {- tracks} [regexp -all -inline {congestion:([0-9]+)} [read [open $reports/congestion.rpt]]] {
+        incr overflow $tracks
+    }
+}
+puts "Global route: overflow $overflow tracks"
 
 # Timing on the routes
 estimate_parasitics -global_routing

@@ -49,8 +49,6 @@ if {$setup_missed || $hold_missed} {
 
 # Stop on overflow or a clear setup miss, before the long detailed route
 # The congestion report lists each gcell edge over its capacity with the tracks it lacks.
-# A few tracks over the reserve stay at gcells that the memories' pin rows cut in part;
-# the detailed router clears those, and a larger overflow stops the stage.
 set overflow 0
 if {[file exists $reports/congestion.rpt]} {
     foreach {- tracks} [regexp -all -inline {congestion:([0-9]+)} [read [open $reports/congestion.rpt]]] {
@@ -75,7 +73,6 @@ detailed_placement
 check_placement -verbose
 
 # Route in detail
-set_thread_count $route_threads
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 
 # Count what is left

@@ -20,16 +20,22 @@ set site CoreSite
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
-# Floorplan
+# Outline
+# The die and core are fixed at RTL freeze from what make outline derives for the frozen
+# netlist: 56% starting utilization with every flop counted as its scan twin, 3:2, and the
+# core 10 um inside the die, snapped to the sites and rows.
 set utilization 0.56
 set aspect 1.5
 set core_margin 10.0
-set planned_die {1790.0 1193.0}
+set die_size {1932.96 1288.98}
+set core_box {10.08 11.34 1922.88 1277.64}
+
+# Floorplan
 set channel_height 80.22
 set macro_halo 4.0
-set east_keepout_height 250.0
+set east_keepout_height 190.0
 set east_keepout_density 10
-set mouth_length 250.0
+set mouth_length 100.0
 set mouth_density 30
 set pin_layers {Metal3 Metal2}
 set signal_layers {Metal1 Metal5}
@@ -42,6 +48,10 @@ set strap_pitch 75.6
 set strap_offset 13.6
 set sram_strap_width 2.0
 set sram_strap_pitch 10.0
+# The chip's TopMetal2 straps cross the TopMetal1 straps at these heights, which the
+# integration notes state, and the sign-off feeds the static drop there.
+set feed_pitch 100.0
+set feed_offsets {VDD 50.0 VSS 100.0}
 
 # Scan
 set scan_chains 8
@@ -55,7 +65,6 @@ set scan_equivalents {
 }
 
 # Slices
-set lane_count 6
 set slice_margin 6.0
 set insert_width 400.0
 set derot_width 240.0
@@ -77,13 +86,12 @@ set hold_margin 0.08
 # Routing
 # Each list-store channel carries some 300 wires west along its length, which leaves its
 # mouth short of horizontal tracks at the usual reserves. Metal1 routes too, and the upper
-# layers keep only a small reserve, so that global routing ends within a few tracks there.
+# layers keep only a small reserve. Detailed routing starts only with no overflow.
 set layer_adjustments {Metal1 0.25 Metal2 0.25 Metal3 0.05 Metal4 0.05 Metal5 0.0}
 set antenna_diode {sg13g2_antennanp A}
 set antenna_margin 10
-set route_overflow_limit 10
+set route_overflow_limit 0
 set route_setup_limit 0.1
-set route_threads 8
 
 # ECO
 set eco_setup_margin 0.05

@@ -55,6 +55,18 @@ foreach inst [$block getInsts] {
 }
 puts "Found [dict size $registers] registers in the lanes, the list insertion and the derotator"
 
+# Count the lanes that the netlist holds
+set lanes {}
+dict for {inst info} $registers {
+    if {[regexp {^lane_([0-9]+)$} [dict get $info unit] -> lane]} { dict set lanes $lane 1 }
+}
+set lane_count [dict size $lanes]
+if {$lane_count == 0} { error "no lane registers found" }
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    if {![dict exists $lanes $lane]} { error "lane $lane has no registers, found lanes [lsort -integer [dict keys $lanes]]" }
+}
+puts "Found $lane_count lanes"
+
 # Stage each register by its distance from the unit's outputs
 # A register that feeds anything outside its own unit is the last stage; one that feeds
 # only such registers is the stage before, and so on. Stages then run west to east.

@@ -1,11 +1,7 @@
 # Floorplan and scan checks
 
 source flow/settings.tcl
-read_db $::env(STAGE_IN)
 
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
 proc result {name passed detail} {
@@ -18,23 +14,66 @@ proc microns {value} {
     return [expr {$value / double($dbu)}]
 }
 
+# Starting utilization
+# Measure it as the floorplan does, on the floorplan's database with every flop counted as
+# its scan twin, because placement adds ties and buffers to the later databases.
+set tolerance 0.5
+read_db $::env(FLOORPLAN_DB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_equivalents [$master getName]]} {
+        set master [$db findMaster [dict get $scan_equivalents [$master getName]]]
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set starting [expr {100 * ($cell_area + $macro_area) / $core_area}]
+set target [expr {100 * $utilization}]
+result utilization [expr {$utilization == 0.56 && abs($starting - $target) <= $tolerance}] \
+    [format "starting %.2f%%, target %.0f%% within %.1f points (cells with scan flops %.0f um2, memories %.0f um2, core %.0f um2)" \
+        $starting $target $tolerance $cell_area $macro_area $core_area]
+ord::clear
+
+read_db $::env(STAGE_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 # Outline
+# The die and core are the fixed numbers of the settings, whole sites and rows from the die's corner.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
+set wanted [lmap value [list 0 0 {*}$die_size {*}$core_box] {expr {round($value * $dbu)}}]
+set found [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set fixed [expr {$found eq $wanted}]
+set row_site [[lindex [$block getRows] 0] getSite]
+set on_grid [expr {[$core xMin] % [$row_site getWidth] == 0 && [$core dx] % [$row_site getWidth] == 0
+    && [$core yMin] % [$row_site getHeight] == 0 && [$core dy] % [$row_site getHeight] == 0}]
 set margins [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [expr {[$core yMin] - [$die yMin]}]] \
     [microns [expr {[$die xMax] - [$core xMax]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
 set margin_ok 1
 foreach margin $margins {
     if {$margin < $core_margin - 1e-6 || $margin > $core_margin + 4.0} { set margin_ok 0 }
 }
-result outline [expr {abs($die_width / $die_height - $aspect) < 0.01 && $margin_ok}] \
-    [format "die %.2f x %.2f um, ratio %.3f, core margins %s um" $die_width $die_height \
-        [expr {$die_width / $die_height}] [lmap m $margins {format %.2f $m}]]
+result outline [expr {abs($die_width / $die_height - $aspect) < 0.01 && $margin_ok && $fixed && $on_grid}] \
+    [format "die %.2f x %.2f um, ratio %.3f, core margins %s um%s%s" $die_width $die_height \
+        [expr {$die_width / $die_height}] [lmap m $margins {format %.2f $m}] \
+        [expr {$fixed ? "" : ", not the die and core of the settings"}] [expr {$on_grid ? "" : ", core off the site and row grid"}]]
 
-# Utilization
-# Placement adds tie cells and buffers, so the placed figure may lie above the starting one.
+# Placed utilization
+# Placement adds tie cells and buffers, so this figure lies above the starting one.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -47,10 +86,9 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set used [expr {($cell_area + $macro_area) / $core_area}]
-result utilization [expr {$utilization == 0.56 && $used >= $utilization - 0.01 && $used <= $utilization + 0.12}] \
-    [format "target %.0f%%, placed %.1f%% (cells %.0f um2, memories %.0f um2, core %.0f um2)" \
-        [expr {$utilization * 100}] [expr {$used * 100}] $cell_area $macro_area $core_area]
+set placed [expr {100 * ($cell_area + $macro_area) / $core_area}]
+result placed [expr {$placed >= $target - 1 && $placed <= $target + 12}] \
+    [format "placed %.1f%% (cells %.0f um2, memories %.0f um2, core %.0f um2)" $placed $cell_area $macro_area $core_area]
 
 # Memories, orientation and pin side
 set expected {u_ebuf0 MX u_ebuf1 R0 u_lstore0 MX u_lstore1 R0 u_lstore2 MX u_lstore3 R0}
