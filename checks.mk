@@ -3,7 +3,24 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CHECKS := $(BUILD)/checks
 
-.PHONY: ci bench-signoff check-constraints equiv early picture scan-shift xcheck
+.PHONY: ci bench-signoff check-constraints check-feed-points equiv early feed-points picture scan-shift xcheck
+
+# Feed points of the static drop, written from the outline and strap settings
+POWER_TABLE := signoff/$(DESIGN)_power.toml
+
+feed-points:
+	python3 scripts/feed_points.py --settings flow/settings.tcl --output $(POWER_TABLE)
+
+# Fail when the committed feed points differ from what the settings give
+check-feed-points:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/feed_points.py --settings flow/settings.tcl --output $(CHECKS)/$(DESIGN)_power.toml
+	@if cmp -s $(CHECKS)/$(DESIGN)_power.toml $(POWER_TABLE); then \
+	  echo "check-feed-points: PASS, $(POWER_TABLE) matches flow/settings.tcl"; \
+	else \
+	  diff $(POWER_TABLE) $(CHECKS)/$(DESIGN)_power.toml | head -8; \
+	  echo "check-feed-points: FAIL, $(POWER_TABLE) is stale; run make feed-points"; exit 1; \
+	fi
 
 # Bench, lock, design description and mutants
 bench-signoff:
@@ -60,7 +77,7 @@ xcheck: tests/xcheck/$(DESIGN)_xcheck_tb.sv
 	  fi
 
 # Everything CI runs, in order of cost
-CI_CHECKS := bench-signoff place check-constraints check-floorplan equiv early
+CI_CHECKS := check-feed-points bench-signoff place check-constraints check-floorplan equiv early
 
 # Make stops at the first check that fails, so reaching the end means all passed
 ci: $(CI_CHECKS)
