@@ -14,6 +14,10 @@ MSAT = (1 << 18) - 1
 PHASE_TURN = 1 << 24
 EMPTY = (0, MSAT)
 
+# Node-evaluation lanes and the pre-stage period P, the shortest symbol in cycles
+LANES = 4
+PERIOD = 8
+
 # Register map
 CAPABILITY = 0x00
 COMMIT = 0x04
@@ -140,6 +144,11 @@ def prestage(y, t_own, t_co):
     return a0, distance, bound, order
 
 
+def symbol_cycles(issued):
+    """Cycles that a symbol with the given issue cycles takes in the search."""
+    return max(PERIOD, issued)
+
+
 def lane_metric(residual, point):
     e_i, e_q = residual[0] - point[0], residual[1] - point[1]
     return min(MSAT, (e_i * e_i + e_q * e_q + 32) >> 6)
@@ -212,7 +221,7 @@ class Detector:
     cycle takes: "old" (the committed set) or "default".
     """
 
-    def __init__(self, lanes=6, fabric_load="old", trace=False):
+    def __init__(self, lanes=LANES, fabric_load="old", trace=False):
         assert 4 <= lanes <= 8
         self.lanes = lanes
         self.fabric_load = fabric_load
@@ -569,7 +578,8 @@ def main():
                     "Detector class, run --selftest for property checks, or give an "
                     "events.hex file to recompute its expected soft-bit words.")
     parser.add_argument("--selftest", action="store_true", help="run the property checks")
-    parser.add_argument("--lanes", type=int, default=6, help="node-evaluation lanes (default 6)")
+    parser.add_argument("--lanes", type=int, default=LANES,
+                        help=f"node-evaluation lanes (default {LANES})")
     parser.add_argument("--events", help="events.hex to run through the Detector")
     parser.add_argument("--expect", help="expect.hex to compare with the recomputed words")
     parser.add_argument("--fabric-load", choices=("old", "default"), default="old",

@@ -50,7 +50,7 @@ module regs_tb;
   always #7 clk = ~clk;
 
   msd_regs #(
-    .LANES (6)
+    .LANES (4)
   ) dut (
     .fabric_clk      (clk),
     .fabric_rst_n_s  (rst_n),
@@ -225,6 +225,14 @@ module regs_tb;
   logic [31:0] data;
 
   initial begin
+    // Start with both resets, as at power-up
+    // The core's copy of the commit sequence is unknown until the core has been reset.
+    $display("regs_tb: power-up");
+    core_rst_n = 1'b0;
+    fabric_reset(4);
+    core_rst_n = 1'b1;
+    core_loaded_seq = cfg_commit_seq;
+
     // Reset with a transfer offered
     $display("regs_tb: reset");
     awvalid = 1'b1;
@@ -245,7 +253,7 @@ module regs_tb;
     // Defaults and capability
     $display("regs_tb: defaults");
     check_defaults();
-    expect_read(CAPABILITY, 32'h0000_0106);
+    expect_read(CAPABILITY, 32'h0000_0104);
     expect_read(STATUS, 32'h0000_0001);
     expect_read(RING_RATIO, 32'd1437);
     expect_read(LOOP_GAIN, 32'h0000_0E02);
@@ -292,7 +300,7 @@ module regs_tb;
     expect_write(LLR_SCALE, 32'h0000_0180, 4'hF, OKAY);
     expect_read(LLR_SCALE, 32'h0000_0080);
     expect_write(CAPABILITY, 32'hFFFF_FFFF, 4'hF, OKAY);
-    expect_read(CAPABILITY, 32'h0000_0106);
+    expect_read(CAPABILITY, 32'h0000_0104);
     expect_write(8'h40, 32'hFFFF_FFFF, 4'hF, OKAY);
     expect_read(8'h40, 32'd0);
 
@@ -460,7 +468,7 @@ module regs_tb;
     check("arready in the first cycle", {31'd0, arready}, 32'd1);
     @(negedge clk);
     arvalid = 1'b0;
-    check("read in the first cycle", rdata, 32'h0000_0106);
+    check("read in the first cycle", rdata, 32'h0000_0104);
     rready = 1'b1;
     @(negedge clk);
     rready = 1'b0;

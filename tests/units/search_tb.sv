@@ -4,7 +4,10 @@ module search_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  parameter int LANES = 6;
+  parameter int LANES = 4;
+
+  // Pre-stage period, the shortest symbol in cycles
+  localparam int PERIOD = 8;
 
   localparam int VECTOR_WORDS = 1 << 17;
   localparam int MAX_SYMBOLS = 2000;
@@ -129,6 +132,7 @@ module search_tb;
   int          symbol_epoch [MAX_SYMBOLS];
   logic [23:0] symbol_sample [MAX_SYMBOLS];
   int          symbol_issued [MAX_SYMBOLS];
+  int          symbol_length [MAX_SYMBOLS];
   logic [25:0] symbol_list [MAX_SYMBOLS][16];
   logic [63:0] symbol_cycle [MAX_SYMBOLS][12];
 
@@ -161,11 +165,18 @@ module search_tb;
       symbol_epoch[n] = epoch_count - 1;
       symbol_sample[n] = vectors[base][23:0];
       symbol_issued[n] = int'(vectors[base + 2][7:0]);
+      symbol_length[n] = int'(vectors[base + 2][15:8]);
       for (int k = 0; k < 16; k++) begin
         symbol_list[n][k] = vectors[base + 36 + k][25:0];
       end
       for (int i = 0; i < 12; i++) begin
         symbol_cycle[n][i] = vectors[base + 52 + i];
+      end
+    end
+    for (int n = 0; n < symbol_total; n++) begin
+      if (symbol_length[n] != ((symbol_issued[n] > PERIOD) ? symbol_issued[n] : PERIOD)) begin
+        $fatal(1, "search_tb: symbol %0d of %s lasts %0d cycles with %0d issued, not max(%0d, issued)",
+               n, path, symbol_length[n], symbol_issued[n], PERIOD);
       end
     end
     $display("search_tb: %0d symbols in %0d epochs from %s", symbol_total, epoch_count, path);
@@ -191,7 +202,7 @@ module search_tb;
 
   // A short-symbol run puts every symbol into the first epoch with R0 = 0,
   // so that nothing issues, every list stays empty and every symbol takes
-  // four cycles.
+  // PERIOD cycles.
   function automatic int epoch_of(input int n);
     return run.short_symbols ? 0 : symbol_epoch[n];
   endfunction
@@ -209,7 +220,7 @@ module search_tb;
   endfunction
 
   function automatic int symbol_duration(input int n);
-    return (issued_of(n) > 4) ? issued_of(n) : 4;
+    return run.short_symbols ? PERIOD : symbol_length[n];
   endfunction
 
   function automatic bit symbol_frame(input int n);
