@@ -76,6 +76,33 @@ xcheck: tests/xcheck/$(DESIGN)_xcheck_tb.sv
 	    echo "xcheck: FAIL, see $(CHECKS)/xcheck.log"; exit 1; \
 	  fi
 
+# Run every unit testbench in the simulator, failing if any of them fails
+# A bench passes only if the simulator ends cleanly and the bench prints its own PASS line.
+UNIT_BENCHES = $(basename $(notdir $(wildcard tests/units/*_tb.sv)))
+
+.PHONY: units
+
+units:
+	@mkdir -p $(CHECKS)/units
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  echo "units: running $$bench"; \
+	  start=$$(date +%s); \
+	  $(call simulate,$(SIM_MODELS),$(SIM_CELLS),$(RTL_FILES) tests/units/$$bench.sv,$$bench,,$(CHECKS)/units/$$bench.log); \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ] && grep -q "^$$bench: PASS" $(CHECKS)/units/$$bench.log \
+	      && ! grep -q 'FAIL' $(CHECKS)/units/$$bench.log; then \
+	    echo "units: PASS $$bench, $$seconds s"; \
+	  else \
+	    grep -E 'FAIL|FATAL|ERROR|Error' $(CHECKS)/units/$$bench.log | head -5; \
+	    echo "units: FAIL $$bench (exit $$status), see $(CHECKS)/units/$$bench.log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "units: $(words $(UNIT_BENCHES)) benches, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Everything CI runs, in order of cost
 CI_CHECKS := check-feed-points bench-signoff place check-constraints check-floorplan equiv early
 

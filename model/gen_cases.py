@@ -44,6 +44,13 @@ events.hex holds one 64-bit event a line, opcode in bits 63:56:
       39:24 cycles of it
   0C  soft-bit words 23:0 to 47:24 of the run must arrive at most 55:48 cycles apart
       on average
+  0D  the next sample is the reference of a timed core reset: samples go on without
+      gaps, the pin of the next core reset event falls exactly 7:0 core_clk cycles
+      after the reference is taken, and at least 31:16 words of the segment must have
+      arrived by then; a data word is offered until the reset takes effect
+  0E  m_axis_tready pulses, samples go on meanwhile: for each length 1 to 15:8 and
+      each offset 0 to 7:0 - 1 in turn, m_axis_tready falls for that length, that
+      offset of cycles after a soft-bit word is taken
   FF  end
 Every case starts with both resets. A STATUS read is preceded by an idle of 40
 cycles unless it follows a reset at once.
@@ -218,6 +225,15 @@ class Case:
         self._event(0x0A, cycles)
         for model in self.models:
             model.arm_fabric_reset_at_load()
+
+    def timed_core_reset(self, offset, words, cycles=8):
+        """Core reset whose pin falls offset cycles after the next sample is taken."""
+        self._event(0x0D, (words << 16) | offset)
+        self.data(1 + offset)
+        self.core_reset(cycles)
+
+    def ready_pulses(self, longest, offsets):
+        self._event(0x0E, (longest << 8) | offsets)
 
     def idle(self, cycles):
         self._event(0x06, cycles)
@@ -484,6 +500,8 @@ def case_short_symbols(lanes):
 
 
 # Output stall that fills the list store, and the drain after it
+PULSE_LONGEST = 16
+PULSE_OFFSETS = 12
 BUFFER_SAMPLES = 1024
 STORE_LISTS = 128
 FULL_REFUSED = 200
@@ -504,9 +522,21 @@ def build_backpressure(lanes, radius):
     case.data(100)
     case.note("m_axis_tready low for 2,000 cycles while samples go on")
     case.hold_output(2000)
+
+    # The store is full when the hold ends, so the first releases each free the slot that
+    # the next symbol of the search waits for; the store drains over the series
+    case.note(f"m_axis_tready pulses of 1 to {PULSE_LONGEST} cycles at offsets 0 to "
+              f"{PULSE_OFFSETS - 1} after a word, starting with the list store full")
+    case.ready_pulses(PULSE_LONGEST, PULSE_OFFSETS)
     case.data(156)
     for block in range(4):
         case.block(256, frame=block % 2 == 0)
+
+    # With the store empty the words come one a symbol, 12 cycles apart
+    case.drain()
+    case.note(f"the same pulses with the list store empty and {48 // lanes}-cycle symbols")
+    case.ready_pulses(PULSE_LONGEST, PULSE_OFFSETS)
+    case.block(256)
 
     # A refusal of FULL_REFUSED cycles inside one long run of data can only come from a
     # search that has stopped, and with data and tables at hand only a full store stops it.
@@ -540,6 +570,13 @@ def case_backpressure(lanes):
     assert LATER_STALL < STORE_LISTS * PERIOD
     assert FILL_DATA > BUFFER_SAMPLES + STORE_LISTS + 2 * FULL_REFUSED
     return case
+
+
+# Timed core resets
+SWEEP_OFFSETS = 16
+SWEEP_EPOCH = 8
+SWEEP_LEAD = 96
+SWEEP_WORDS = 2
 
 
 def case_core_reset(lanes):
@@ -599,6 +636,27 @@ def case_core_reset(lanes):
             case.data(40 - position)
         case.block(8)
         case.block(8, frame=True)
+    case.drain()
+
+    # Each reset has the minimum length and falls while the search works through a
+    # backlog, near the end of the first epoch, so that over the offsets it meets every
+    # cycle of a symbol in the pre-stage, the result register and the lanes
+    case.note(f"minimum core resets {SWEEP_OFFSETS} times, at offsets 0 to "
+              f"{SWEEP_OFFSETS - 1} cycles after data sample {SWEEP_LEAD} of the second epoch")
+    case.configure({PILOT_SPACING: SWEEP_EPOCH})
+    case.core_reset()
+    for offset in range(SWEEP_OFFSETS):
+        case.data(2)
+        case.pilots(32, frame=True)
+        case.data(SWEEP_EPOCH)
+        case.pilots(32)
+        case.data(SWEEP_LEAD)
+        case.timed_core_reset(offset, SWEEP_WORDS)
+        if offset % 2:
+            case.read(STATUS, settle=False)
+    case.data(2)
+    case.block(SWEEP_EPOCH, frame=True)
+    case.pilots(32)
     case.drain()
     return case
 

@@ -8,6 +8,7 @@ module search_tb;
 
   // Pre-stage period, the shortest symbol in cycles
   localparam int PERIOD = 8;
+  localparam int SHORT_RESET_OFFSETS = 24;
 
   localparam int VECTOR_WORDS = 1 << 17;
   localparam int MAX_SYMBOLS = 2000;
@@ -402,6 +403,73 @@ module search_tb;
     end
   end
 
+  // One-cycle reset into a busy search
+  // Every valid flag clears in the first cycle of a reset, however short, so no candidate
+  // and no snapshot may follow it while the buffer offers nothing and no table is built.
+  task automatic short_reset(input int offset);
+    int unsigned seen;
+    run = '{name: "short-reset", valid_percent: 100, write_gap_percent: 0, capacity: 120,
+            drain_percent: 100, check_rate: 1'b0, short_symbols: 1'b0};
+    core_rst_n_s <= 1'b0;
+    running = 1'b0;
+    held_lists = 0;
+    repeat (4) @(posedge core_clk);
+    core_rst_n_s <= 1'b1;
+    epochs_started = 0;
+    symbols_checked = 0;
+    cand_symbol = 0;
+    cand_index = 0;
+
+    // Run the drivers until the second symbol is taken, then the offset
+    fork
+      begin
+        fork
+          build_tables();
+          send_symbols();
+          take_snapshots();
+        join
+      end
+      begin
+        wait (symbols_taken_reset == 2);
+        repeat (offset) @(posedge core_clk);
+      end
+    join_any
+    disable fork;
+
+    // Stop the inputs and reset for one cycle
+    @(negedge core_clk);
+    buf_valid = 1'b0;
+    tbl_write = 1'b0;
+    tbl_done = 1'b0;
+    snap_ready = 1'b1;
+    core_rst_n_s = 1'b0;
+    @(negedge core_clk);
+    core_rst_n_s = 1'b1;
+
+    seen = 0;
+    repeat (64) begin
+      @(posedge core_clk);
+      seen += int'(cand_valid === 1'b1) + int'(snap_valid === 1'b1);
+    end
+    checks++;
+    if (seen != 0) begin
+      errors++;
+      $display("search_tb: one-cycle reset %0d cycles after the second symbol: %0d candidate or snapshot cycles after it",
+               offset, seen);
+    end
+  endtask
+
+  // Count the symbols that the search takes since the last long reset
+  int unsigned symbols_taken_reset = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n_s) begin
+      symbols_taken_reset <= 0;
+    end else if (u_search.result_take) begin
+      symbols_taken_reset <= symbols_taken_reset + 1;
+    end
+  end
+
   task automatic run_once(input run_t settings);
     run = settings;
     $display("search_tb: run %s at %0d lanes", run.name, LANES);
@@ -467,8 +535,15 @@ module search_tb;
                  drain_percent: 100, check_rate: 1'b1, short_symbols: 1'b1};
     run_once(settings);
 
+    $display("search_tb: one-cycle resets at %0d offsets", SHORT_RESET_OFFSETS);
+    for (int offset = 0; offset < SHORT_RESET_OFFSETS; offset++) begin
+      short_reset(offset);
+    end
+
     $display("search_tb: %0d passed, %0d failed", checks - errors, errors);
-    if (errors != 0) begin
+    if (errors == 0) begin
+      $display("search_tb: PASS");
+    end else begin
       $error("search_tb: FAIL");
     end
     $finish;
