@@ -37,12 +37,14 @@ First review
        overwritten. With ``m_axis_tready`` low for 1,100 cycles the 128 list
        slots filled and nothing held the search.
      - high
-     - A symbol lasts at least four cycles. The search starts a symbol only
-       when the list store has a free slot for it. A full buffer drops
-       ``s_axis_tready`` early enough for the samples in flight.
+     - A symbol lasts at least four cycles (eight since closure, see C4).
+       The search starts a symbol only when the list store has a free slot
+       for it. A full buffer drops ``s_axis_tready`` early enough for the
+       samples in flight.
      - ``short_symbols`` (one-node and empty symbols at one sample a cycle)
-       and ``backpressure`` (``m_axis_tready`` low for 2,000 cycles); both
-       check that no symbol is lost or repeated.
+       and ``backpressure`` (``m_axis_tready`` low for 2,000 cycles, and
+       until the store is full); both check that no symbol is lost or
+       repeated.
    * - R3
      - After a core reset released between pilot blocks the first data had
        no tables, the next two blocks filled both table sets, and the input
@@ -231,11 +233,11 @@ again by a reader who had only the requirements and the specification.
        requirement does not ask for, and costs about a third of the die.
        At four-cycle symbols the list store is busy 16 cycles of 16.
      - medium
-     - Accepted and not done in this pass: a pre-stage sized for eight-cycle
-       symbols is an architecture change that needs its own trial
-       synthesis. It stays open in the project's pending list. The rate
-       table now gives the list store's load at both symbol lengths.
-     - Open; pending row ``prestage_rate``.
+     - Accepted and first left open. Done at closure: the pre-stage starts
+       a symbol every 8 cycles, with two symbols in flight (rows C1 to C5
+       and D1 to D5 below).
+     - The closure record of the runs (trial synthesis before and after),
+       and ``short_symbols``.
    * - T6
      - A frame start that loads a new pilot spacing set
        ``SPACING_MISMATCH`` although the front end kept the old spacing.
@@ -259,3 +261,134 @@ again by a reader who had only the requirements and the specification.
        (S4). The integration notes ask for the neighbours' resets to last at
        least as long.
      - Bench port checks, which allow the two cycles.
+
+Review of the closure revision
+------------------------------
+
+The closure revision sets four lanes, starts a pre-stage symbol every
+P = 8 cycles with two symbols in flight, and lets list-store reads go before
+writes. Rows C1 to C5 are the findings of the plan's own reading of the
+revision. Rows D1 to D5 come from a reader who had only the requirements and
+the specification. Where the design already behaved as the fix asks and
+only the specification was silent, the fix says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Four lanes change the expected outputs: under a slice a0 = 0 they
+       issue own points 0, 4, 8 and 12, where six lanes also issue 5, and
+       first-level ranks 8 to 11 are now issued too. The cases were
+       generated at six lanes. Six lanes were also asked for, for 8 cycles
+       a symbol.
+     - medium
+     - The model runs at four lanes and every case is generated again. Six
+       lanes are not kept: the requirements set the throughput at one
+       symbol per 48/LANES cycles, accept four to eight lanes after trial
+       synthesis, and size the design nearest the 31,000-cell estimate,
+       which four lanes are.
+     - Every bench run bit-exact at four lanes; ``workload`` prints
+       ``FIGURE cycles_per_symbol 12``.
+   * - C2
+     - The first build's placed timing called for five RTL fixes and 1.9%
+       more cell area after its trial synthesis, so an outline frozen at a
+       trial synthesis of the new pre-stage could be overfilled by the next
+       timing fix.
+     - medium
+     - Setup is closed on a trial placement of the changed RTL, then the RTL
+       is frozen and the outline derived.
+     - The closure record of the runs: trial layout of 4d04c4d routed at
+       +0.051 ns setup, before the freeze commit.
+   * - C3
+     - With writes first, a full list store never drains: release
+       ``m_axis_tready`` after all 128 slots fill while symbols run at
+       eight cycles, and each write lands on the pair that the next read
+       needs, so the store stays at 126 of 128.
+     - medium
+     - Reads go first on a pair (specification, List store).
+     - ``backpressure``: fills the store, releases the output with 8-cycle
+       symbols at the input, and checks bit-exact that 200 words come
+       faster than one per 6 cycles and that a later 640-cycle stall is
+       absorbed. It fails on the write-first rule (7.71 cycles a word).
+   * - C4
+     - From the buffer read to order[0] the pre-stage takes at least 12
+       cycles, so a pre-stage holding one symbol at a time misses P = 8.
+     - medium
+     - P is the initiation interval: two symbols in flight, a result
+       register in the issue controller, latency 13 cycles (specification,
+       Search and Latency and rate budgets).
+     - ``short_symbols``: 8-cycle symbols back to back at one sample a
+       cycle, ``FIGURE short_cycles_per_symbol 8.000``; it reads 9.000 and
+       fails with a period of 9.
+   * - C5
+     - The outline guide started above 56%: a saving of 150,000 um^2 gives
+       a core of 1,946 x 1,297 um, not the 1,930 x 1,290 um quoted.
+     - low
+     - The outline is derived from the frozen netlist, not from the guide.
+     - Specification, Sizes and margins; the floorplan check (56.08%,
+       within 0.5 points).
+   * - D1
+     - With two symbols in flight across an epoch boundary, a result
+       register holding only the order, slices and count would detect the
+       older symbol with the newer symbol's sample, tables, R0 or frame
+       flag.
+     - high
+     - Already so in the design: each symbol carries its sample, table set
+       and frame flag through the pre-stage into the result register. The
+       specification now says so (Search).
+     - ``workload`` (12-cycle symbols with the buffer full, so that every
+       epoch boundary is crossed with two symbols in flight), ``random``
+       and ``random2``, bit-exact.
+   * - D2
+     - "Until the search moves on" was undefined with three symbols in
+       flight: a set released when the next epoch's symbol enters the
+       pre-stage would be rebuilt while the older symbol's lanes still
+       read it.
+     - high
+     - Already so in the design: a set is released once a symbol of the
+       next epoch has been taken and no symbol of its epoch remains in the
+       pre-stage, the result register or the lanes. The specification now
+       says so (Search).
+     - ``workload``, ``random``, ``random2`` and ``pilot_faults`` (short
+       gaps between blocks), bit-exact.
+   * - D3
+     - The rule for taking a symbol was not stated. Taken every 8 cycles
+       regardless, a finished order is overwritten while the issue
+       controller runs 12-cycle symbols; taken only after the previous
+       order is copied, the rate falls to 13 cycles a symbol.
+     - high
+     - Already so in the design: the pre-stage takes the next symbol as its
+       last pair leaves the first stage, every stage holds while a finished
+       order waits and would be overwritten, and a symbol is taken only with
+       a list-store slot reserved. The specification now states the rule.
+     - ``workload`` (12.00 cycles a symbol), ``short_symbols`` (8.000),
+       ``random`` and ``random2`` (random ready gaps) and ``backpressure``
+       (short stalls at successive offsets), bit-exact.
+   * - D4
+     - The holding register between the list and the store was not
+       specified. With reads first a write waits up to four cycles, so it
+       can end in the same cycle as the next list at the earliest.
+     - medium
+     - Already so in the design: the snapshot register takes the list in the
+       symbol's last insertion cycle, and a write ends at most eight cycles
+       later, when the next list can be complete at the earliest. The
+       specification now says so (List insertion and List store).
+     - ``backpressure``: the store drains at 8-cycle symbols, where every
+       write waits behind a read, bit-exact.
+   * - D5
+     - The pre-stage's latency (13 cycles) is longer than the minimum core
+       reset (8 core cycles), so a pre-stage cleared by draining would let
+       a symbol taken before the reset come out after it.
+     - low
+     - Already so in the design: every valid flag of the pre-stage, the
+       result register and the lanes clears in the first cycle of the
+       synchronized reset. The specification now says so (Resets).
+     - ``core_reset``: minimum-length core resets at 16 successive offsets
+       in full-rate traffic, bit-exact.
+

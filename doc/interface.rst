@@ -158,3 +158,8 @@ ends two rising edges after the pin rises. Each port accepts its first
 transfer in the first cycle after its reset ends. After a core reset the
 input stage accepts samples at once but drops them until a complete pilot
 block has been correlated, as the specification describes.
+
+At power-up both resets must be applied, together or one after the other,
+before either domain is used. A reset of one domain alone is defined only
+once both have been reset, because the fabric domain's commit state follows
+the core's last loaded set, which is unknown before the first core reset.

@@ -303,9 +303,27 @@ co-beam symbols a cycle (b = 2g and 2g + 1 in its cycle g), and ranks each
 pair against the pairs before it as they arrive. Its latency is longer than
 its period. A symbol taken from the buffer in cycle t has its order ready in
 cycle t + 13, while the next symbol can be taken in cycle t + 8, so two
-symbols are in flight. The issue controller copies a finished order, its
-slices and its count into its own result register when it starts the
-symbol, which frees the pre-stage for the next one.
+symbols are in flight. Each symbol carries its sample y, its table set and
+its frame-start flag through the pre-stage, and reads R0 and the tables
+through its own set, so two symbols of different epochs can be in flight at
+once. The issue controller copies a finished order with its slices, count,
+sample, set and flag into its own result register when it starts the
+symbol, which frees the pre-stage for the next one. While a finished order
+waits for the issue controller and the next symbol's first pair would
+overwrite it, every stage of the pre-stage holds.
+
+The search takes the next symbol from the buffer when all of these hold:
+
+- the pre-stage is empty, or its symbol's last pair is leaving the first
+  stage;
+- the symbol's table set is built;
+- the list store has a free slot for it, counting every list between the
+  pre-stage and the store, so that a symbol once taken never waits for the
+  store.
+
+A table set is released to the table builder once a symbol of the next
+epoch has been taken and no symbol of the set's epoch remains in the
+pre-stage, the result register or the lanes up to the best-two selector.
 
 Issue. In issue cycle i (i = 0, 1, ...) the search stops if i = C, i = 16 or
 lb[order[i]] >= R0. Otherwise it issues b = order[i] to every lane, and lane
@@ -353,6 +371,12 @@ update take one cycle, so the next cycle's test reads the new radius.
 
 No accepted candidate has the metric MSAT, because R0 <= MSAT.
 
+The list is copied into the snapshot register in the cycle of the symbol's
+last insertion, and the next symbol starts with an empty list in the cycle
+after. The list store writes the snapshot in the next four to eight cycles
+(see List store), so the write ends by the time the next list is complete,
+which is at least P = 8 cycles later.
+
 The issue controller prunes against R0 alone. The list's radius is read only
 by the insertion test.
 
@@ -371,6 +395,9 @@ bits are written as zero.
 The store holds 128 lists. A list is written in four cycles and read in four,
 a read going first where both want one pair. A read, once started, runs its
 four cycles without a gap, and a write waits while a read holds its pair.
+Reads alternate between the pairs, so a read holds a pair for at most four
+of any eight cycles, and a write ends at most eight cycles after its
+snapshot.
 With writes first, a store that filled during a stall of the decoder would
 stay full once symbols arrive as fast as lists are read.
 
@@ -424,7 +451,11 @@ A core reset alone:
 
 - clears the NCO, the correlators, the elastic buffer, the marker queue,
   both table sets' valid flags, the search, the lists, the list store and the
-  LLR unit, and the sticky status bits;
+  LLR unit, and the sticky status bits. Every valid flag of the pre-stage,
+  the result register and the lanes clears in the first cycle of the
+  synchronized reset, so no
+  symbol taken before the reset comes out after it, however short the
+  reset;
 - holds ``s_axis_tready`` and ``m_axis_tvalid`` low while it lasts, and drops
   any soft-bit word not yet taken;
 - leaves the registers of the fabric domain and any AXI4-Lite transfer in
@@ -522,16 +553,17 @@ and east edges, all with their pins facing the logic:
 Name  Instance             Lower left (um)    Orientation  Pins face
 ====  ===================  =================  ===========  ===============
 EB0   u_ebuf.u_ram_0       (10.08, 11.34)     MX           north
-EB1   u_ebuf.u_ram_1       (10.08, 1251.18)   R0           south
-L0    u_lstore.u_ram_0     (1277.28, 11.34)   MX           north
-L1    u_lstore.u_ram_1     (1277.28, 211.68)  R0           south
-L2    u_lstore.u_ram_2     (1277.28, 1050.84) MX           north
-L3    u_lstore.u_ram_3     (1277.28, 1251.18) R0           south
+EB1   u_ebuf.u_ram_1       (10.08, 1156.68)   R0           south
+L0    u_lstore.u_ram_0     (1138.08, 11.34)   MX           north
+L1    u_lstore.u_ram_1     (1138.08, 211.68)  R0           south
+L2    u_lstore.u_ram_2     (1138.08, 956.34)  MX           north
+L3    u_lstore.u_ram_3     (1138.08, 1156.68) R0           south
 ====  ===================  =================  ===========  ===============
 
 Each strip is flush with its core edges: the list-store strips end at the
-core's east edge (x = 2062.08 um) and the top strips at its top edge
-(y = 1372.14 um), so the list-store channels open only to the west.
+core's east edge (x = 1922.88 um) and the top strips at its top edge
+(y = 1277.64 um), so the list-store channels open only to the west. The
+middle column between the strips is 531.5 um wide.
 
 Samples enter at the west edge, soft bits leave at the east edge, and the
 AXI4-Lite port, the clocks and the resets use the middle of the north edge.
@@ -553,21 +585,29 @@ Sizes and margins
 -----------------
 
 The plan's first estimate was 31,000 cells and a die of about 1,790 x
-1,193 um. Trial synthesis measured 71,435 cells, most of them in the search
-pre-stage, and the outline was fixed at RTL freeze (commit 8e8d5b3) from the
-frozen netlist:
+1,193 um. The first trial synthesis measured 71,435 cells at six lanes, most
+of them in a search pre-stage sized for four-cycle symbols. At closure the
+pre-stage was sized for its period of 8 cycles and the lane count set to
+four, which gave 52,455 cells. The outline is fixed at the RTL freeze of
+closure (commit FREEZE) from the frozen netlist, by ``make outline``:
 
-- synthesized standard cells 949,623 um^2 (70,355 cells, 6,881 registers)
-- the same with every flip-flop replaced by its scan twin 1,049,665 um^2
+- synthesized standard cells 752,535 um^2 (52,455 cells, 6,289 registers)
+- the same with every flip-flop replaced by its scan twin 843,957 um^2
 - memories 2 x 70,850 + 4 x 93,180 = 514,422 um^2
-- core at 56%: (1,049,665 + 514,422) / 0.56 = 2,793,013 um^2
-- core at 3:2: sqrt(1.5 x 2,793,013) = 2,047 um by 1,365 um
-- die, with the core 10 um inside it and both snapped to the placement
-  sites and rows: 2,072.16 x 1,383.48 um, 2.867 mm^2
+- core at 56%: (843,957 + 514,422) / 0.56 = 2,425,677 um^2
+- die at 3:2 with the core 10 um inside it: (1.5 h - 20) (h - 20) =
+  2,425,677 um^2 gives h = 1,288.3 um
+- margins rounded up to the site and row grid (10.08 and 11.34 um), the core
+  rounded up to 3,985 sites of 0.48 um and 335 rows of 3.78 um:
+  1,912.80 x 1,266.30 um, 2,422,179 um^2, 56.08%
+- die 1,932.96 x 1,288.98 um, 2.492 mm^2 (ratio 1.4996)
 
-Scan flops are counted because they are swapped in before placement, so the
-56% is the utilization that placement starts from. The final layout reaches
-59.5% with the clock trees, repair buffers and hold buffers.
+From the freeze on, the floorplan takes this die and core as fixed numbers
+and reports the utilization it finds. The floorplan check fails when the
+starting utilization is more than 0.5 points off 56%. Scan flops are counted
+because they are swapped in before placement, so the 56% is the utilization
+that placement starts from. The clock trees, repair buffers and hold
+buffers add about 3 points by the end of the flow.
 
 The port budgets count from the mean clock arrival at the registers. Of the
 7.14 ns cycle, the setup uncertainty takes 0.21 ns, and 5% on-chip variation
