@@ -18,6 +18,14 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 6     b33b4ee   clean make signoff     +0.123     0         +0.036     2         0      1,145,576   ``05_final_signoff.rst``
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
 
-Run 6 is the clean rebuild from which the README's figures come. It ended
-with SIGNOFF PASS. RTL freeze is at commit 8e8d5b3; the outline fixed from it
-is derived in the specification's section Sizes and margins.
+Run 6 was the clean rebuild of the first pass. It ended with SIGNOFF PASS at
+six lanes, with two items pending. The first RTL freeze was at commit
+8e8d5b3.
+
+The RTL was reopened for closure (design review T5, and the trial synthesis
+record, whose lane count missed the sizing rule): a pre-stage with a period
+of 8 cycles, four lanes, and list-store reads first. Its trial synthesis and
+trial layout are in ``06_closure_rtl.rst``. The RTL is frozen again at the
+commit that adds this paragraph, with the RTL of commit 4d04c4d unchanged,
+and the outline is derived from that netlist in the specification's section
+Sizes and margins.
