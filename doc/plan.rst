@@ -589,7 +589,8 @@ The plan's first estimate was 31,000 cells and a die of about 1,790 x
 of them in a search pre-stage sized for four-cycle symbols. At closure the
 pre-stage was sized for its period of 8 cycles and the lane count set to
 four, which gave 52,455 cells. The outline is fixed at the RTL freeze of
-closure (commit FREEZE) from the frozen netlist, by ``make outline``:
+closure (commit e1bb77b, with the RTL of 4d04c4d) from the frozen netlist,
+by ``make outline``:
 
 - synthesized standard cells 752,535 um^2 (52,455 cells, 6,289 registers)
 - the same with every flip-flop replaced by its scan twin 843,957 um^2
