@@ -117,7 +117,14 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl flow/spef.
 	@echo "Views at the $* corner"
 	STAGE_IN=$< VIEWS=$(@D) VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
 
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(BUILD)/final/$(DESIGN).gds
+# Constraints of each mode, each in a session of its own
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final/$(DESIGN).odb flow/mode_sdc.tcl constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(@D)
+	@echo "Constraints of the $* mode"
+	STAGE_IN=$< VIEWS=$(@D) VIEW_MODE=$* $(call run_layout,flow/mode_sdc.tcl,$(@D)/sdc_$*.log)
+
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+  $(BUILD)/final/$(DESIGN).gds
 
 $(BUILD)/groute/$(DESIGN).png: $(BUILD)/groute/$(DESIGN).odb flow/picture.tcl
 	LAYOUT_DEF=$(BUILD)/groute/$(DESIGN).def IMAGE=$@ IMAGE_WIDTH=1600 \

@@ -46,9 +46,8 @@ write_timing_model -library_name spume_msd_$corner $views/spume_msd_$corner.lib
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Abstract, netlist and constraints, once
+# Abstract and netlist, once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/spume_msd.lef
     write_verilog $views/spume_msd.v
-    write_sdc $views/spume_msd.sdc
 }
