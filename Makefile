@@ -142,7 +142,7 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-signoff: views check-floorplan scan-shift xcheck
+signoff: views check-floorplan scan-shift xcheck units port-timing pin-edges
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 clean:

@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CHECKS := $(BUILD)/checks
 
-.PHONY: ci bench-signoff check-constraints check-feed-points equiv early feed-points picture scan-shift xcheck
+.PHONY: ci bench-signoff check-constraints check-feed-points equiv early feed-points picture pin-edges port-timing scan-shift xcheck
 
 # Feed points of the static drop, written from the outline and strap settings
 POWER_TABLE := signoff/$(DESIGN)_power.toml
@@ -116,3 +116,15 @@ doc/spume_msd_layout.png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl
 	  $(call draw_layout,flow/picture.tcl,$(BUILD)/final/picture.log)
 
 picture: doc/spume_msd_layout.png
+
+# Port timing of the hand-off Liberty against the port budgets, and the pins by edge
+port-timing: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib scripts/port_timing.py
+	@mkdir -p $(CHECKS)
+	@python3 scripts/port_timing.py slow=$(VIEWS)/$(DESIGN)_slow.lib fast=$(VIEWS)/$(DESIGN)_fast.lib \
+	  > $(CHECKS)/port_timing.rpt; status=$$?; cat $(CHECKS)/port_timing.rpt; exit $$status
+
+pin-edges: $(VIEWS)/$(DESIGN)_slow.lib scripts/pin_edges.py
+	@mkdir -p $(CHECKS)
+	@python3 scripts/pin_edges.py $(VIEWS)/$(DESIGN).lef > $(CHECKS)/pin_edges.rpt; \
+	  status=$$?; cat $(CHECKS)/pin_edges.rpt; exit $$status
+
