@@ -126,9 +126,10 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final/$(DESIGN).odb flow/mode_sdc.tcl constra
 views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
   $(BUILD)/final/$(DESIGN).gds
 
-$(BUILD)/groute/$(DESIGN).png: $(BUILD)/groute/$(DESIGN).odb flow/picture.tcl
-	LAYOUT_DEF=$(BUILD)/groute/$(DESIGN).def IMAGE=$@ IMAGE_WIDTH=1600 \
+$(BUILD)/groute/$(DESIGN).png: $(BUILD)/groute/$(DESIGN).odb flow/picture.tcl flow/picture.py
+	LAYOUT_DEF=$(BUILD)/groute/$(DESIGN).def IMAGE=$(BUILD)/groute/picture \
 	  $(call draw_layout,flow/picture.tcl,$(BUILD)/groute/picture.log)
+	$(PYTHON_EXE) flow/picture.py --width 1600 $(BUILD)/groute/picture.tsv $@
 
 groute: $(BUILD)/groute/$(DESIGN).png
 

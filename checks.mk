@@ -111,9 +111,10 @@ ci: $(CI_CHECKS)
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
 # Picture of the final layout for the README
-doc/spume_msd_layout.png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl
-	LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def IMAGE=$@ IMAGE_WIDTH=900 \
+doc/spume_msd_layout.png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl flow/picture.py
+	LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def IMAGE=$(BUILD)/final/picture \
 	  $(call draw_layout,flow/picture.tcl,$(BUILD)/final/picture.log)
+	$(PYTHON_EXE) flow/picture.py --width 900 $(BUILD)/final/picture.tsv $@
 
 picture: doc/spume_msd_layout.png
 
