@@ -10,7 +10,7 @@ import klayout.lay as lay
 COLOURS = {
     "u_input": 0x1f77b4, "u_derot": 0x17becf, "u_track": 0x9467bd, "u_gain": 0xe377c2,
     "u_ebuf": 0x8c564b, "u_search": 0xff7f0e, "u_lanes": 0xd62728, "u_insert": 0x2ca02c,
-    "u_lstore": 0xbcbd22, "u_llr": 0xffd700, "u_regs": 0x7f7f7f, "other": 0x404040,
+    "u_lstore": 0xbcbd22, "u_llr": 0xffd700, "u_regs": 0xc0c0ff, "other": 0x404040,
 }
 
 
