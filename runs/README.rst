@@ -16,7 +16,18 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 4     8e8d5b3   routed, ECO, GDS       +0.067     0         +0.066     9         0      1,147,719   ``03_back_end.rst``
 5     8e8d5b3   full sign-off          +0.142     0         +0.050     9         0      1,147,719   ``03_back_end.rst``
 6     b33b4ee   clean make signoff     +0.123     0         +0.036     2         0      1,145,576   ``05_final_signoff.rst``
+7     4d04c4d   trial layout, routed,  +0.051     0         +0.082     1         0      925,422     ``06_closure_rtl.rst``
+                ECO
+8     4b3ef9e   global route, mouth    +0.058     0         -          0         -      896,961     ``07_closure_back_end.rst``
+                try 2
+9     3afc9bc   full sign-off of the   +0.450     0         +0.061     0         0      921,929     ``08_closure_signoff.rst``
+                working build
+10    156ce4c   clean make signoff     +0.450     0         +0.061     0         0      921,929     ``08_closure_signoff.rst``
+                with --record
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+
+Run 10 is the clean rebuild of closure from which the README's figures
+come. It ended with SIGNOFF PASS and nothing pending.
 
 Run 6 was the clean rebuild of the first pass. It ended with SIGNOFF PASS at
 six lanes, with two items pending. The first RTL freeze was at commit
