@@ -2,70 +2,161 @@ Spume-MSD integration notes
 ===========================
 
 ``spume_msd`` is delivered as a hard macro for the IHP SG13G2 process. This
-page tells you what the chip around it must provide and what the hand-off
-views contain. The ports, registers and their behaviour are in *Spume-MSD
-interface*.
+page tells you what the hand-off views contain and what the chip around the
+macro must provide. The ports, registers and their behaviour are in
+*Spume-MSD interface*, and the function in *Spume-MSD specification*.
+Figures on this page come from run 10 of the runs table
+(commit 156ce4c).
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout. Nothing below is
-committed, because each is rebuilt from the sources.
+``make views`` builds every view from a clean checkout. None is committed,
+because each is rebuilt from the sources. Paths are under
+``build/spume_msd/``.
 
-=======================  ===============================================
-View                     File under ``build/spume_msd/``
-=======================  ===============================================
-Layout                   ``final/spume_msd.gds``
-Abstract                 ``views/spume_msd.lef``
-Timing, slow corner      ``views/spume_msd_slow.lib`` (1.08 V, 125 C)
-Timing, fast corner      ``views/spume_msd_fast.lib`` (1.32 V, -40 C)
-Netlist                  ``views/spume_msd.v``
-Parasitics               ``views/spume_msd_slow.spef``, ``views/spume_msd_fast.spef``
-Constraints              ``views/spume_msd.sdc`` (functional mode)
-=======================  ===============================================
+=================  ==============================  =============================================
+View               File                            Made by, and what it holds
+=================  ==============================  =============================================
+Layout             ``final/spume_msd.gds``         the final stage's database (after the ECO and
+                                                   fill), merged with the kit's cell and SRAM
+                                                   layouts
+Abstract           ``views/spume_msd.lef``         the final database: outline, signal pins on
+                                                   their edges and layers, the TopMetal1 supply
+                                                   straps as VDD and VSS pins, and obstructions on
+                                                   Metal1 to TopMetal1; TopMetal2 is left free
+Timing, slow       ``views/spume_msd_slow.lib``    the final database at 1.08 V, 125 C, with
+                                                   extracted parasitics scaled to the slow corner,
+                                                   in a session with only that corner loaded
+Timing, fast       ``views/spume_msd_fast.lib``    the same at 1.32 V, -40 C
+Netlist            ``views/spume_msd.v``           the final database, with scan, clock trees,
+                                                   repair and ECO cells
+Parasitics         ``views/spume_msd_slow.spef``,  extracted from the final routing with the
+                   ``views/spume_msd_fast.spef``   kit's nominal rules, scaled by 1.12 and 0.88
+Constraints        ``views/spume_msd_func.sdc``,   the functional and scan shift constraints as
+                   ``views/spume_msd_shift.sdc``   the built tree sees them, port delays resolved
+=================  ==============================  =============================================
 
-Each timing view is written in a session of its own, with only its corner
-loaded, from constraints without a driving cell on the clock ports, so that
-the fast view carries fast delays only.
+The timing views are written from constraints without a driving cell on the
+clock ports, so that the clock port's driver is not counted into every arc.
+Each is written with only its own corner loaded, so the fast view carries
+fast delays only.
+
+The SRAMs are the kit's ``RM_IHPSG13_1P_256x48_c2_bm_bist`` and
+``RM_IHPSG13_1P_256x64_c2_bm_bist``. Their timing comes from the kit's
+Liberty at the slow and fast corners, and their layout from the kit's GDS.
+Layout-versus-schematic treats them as black boxes, and the static drop
+takes their current from the Liberty's power tables, so figures that
+depend on the inside of an SRAM rest on the kit's abstract views.
+
+Port timing
+-----------
+
+``make port-timing`` reads both timing views and compares them with the
+port budgets of the specification. The Liberty gives setup, hold and
+clock-to-output at the clock pin, and these include the block's clock
+insertion delay. The budgets count from the mean clock arrival at the
+registers, one insertion delay later, so the "need" columns below take the
+insertion off. Setup need must not exceed the period less the outside delay
+and the 0.21 ns setup uncertainty, hold need must stay below -0.05 ns, and
+output need must not exceed the period less the outside delay and the
+uncertainty. Values are in ns, at a clock slew of 0.08 ns, a data slew of
+0.1 ns and the specification's port loads.
+
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
+Interface       Corner  Insertion  Setup  Hold   Clock to        Setup need  Setup      Hold need   Output      Output
+                                                 output                      budget                 need        budget
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
+samples         slow        1.578  0.515  0.978           4.382       2.093      4.433      -0.599       2.804       4.433
+soft bits       slow        1.578  0.747  0.867           3.789       2.324      3.333      -0.710       2.212       3.333
+configuration   slow        1.594  1.191  1.072           2.708       2.785      7.076      -0.523       1.114       7.076
+samples         fast        0.654  0.142  0.419           1.679       0.796      4.433      -0.235       1.025       4.433
+soft bits       fast        0.654  0.267  0.353           1.484       0.921      3.333      -0.301       0.831       3.333
+configuration   fast        0.654  0.460  0.428           1.100       1.115      7.076      -0.227       0.445       7.076
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
 
 Outline and pins
 ----------------
 
-The macro is a 3:2 rectangle, with the core 10 um inside the die. Samples
-enter on the west edge and soft bits leave on the east edge, both in the
-middle of the edge. The AXI4-Lite port, both clocks and both resets use the
-north edge between the memory strips, and the test ports the middle of the
-south edge. Signal pins are on Metal2 and Metal3. Place the front end at the
-west edge, because the sample port has only 2.5 ns of the cycle outside the
-block, and keep the decoder's input register within 3.6 ns of the east pins.
+The macro is a 3:2 rectangle of 1,932.96 x 1,288.98 um, with the core 10 um inside
+the die. ``make pin-edges`` lists the signal pins by edge from the abstract:
 
-Signals route on Metal1 to Metal5 inside the block. TopMetal2 over the block
-is free for the chip.
+=====  ====  ==========================  =======  ==================================
+Edge   Pins  Span (um along the edge)    Layer    Ports
+=====  ====  ==========================  =======  ==================================
+west   34    706.44 to 734.16            Metal3   ``s_axis_*``
+east   34    698.04 to 725.76            Metal3   ``m_axis_*``
+north  102   616.32 to 1,129.92          Metal2   ``s_axil_*``, clocks, resets
+south  18    913.92 to 930.24            Metal2   ``test_mode``, ``scan_*``
+=====  ====  ==========================  =======  ==================================
+
+Place the front end at the west edge, because the sample port leaves only
+2.5 ns of the cycle outside the block, and keep the decoder's input register
+within 3.6 ns of the east pins. Signals route on Metal1 to Metal5 inside the
+block, and TopMetal2 over it is free for the chip.
+
+Clocks
+------
+
+``core_clk`` (140 MHz) and ``fabric_clk`` (70 MHz) must come from one
+source, with every rising edge of ``fabric_clk`` on a rising edge of
+``core_clk``. Paths between them are timed as synchronous, with no
+exception, so the chip must deliver both clock pins with the same arrival.
+Inside the block the ``fabric_clk`` tree is delayed to match the
+``core_clk`` tree: the mean arrival at the registers is
+1.518 ns for ``fabric_clk`` and 1.520 ns for ``core_clk`` at the slow
+corner, and 0.622 and 0.649 ns at the fast corner. The Liberty's clock
+insertion delays (the table above) agree within 0.02 ns, so give both pins
+the same insertion from the chip's clock source.
+
+Resets
+------
+
+Both resets are active low and sampled by two-stage synchronizers in their
+own domain, on assertion and on release. Hold each reset low for at least
+four ``fabric_clk`` cycles (57.2 ns) with both clocks running. At power-up
+apply both resets, together or one after the other, before using either
+domain. After that each can be applied alone, in mid-traffic, in any order.
+A core reset alone keeps the configuration registers. A fabric reset alone
+returns the registers to their defaults, which the core loads at the next
+frame start.
+
+A valid output that is high when a reset pin falls stays high for the two
+synchronizer cycles, so hold the neighbouring logic in reset at least as
+long as this block.
 
 Power
 -----
 
 The supply pins are the block's vertical TopMetal1 straps, 2.2 um wide at a
-pitch of 75.6 um, alternating VDD and VSS. The chip's horizontal TopMetal2
-straps must cross them every 100 um for each rail, VDD at y = 50 + 100 k um
-and VSS at y = 100 + 100 k um from the die's lower edge, with a via at every
-crossing. The static drop figures of the sign-off assume exactly these feed
-points. The block uses its share of the chip's drop budget as the sign-off
-reports it, and the chip's own grid drop adds to it.
+pitch of 75.6 um, VSS and VDD alternating from x = 23.68 um (VSS) and
+x = 61.48 um (VDD). The chip's horizontal TopMetal2 straps must cross them
+every 100 um for each rail, VDD at y = 50 + 100 k um and VSS at
+y = 100 + 100 k um from the die's lower edge, with a via array at every
+crossing. The static drop figures of the sign-off assume exactly these
+feed points (``signoff/spume_msd_power.toml``, written by
+``scripts/feed_points.py``).
 
-Clocks and resets
------------------
+The block's own static drop at the workload's power is 0.077% (VDD) and 0.073% (VSS) of the
+supply, against its limit of 3% for each rail. Give the chip's TopMetal2
+grid and package the rest of the chip's drop budget, since the two drops
+add.
 
-``core_clk`` (140 MHz) and ``fabric_clk`` (70 MHz) must come from one
-source, with every rising edge of ``fabric_clk`` on a rising edge of
-``core_clk``. Paths between them are timed as synchronous, so the chip must
-balance the two clock pins to the same arrival.
+Bit-slice placement
+-------------------
 
-Both resets are sampled by two-stage synchronizers in their own domain, on
-assertion and on release. Hold each reset low for at least four
-``fabric_clk`` cycles with both clocks running. A valid output that is high
-when a reset pin falls stays high for the two synchronizer cycles, so hold
-the neighbouring logic in reset at least as long as this block.
+The slice placement script, ``flow/slices.tcl``, places every pipeline
+register of the lanes, the list insertion and the derotator at a fixed site
+of its bit slice, after the scan flops are swapped in and before global
+placement, and fixes them there so that no later stage moves them. It runs
+as the ``slices`` stage of ``make place``. Its report,
+``slices/reports/slices.rpt``, gives the count of registers outside their
+slice and then one line for each sliced register: name, unit, slice, stage,
+position and whether it lies inside its slice. The final stage checks every
+sliced register again on the routed layout
+(``final/reports/slices.rpt``) and fails on any that moved or left its
+slice. In the final layout of run 10, 0 of the 1,253 sliced
+registers lie outside their slice.
 
 Streams
 -------
@@ -73,14 +164,32 @@ Streams
 The front end must send each pilot block as 32 consecutive pilot samples,
 with at least one data sample between blocks, and flag a frame start on the
 first pilot of a block only. A data sample is detected once the next data
-sample or the end of the next pilot block has been accepted, so a stream
-that pauses after an odd number of data samples holds its last soft-bit word
-until it goes on.
+sample or the end of the next pilot block has been accepted.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` must be 0 in functional use. In scan shift both
-clocks run at up to 25 MHz, ``test_mode`` bypasses the reset synchronizers,
-and the eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The memories
-are disabled while ``scan_en`` is high.
+``test_mode`` and ``scan_en`` must be 0 in functional use. In scan shift
+both clocks run at up to 25 MHz, ``test_mode`` bypasses the reset
+synchronizers, and the eight chains run from ``scan_in[i]`` to
+``scan_out[i]``. The memories are disabled while ``scan_en`` is high.
+
+Known weaknesses
+----------------
+
+=============================================  =============================================
+Weakness                                       Effect at the ports
+=============================================  =============================================
+A stream that stops after an odd number of     The last soft-bit word of the stream waits
+data samples holds its last symbol in the      until the next data sample or block end is
+input stage                                    accepted
+Valid outputs stay high for the two            A neighbour that leaves reset earlier can
+synchronizer cycles after a reset pin falls    take one more word or request
+A fabric reset alone before any core reset     STATUS and commit responses are unknown until
+leaves the commit state unknown                the core has been reset once
+Three control mutants survive the testbench    None: each changes internal state that no
+(runs record of the verification)              port sequence reaches
+About 34 nets route round the east ends of     None in this layout (routed clean); a larger
+list-store memories L1 and L2 through the      netlist would meet congestion there first
+10 um die margin
+=============================================  =============================================

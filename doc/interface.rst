@@ -77,22 +77,23 @@ Registers are 32 bits at byte addresses with bits 1:0 zero. Write strobes
 select bytes. Bits not listed read as zero and ignore writes. An address not
 listed reads as zero and ignores writes, with an OKAY response.
 
-=======  ================  ======  ========  =========================================
-Address  Name              Access  Default   Fields
-=======  ================  ======  ========  =========================================
-0x00     CAPABILITY        RO      0x0001_0L [3:0] LANES, [15:8] version (1)
-0x04     COMMIT            WO      0         [0] write 1 to commit the staging registers
-0x08     STATUS            RO/W1C  see text  [0] COMMIT_PENDING (RO), [8] FLAG_MISPLACED,
-                                             [9] SHORT_BLOCK, [10] EXTRA_PILOT,
-                                             [11] SPACING_MISMATCH (sticky, write 1 to clear)
-0x10     RING_RATIO        RW      1437      [11:0] rho = R1/R2, unsigned Q0.12
-0x14     LOOP_GAIN         RW      0x0E02    [3:0] kp, [11:8] ki
-0x18     PILOT_SPACING     RW      256       [15:0] data samples between pilot blocks
-0x1C     INIT_RADIUS       RW      262143    [17:0] initial radius R0
-0x20     LLR_SCALE         RW      4         [7:0] LLR scale g, unsigned Q2.6
-=======  ================  ======  ========  =========================================
+=======  ================  ======  ===========  ================================================
+Address  Name              Access  Default      Fields
+=======  ================  ======  ===========  ================================================
+0x00     CAPABILITY        RO      0x0000_010L  [3:0] LANES, [15:8] version (1)
+0x04     COMMIT            WO      0            [0] write 1 to commit the staging registers
+0x08     STATUS            RO/W1C  see text     [0] COMMIT_PENDING (RO), [8] FLAG_MISPLACED,
+                                                [9] SHORT_BLOCK, [10] EXTRA_PILOT,
+                                                [11] SPACING_MISMATCH (sticky, write 1 to clear)
+0x10     RING_RATIO        RW      1437         [11:0] rho = R1/R2, unsigned Q0.12
+0x14     LOOP_GAIN         RW      0x0E02       [3:0] kp, [11:8] ki
+0x18     PILOT_SPACING     RW      256          [15:0] data samples between pilot blocks
+0x1C     INIT_RADIUS       RW      262143       [17:0] initial radius R0
+0x20     LLR_SCALE         RW      4            [7:0] LLR scale g, unsigned Q2.6
+=======  ================  ======  ===========  ================================================
 
-In CAPABILITY, L stands for the value of LANES. STATUS reads 0 after both
+In CAPABILITY, L stands for the value of LANES, so the register reads
+0x0000_0104 in this design. STATUS reads 0 after both
 resets, and 0x0000_0001 after a fabric reset alone, because the defaults then
 wait to be loaded at the next frame start. Reads of 0x10 to 0x20 return
 the staging registers, which is what software last wrote, not the set in
@@ -132,8 +133,8 @@ frame start                                  before the commit. The new set wait
                                              set.
 A configuration write in the middle of a     No effect on that frame.
 frame
-STATUS write of 1 in the cycle that the same The bit stays set.
-event sets it again
+STATUS write of 1 in the cycle that the      The bit stays set.
+same event sets it again
 Core reset during an AXI4-Lite transfer      The transfer completes. A STATUS read
                                              returns the sticky bits as cleared once the
                                              core reset is in effect.

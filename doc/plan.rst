@@ -85,18 +85,18 @@ the outer ring, with the bit labels of ETSI EN 302 307-1 (DVB-S2), clause
 5.4.3. The label of a point is its index ``a`` (0 to 15), and label bit i is
 bit i of ``a``. The unit points ``U[a]`` are scaled by 2048 and rounded:
 
-=====  ========  =============  =====  ========  ============
-a      angle     U[a]           a      angle     U[a]
-=====  ========  =============  =====  ========  ============
-0      45        (1448, 1448)   8      75        (530, 1978)
-1      -45       (1448, -1448)  9      -75       (530, -1978)
-2      135       (-1448, 1448)  10     105       (-530, 1978)
-3      -135      (-1448,-1448)  11     -105      (-530,-1978)
-4      15        (1978, 530)    12     45 inner  (1448, 1448)
-5      -15       (1978, -530)   13     -45 inner (1448, -1448)
-6      165       (-1978, 530)   14     135 inner (-1448, 1448)
-7      -165      (-1978, -530)  15     -135 inner (-1448,-1448)
-=====  ========  =============  =====  ========  ============
+=====  ==========  ==============  =====  ==========  ==============
+a      angle       U[a]            a      angle       U[a]
+=====  ==========  ==============  =====  ==========  ==============
+0      45          (1448, 1448)    8      75          (530, 1978)
+1      -45         (1448, -1448)   9      -75         (530, -1978)
+2      135         (-1448, 1448)   10     105         (-530, 1978)
+3      -135        (-1448,-1448)   11     -105        (-530,-1978)
+4      15          (1978, 530)     12     45 inner    (1448, 1448)
+5      -15         (1978, -530)    13     -45 inner   (1448, -1448)
+6      165         (-1978, 530)    14     135 inner   (-1448, 1448)
+7      -165        (-1978, -530)   15     -135 inner  (-1448,-1448)
+=====  ==========  ==============  =====  ==========  ==============
 
 Points 0 to 11 are on the outer ring and 12 to 15 on the inner ring. The
 ring ratio register holds rho = R1/R2, the inner radius over the outer
@@ -512,25 +512,25 @@ lockup latch. While ``scan_en`` is high, every SRAM's ``A_MEN`` is low.
 Latency and rate budgets
 ------------------------
 
-============================================  ========  ===================
-Path                                          Budget    Plan
-============================================  ========  ===================
-last pilot at the port to the new phase       11        11 cycles
+============================================  =========  ===================
+Path                                          Budget     Plan
+============================================  =========  ===================
+last pilot at the port to the new phase       11         11 cycles
 at the derotator
-insertion of two candidates and radius        1         1 cycle
+insertion of two candidates and radius        1          1 cycle
 update
-search                                        P to C    no gap between
-                                              cycles    symbols at full
-                                              a symbol  rate
-pre-stage, symbol from the buffer to its      P = 8     13 cycles, a new
-order                                         cycles    symbol every 8
-SRAM read                                     7.14 ns   A_DOUT into a
-                                                        capture register
-elastic buffer accesses                       1 a cycle 0.5 + 1/8
-list store, one pair                          1 a cycle 8 of 16 cycles
-                                                        at eight-cycle
-                                                        symbols
-============================================  ========  ===================
+search                                        P to C     no gap between
+                                              cycles a   symbols at full
+                                              symbol     rate
+pre-stage, symbol from the buffer to its      P = 8      13 cycles, a new
+order                                         cycles     symbol every 8
+SRAM read                                     7.14 ns    A_DOUT into a
+                                                         capture register
+elastic buffer accesses                       1 a cycle  0.5 + 1/8
+list store, one pair                          1 a cycle  8 of 16 cycles at
+                                                         eight-cycle
+                                                         symbols
+============================================  =========  ===================
 
 The phase path is: input register 1, derotator 2, correlator 1, phase
 detector 4, loop gain 1, NCO update 1, phasor table into the coefficient
@@ -549,16 +549,16 @@ Floorplan
 The die is a 3:2 rectangle. The six SRAMs stand in strips along the west
 and east edges, all with their pins facing the logic:
 
-====  ===================  =================  ===========  ===============
-Name  Instance             Lower left (um)    Orientation  Pins face
-====  ===================  =================  ===========  ===============
-EB0   u_ebuf.u_ram_0       (10.08, 11.34)     MX           north
-EB1   u_ebuf.u_ram_1       (10.08, 1156.68)   R0           south
-L0    u_lstore.u_ram_0     (1138.08, 11.34)   MX           north
-L1    u_lstore.u_ram_1     (1138.08, 211.68)  R0           south
-L2    u_lstore.u_ram_2     (1138.08, 956.34)  MX           north
-L3    u_lstore.u_ram_3     (1138.08, 1156.68) R0           south
-====  ===================  =================  ===========  ===============
+====  ===================  ==================  ===========  ===============
+Name  Instance             Lower left (um)     Orientation  Pins face
+====  ===================  ==================  ===========  ===============
+EB0   u_ebuf.u_ram_0       (10.08, 11.34)      MX           north
+EB1   u_ebuf.u_ram_1       (10.08, 1156.68)    R0           south
+L0    u_lstore.u_ram_0     (1138.08, 11.34)    MX           north
+L1    u_lstore.u_ram_1     (1138.08, 211.68)   R0           south
+L2    u_lstore.u_ram_2     (1138.08, 956.34)   MX           north
+L3    u_lstore.u_ram_3     (1138.08, 1156.68)  R0           south
+====  ===================  ==================  ===========  ===============
 
 Each strip is flush with its core edges: the list-store strips end at the
 core's east edge (x = 1922.88 um) and the top strips at its top edge
