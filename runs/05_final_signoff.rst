@@ -58,22 +58,22 @@ The sign-off's verdict lines::
 
 Main figures (``runs/signoff.csv`` holds the recorded ones):
 
-=======================================  ==================================
-Figure                                   Value
-=======================================  ==================================
-setup slack, func, slow corner           +0.123 ns
-hold slack, fast corner (func and shift) +0.036 ns
-hold slack, func, slow corner            +0.060 ns
-mean clock arrival, slow, core / fabric  1.686 / 1.692 ns
-port register skew                       0.372 ns (limit 0.5 ns)
-clock slew at register pins (typical)    79 ps (limit 150 ps)
-power on the sustained workload          59.6 mW
-static drop                              0.087% (1.04 mV)
-DRC markers, router violations           0, 0
-synthesized cells, placed cells          70,349, 80,492
-utilization of the final layout          59.4%
-die                                      2,072.16 x 1,383.48 um
-=======================================  ==================================
+========================================  ==================================
+Figure                                    Value
+========================================  ==================================
+setup slack, func, slow corner            +0.123 ns
+hold slack, fast corner (func and shift)  +0.036 ns
+hold slack, func, slow corner             +0.060 ns
+mean clock arrival, slow, core / fabric   1.686 / 1.692 ns
+port register skew                        0.372 ns (limit 0.5 ns)
+clock slew at register pins (typical)     79 ps (limit 150 ps)
+power on the sustained workload           59.6 mW
+static drop                               0.087% (1.04 mV)
+DRC markers, router violations            0, 0
+synthesized cells, placed cells           70,349, 80,492
+utilization of the final layout           59.4%
+die                                       2,072.16 x 1,383.48 um
+========================================  ==================================
 
 Global route in this build ended 2 tracks over its reserve, within the
 route stage's tolerance of 10, and detailed routing ended clean. That
