@@ -6,7 +6,7 @@ page tells you what the hand-off views contain and what the chip around the
 macro must provide. The ports, registers and their behaviour are in
 *Spume-MSD interface*, and the function in *Spume-MSD specification*.
 Figures on this page come from run 10 of the runs table
-(commit 156ce4c).
+(commit 156ce4c), and release 1.0 (commit a58223e, run 11) gave the same.
 
 Hand-off views
 --------------
@@ -93,7 +93,10 @@ south  18    913.92 to 930.24            Metal2   ``test_mode``, ``scan_*``
 Place the front end at the west edge, because the sample port leaves only
 2.5 ns of the cycle outside the block, and keep the decoder's input register
 within 3.6 ns of the east pins. Signals route on Metal1 to Metal5 inside the
-block, and TopMetal2 over it is free for the chip.
+block, and TopMetal2 over it is free for the chip. The rows are filled with
+filler cells, but the block carries no metal fill, so the chip's fill step
+must add it over the macro, and the kit's density rules are judged on the
+chip.
 
 Clocks
 ------

@@ -24,10 +24,15 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
                 working build
 10    156ce4c   clean make signoff     +0.450     0         +0.061     0         0      921,929     ``08_closure_signoff.rst``
                 with --record
+11    a58223e   release: make          +0.450     0         +0.061     0         0      921,929     ``09_release.rst``
+                signoff, then
+                --release
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
 
 Run 10 is the clean rebuild of closure from which the README's figures
-come. It ended with SIGNOFF PASS and nothing pending.
+come. It ended with SIGNOFF PASS and nothing pending. Run 11 is release
+1.0: a fresh clone of a58223e, ``make signoff`` and then the sign-off
+command with ``--release``, both SIGNOFF PASS with the same figures.
 
 Run 6 was the clean rebuild of the first pass. It ended with SIGNOFF PASS at
 six lanes, with two items pending. The first RTL freeze was at commit

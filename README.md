@@ -53,7 +53,7 @@ period of 8 cycles, four lanes, list-store reads first); the second RTL
 freeze and the fixed outline; global route at zero overflow; a clean
 `make signoff` with SIGNOFF PASS and an empty `signoff/pending`.
 
-Open: nothing is pending for the design. Known weaknesses, each with its effect at the
+Open: nothing is pending. Known weaknesses, each with its effect at the
 ports in `doc/integration.rst`: three control mutants survive, because no
 port sequence reaches the state they change (`runs/04_verification.rst`);
 a stream that stops after an odd number of data samples holds its last
@@ -63,9 +63,18 @@ design is 1.7 times the planned 31,000 cells.
 
 ## Release 1.0
 
-Open: the release run, `make signoff` and then `signoff run
-signoff/spume_msd.toml --release` from a fresh clone, is made at the commit
-that adds this section.
+Release 1.0 is commit a58223e. From a fresh clone of it, `make signoff`
+and then `signoff run signoff/spume_msd.toml --release` both ended with
+**SIGNOFF PASS**, with nothing open and the same figures as the table above
+(run 11, `runs/09_release.rst`). The release run's DRC leaves out the kit's
+extra rules, which the `make signoff` run of the same commit ran clean, and
+neither checks metal density, since the block has no metal fill.
+
+`make views` builds the release's hand-off views under `build/spume_msd/`:
+the GDS (`final/spume_msd.gds`), the LEF abstract, Liberty at the slow and
+fast corners, the netlist, SPEF at both corners and the SDC of the `func` and
+`shift` modes (`views/`). `doc/integration.rst` describes each of them and
+what the chip must provide.
 
 ## Using the repository
 
