@@ -572,8 +572,10 @@ The test ports use the middle of the south edge.
 The list-store pairs face each other across 80 um channels that open only to
 the west. The list insertion and the LLR unit sit at the channel mouths, and
 only the registered soft-bit word travels east to the port register. The
-middle column between the SRAM strips carries the lanes as columns over its
-full height, bit i of every stage in row band i, stages from west to east.
+middle column between the SRAM strips carries the four lanes as columns over
+its full height, bit i of every stage in row band i, stages from west to
+east. Lane j is the instance ``u_search.g_lane[j].u_lane`` (the plan's
+``u_lane_0`` to ``u_lane_3``), and it stands in column j from the west.
 The list insertion has 16 entry columns in its own rows east of the lanes.
 The derotator is sliced by I and Q bit beside the input.
 
