@@ -81,10 +81,12 @@ listed reads as zero and ignores writes, with an OKAY response.
 Address  Name              Access  Default      Fields
 =======  ================  ======  ===========  ================================================
 0x00     CAPABILITY        RO      0x0000_010L  [3:0] LANES, [15:8] version (1)
-0x04     COMMIT            WO      0            [0] write 1 to commit the staging registers
-0x08     STATUS            RO/W1C  see text     [0] COMMIT_PENDING (RO), [8] FLAG_MISPLACED,
-                                                [9] SHORT_BLOCK, [10] EXTRA_PILOT,
-                                                [11] SPACING_MISMATCH (sticky, write 1 to clear)
+0x04     COMMIT            WO      0            [0] write 1 to commit the staging registers,
+                                                [1] STREAM_END, write 1 to end the stream
+0x08     STATUS            RO/W1C  see text     [0] COMMIT_PENDING (RO), [1] END_ARMED (RO),
+                                                [8] FLAG_MISPLACED, [9] SHORT_BLOCK,
+                                                [10] EXTRA_PILOT, [11] SPACING_MISMATCH
+                                                (sticky, write 1 to clear)
 0x10     RING_RATIO        RW      1437         [11:0] rho = R1/R2, unsigned Q0.12
 0x14     LOOP_GAIN         RW      0x0E02       [3:0] kp, [11:8] ki
 0x18     PILOT_SPACING     RW      256          [15:0] data samples between pilot blocks
@@ -93,7 +95,10 @@ Address  Name              Access  Default      Fields
 =======  ================  ======  ===========  ================================================
 
 In CAPABILITY, L stands for the value of LANES, so the register reads
-0x0000_0104 in this design. STATUS reads 0 after both
+0x0000_0104 in this design. Release 1.1 keeps the version at 1, so that its
+register reads are those of release 1.0 wherever ``STREAM_END`` is not
+written. In release 1.0, ``STREAM_END`` has no effect and ``END_ARMED``
+reads 0. STATUS reads 0 after both
 resets, and 0x0000_0001 after a fabric reset alone, because the defaults then
 wait to be loaded at the next frame start. Reads of 0x10 to 0x20 return
 the staging registers, which is what software last wrote, not the set in
@@ -102,6 +107,24 @@ force. COMMIT reads as zero.
 The sticky status bits are set in the core domain and cleared by a core
 reset or by a write of 1 to the bit. A write that clears a bit in the same
 ``core_clk`` cycle as an event sets it leaves the bit set.
+
+End of a stream
+---------------
+
+A stream that stops after an odd number of data samples since the last
+pilot block leaves its last data sample waiting for a partner. Once the
+front end has stopped, write 1 to ``STREAM_END``. The block then searches
+every data sample that it has accepted and sends its soft-bit word, with no
+further sample at the input. ``END_ARMED`` reads 1 from the write until the
+end takes effect, which is once ``s_axis_tvalid`` is low and the samples
+already accepted have reached the elastic buffer. Poll ``END_ARMED`` or wait
+for the soft-bit words; the specification's End of a stream gives the
+longest time. An end with nothing waiting changes nothing, so you may write
+``STREAM_END`` after every transmission.
+
+Samples sent after an end continue the stream, as after a pause. To start
+an unrelated transmission from a fresh phase reference, apply a core reset
+once the last soft-bit word has left.
 
 Requests that meet
 ------------------
@@ -148,6 +171,35 @@ Core reset while COMMIT_PENDING is set       The core loads the committed set wh
                                              reset ends, and COMMIT_PENDING clears.
 Both resets together                         Both domains restart. The core loads the
                                              defaults when its reset ends.
+``STREAM_END`` reaching the core in the      The sample is searched. The end waits
+cycle that a sample is accepted, or in the   until the sample has reached the buffer.
+three cycles after
+``STREAM_END`` while ``s_axis_tvalid`` is    The end waits until the sample is accepted
+high at a stalled port                       and ``s_axis_tvalid`` is low.
+``STREAM_END`` during a pilot block          A data sample waiting from before the block
+                                             is written. The block stays in progress and
+                                             completes if the stream goes on with its
+                                             remaining pilots.
+``STREAM_END`` while the decoder stalls and  The end takes effect on the input side. The
+the list store is full                       last word leaves once the decoder takes
+                                             words again. No word is lost or added.
+``STREAM_END`` while an earlier end's        The new end waits, with ``END_ARMED`` set,
+padded word waits to be read                 until the reader has passed that word.
+A second ``STREAM_END`` while END_ARMED is   One end. The request stays armed once.
+set
+``STREAM_END`` with no data sample waiting   Nothing happens apart from ``END_ARMED``
+(an even count, nothing accepted, or just    clearing.
+after a core reset)
+Core reset while ``END_ARMED`` is set        The request is dropped with the rest of the
+                                             core's state.
+Fabric reset during a ``STREAM_END`` write   The write is abandoned and requests nothing.
+                                             A request that reached the core before the
+                                             reset stays armed.
+``STREAM_END`` with bit 0 in one write, or   Independent. The commit follows its own
+at a frame start                             rules and the end does not change which set
+                                             loads or when.
+A sample accepted after the end              It continues the stream. A data sample
+                                             starts a new word of the same epoch.
 ===========================================  =========================================
 
 Resets

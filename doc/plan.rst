@@ -266,14 +266,66 @@ reads in at least every other cycle.
 
 At the end of a block, a data sample that waits for its partner is written
 at once with an empty upper half. The new epoch then starts on a word
-boundary. A data sample is therefore searched only once its partner or the
-end of the next block has been accepted. A stream that stops after an odd
-number of data samples leaves its last symbol in the input stage until the
+boundary. A data sample is therefore searched only once its partner, the end
+of the next block or the end of the stream (see End of a stream) has been
+accepted. In release 1.0, which has no stream end, a stream that stops after
+an odd number of data samples leaves its last symbol in the buffer until the
 stream goes on.
 
 A marker queue beside the buffer records, for each epoch, the word where it
 starts, whether the previous epoch's last word has an empty upper half, and
 the frame-start flag.
+
+End of a stream
+---------------
+
+From release 1.1 on, software ends a stream by writing 1 to ``STREAM_END``
+(bit 1 of the commit register) once the front end has stopped. Every data
+sample accepted before then is searched, and its soft-bit word is sent, with
+no further sample at the input. The terminal's controller stops the front
+end itself and so knows when the stream ends. A command therefore costs two
+registers and needs no setting, while an idle time on ``s_axis_tvalid``
+would need a programmable threshold and would also end a slow stream at
+every gap.
+
+The write arms a request in the core, which ``END_ARMED`` in the status
+register shows. The request fires in the first ``core_clk`` cycle in which
+all of these hold:
+
+- ``s_axis_tvalid`` is low;
+- the input register and both derotator stages hold no data sample and no
+  block end;
+- no earlier end's padded word is still waiting to be read (see below).
+
+The first two conditions put every sample accepted before the fire into the
+buffer ahead of it, whenever the write reached the core. When the request
+fires, ``END_ARMED`` clears. If a data sample waits for its partner, the
+buffer writes it at once with an empty upper half, as at the end of a block,
+and records that word as the padded word. If no sample waits, the fire does
+nothing else.
+
+The reader skips the empty upper half of the padded word, and the record
+clears when the reader takes the word's lower half. Only one padded word is
+recorded at a time, so a later request stays armed until the reader has
+passed it. The end pushes no epoch marker and changes neither the marker
+queue nor the table set, the input stage's block search and counts, the
+NCO or the phase tracker. A sample accepted after the end continues the
+stream as after a pause: a data sample starts a new word of the same epoch,
+and a pilot continues or starts a block by the rules of the input stage.
+The pilot spacing check then counts the data samples on both sides of the
+end, so a stream that stops and later resumes with a new block sets
+``SPACING_MISMATCH`` when its last epoch was short, as any short epoch does.
+To start an unrelated transmission from a fresh phase reference, apply a
+core reset after its last soft-bit word has left.
+
+The request fires at most 3 cycles after ``s_axis_tvalid`` falls, or after it
+reaches the core if that is later, unless an earlier padded word still
+waits. The padded word is written in the next cycle and is the buffer's last
+one. With the decoder ready, its soft-bit word leaves within
+12 (N + 1) + L cycles of the fire, where N is the number of data symbols ahead
+of it in the buffer, 12 cycles is the longest symbol and L (LATENCY_PLACEHOLDER
+cycles) is the latency from a write into an empty buffer to the soft-bit
+word at the port. With the buffer full, N is at most 1,023.
 
 Search
 ------
@@ -424,7 +476,9 @@ committed set as its active set at the first pilot of every frame (a pilot
 with k = 0 and F = 1) and when a core reset ends, and ``COMMIT_PENDING``
 clears once the core has loaded the set that was last committed. A commit
 written while ``COMMIT_PENDING`` is set is refused with SLVERR and changes
-nothing.
+nothing. Bit 1 of the commit register ends the stream (see End of a stream)
+and is independent of bit 0: a write with both bits set does both, and the
+end is requested whatever the commit's response.
 
 Each unit uses the active set as follows, so that every frame is detected
 with one committed set whatever the buffer holds:
@@ -450,7 +504,7 @@ cycle of the slower clock.
 A core reset alone:
 
 - clears the NCO, the correlators, the elastic buffer, the marker queue,
-  both table sets' valid flags, the search, the lists, the list store and the
+  the end request and the padded-word record, both table sets' valid flags, the search, the lists, the list store and the
   LLR unit, and the sticky status bits. Every valid flag of the pre-stage,
   the result register and the lanes clears in the first cycle of the
   synchronized reset, so no
@@ -472,7 +526,9 @@ A fabric reset alone:
   takes the defaults and ``COMMIT_PENDING`` reads 0 afterwards, whichever
   reset ends first);
 - holds every AXI4-Lite ready and valid output low while it lasts, and
-  abandons any transfer in progress;
+  abandons any transfer in progress, so a ``STREAM_END`` write that it
+  abandons requests nothing, while a request that has reached the core stays
+  armed;
 - leaves the core domain running with its active set.
 
 No port accepts a transfer while the logic behind it is in reset.
