@@ -152,3 +152,4 @@ clean:
 FORCE:
 
 include checks.mk
+include eco.mk

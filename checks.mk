@@ -50,58 +50,68 @@ SIM_MODELS := $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
   $(foreach memory,$(MEMORIES),$(KIT)/libs.ref/sg13g2_sram/verilog/$(memory).v)
 SIM_CELLS := $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-# Shift a pattern through every scan chain of the final netlist
-# Each chain's length comes from the stitch report of the placement stage.
-SCAN_REPORT := $(BUILD)/place/reports/scan_chains.rpt
-CHAIN_LENGTHS = $(shell awk '$$1 ~ /^[0-9]+$$/ {printf "+chain_length%s=%s ", $$1, $$2}' $(SCAN_REPORT))
+# Shift a pattern through every scan chain of a final netlist: netlist, chain report, bench, folder
+# Each chain's length comes from the chain report of the layout.
+chain_lengths = $(shell awk '$$1 ~ /^[0-9]+$$/ {printf "+chain_length%s=%s ", $$1, $$2}' $(1))
+
+define scan_shift
+	@mkdir -p $(4)
+	@echo "Scan shift on $(1)"
+	@$(call simulate_netlist,$(SIM_MODELS),$(SIM_CELLS),$(1) $(3),$(DESIGN)_scan_tb,$(call chain_lengths,$(2)),$(4)/scan_shift.log); \
+	  status=$$?; \
+	  grep -E '^(scan|SCAN|ERROR)' $(4)/scan_shift.log | grep -v 'cycles shifted'; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(4)/scan_shift.log; then \
+	    echo "scan-shift: FAIL, see $(4)/scan_shift.log"; exit 1; \
+	  fi
+endef
 
 scan-shift: $(BUILD)/final/$(DESIGN).odb tests/scan/$(DESIGN)_scan_tb.sv
-	@mkdir -p $(CHECKS)
-	@echo "Scan shift on the final netlist"
-	@$(call simulate_netlist,$(SIM_MODELS),$(SIM_CELLS),$(BUILD)/final/$(DESIGN).v tests/scan/$(DESIGN)_scan_tb.sv,$(DESIGN)_scan_tb,$(CHAIN_LENGTHS),$(CHECKS)/scan_shift.log); \
-	  status=$$?; \
-	  grep -E '^(scan|SCAN|ERROR)' $(CHECKS)/scan_shift.log | grep -v 'cycles shifted'; \
-	  if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(CHECKS)/scan_shift.log; then \
-	    echo "scan-shift: FAIL, see $(CHECKS)/scan_shift.log"; exit 1; \
-	  fi
+	$(call scan_shift,$(BUILD)/final/$(DESIGN).v,$(BUILD)/place/reports/scan_chains.rpt,tests/scan/$(DESIGN)_scan_tb.sv,$(CHECKS))
 
-# Fail on a control output left unknown after reset, in four states on the RTL
-xcheck: tests/xcheck/$(DESIGN)_xcheck_tb.sv
-	@mkdir -p $(CHECKS)
+# Fail on a control output left unknown after reset, in four states on the RTL: sources, bench, folder
+define xcheck_run
+	@mkdir -p $(3)
 	@echo "Unknown control outputs after reset"
-	@$(call simulate,$(SIM_MODELS),$(SIM_CELLS),$(RTL_FILES) tests/xcheck/$(DESIGN)_xcheck_tb.sv,$(DESIGN)_xcheck_tb,,$(CHECKS)/xcheck.log); \
+	@$(call simulate,$(SIM_MODELS),$(SIM_CELLS),$(1) $(2),$(DESIGN)_xcheck_tb,,$(3)/xcheck.log); \
 	  status=$$?; \
-	  grep -E '^(xcheck|XCHECK|ERROR)' $(CHECKS)/xcheck.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(CHECKS)/xcheck.log; then \
-	    echo "xcheck: FAIL, see $(CHECKS)/xcheck.log"; exit 1; \
+	  grep -E '^(xcheck|XCHECK|ERROR)' $(3)/xcheck.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(3)/xcheck.log; then \
+	    echo "xcheck: FAIL, see $(3)/xcheck.log"; exit 1; \
 	  fi
+endef
 
-# Run every unit testbench in the simulator, failing if any of them fails
+xcheck: tests/xcheck/$(DESIGN)_xcheck_tb.sv
+	$(call xcheck_run,$(RTL_FILES),tests/xcheck/$(DESIGN)_xcheck_tb.sv,$(CHECKS))
+
+# Run every unit testbench in the simulator, failing if any of them fails: sources, bench folder, folder
 # A bench passes only if the simulator ends cleanly and the bench prints its own PASS line.
-UNIT_BENCHES = $(basename $(notdir $(wildcard tests/units/*_tb.sv)))
+define unit_benches
+	@mkdir -p $(3)
+	@failed=0; \
+	benches="$(basename $(notdir $(wildcard $(2)/*_tb.sv)))"; \
+	for bench in $$benches; do \
+	  echo "units: running $$bench"; \
+	  start=$$(date +%s); \
+	  $(call simulate,$(SIM_MODELS),$(SIM_CELLS),$(1) $(2)/$$bench.sv,$$bench,,$(3)/$$bench.log); \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ] && grep -q "^$$bench: PASS" $(3)/$$bench.log \
+	      && ! grep -q 'FAIL' $(3)/$$bench.log; then \
+	    echo "units: PASS $$bench, $$seconds s"; \
+	  else \
+	    grep -E 'FAIL|FATAL|ERROR|Error' $(3)/$$bench.log | head -5; \
+	    echo "units: FAIL $$bench (exit $$status), see $(3)/$$bench.log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "units: $$(echo $$benches | wc -w) benches, $$failed failed"; \
+	[ -n "$$benches" ] && [ $$failed -eq 0 ]
+endef
 
 .PHONY: units
 
 units:
-	@mkdir -p $(CHECKS)/units
-	@failed=0; \
-	for bench in $(UNIT_BENCHES); do \
-	  echo "units: running $$bench"; \
-	  start=$$(date +%s); \
-	  $(call simulate,$(SIM_MODELS),$(SIM_CELLS),$(RTL_FILES) tests/units/$$bench.sv,$$bench,,$(CHECKS)/units/$$bench.log); \
-	  status=$$?; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  if [ $$status -eq 0 ] && grep -q "^$$bench: PASS" $(CHECKS)/units/$$bench.log \
-	      && ! grep -q 'FAIL' $(CHECKS)/units/$$bench.log; then \
-	    echo "units: PASS $$bench, $$seconds s"; \
-	  else \
-	    grep -E 'FAIL|FATAL|ERROR|Error' $(CHECKS)/units/$$bench.log | head -5; \
-	    echo "units: FAIL $$bench (exit $$status), see $(CHECKS)/units/$$bench.log"; \
-	    failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "units: $(words $(UNIT_BENCHES)) benches, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call unit_benches,$(RTL_FILES),tests/units,$(CHECKS)/units)
 
 # Everything CI runs, in order of cost
 CI_CHECKS := check-feed-points bench-signoff place check-constraints check-floorplan equiv early
@@ -118,14 +128,21 @@ doc/spume_msd_layout.png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl flow/pic
 
 picture: doc/spume_msd_layout.png
 
-# Port timing of the hand-off Liberty against the port budgets, and the pins by edge
+# Port timing of the hand-off Liberty against the port budgets, and the pins by edge: views, folder
+define port_timing
+	@mkdir -p $(2)
+	@python3 scripts/port_timing.py slow=$(1)/$(DESIGN)_slow.lib fast=$(1)/$(DESIGN)_fast.lib \
+	  > $(2)/port_timing.rpt; status=$$?; cat $(2)/port_timing.rpt; exit $$status
+endef
+
+define pin_edges
+	@mkdir -p $(2)
+	@python3 scripts/pin_edges.py $(1)/$(DESIGN).lef > $(2)/pin_edges.rpt; \
+	  status=$$?; cat $(2)/pin_edges.rpt; exit $$status
+endef
+
 port-timing: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib scripts/port_timing.py
-	@mkdir -p $(CHECKS)
-	@python3 scripts/port_timing.py slow=$(VIEWS)/$(DESIGN)_slow.lib fast=$(VIEWS)/$(DESIGN)_fast.lib \
-	  > $(CHECKS)/port_timing.rpt; status=$$?; cat $(CHECKS)/port_timing.rpt; exit $$status
+	$(call port_timing,$(VIEWS),$(CHECKS))
 
 pin-edges: $(VIEWS)/$(DESIGN)_slow.lib scripts/pin_edges.py
-	@mkdir -p $(CHECKS)
-	@python3 scripts/pin_edges.py $(VIEWS)/$(DESIGN).lef > $(CHECKS)/pin_edges.rpt; \
-	  status=$$?; cat $(CHECKS)/pin_edges.rpt; exit $$status
-
+	$(call pin_edges,$(VIEWS),$(CHECKS))

@@ -1,0 +1,421 @@
+# Spume-MSD functional ECO
+
+source flow/settings.tcl
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc constraints/spume_msd_func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS)
+lassign $signal_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+source $::env(ECO_PATCH)
+set log [open $reports/functional_eco.rpt w]
+
+# Note every cell of the start with its master, place and status
+remove_fillers
+set start {}
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+puts $log "start: [dict size $start] cells without fill"
+
+global_route -start_incremental
+
+# Find or make the net that a patch reference names
+proc patch_net {reference} {
+    global block db
+    lassign $reference kind name pin
+    switch $kind {
+        port {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} { error "no port $name" }
+            return [$bterm getNet]
+        }
+        pin {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "no cell $name" }
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} { error "$name/$pin has no net" }
+            return $net
+        }
+        net {
+            foreach candidate [list $name ${name}_net] {
+                set net [$block findNet $candidate]
+                if {$net ne "NULL"} { return $net }
+            }
+            error "no net $name"
+        }
+        new {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+            return $net
+        }
+        tie {
+            return [[[$block findInst $name] findITerm [expr {$pin eq "1" ? "L_HI" : "L_LO"}]] getNet]
+        }
+    }
+    error "unknown reference $reference"
+}
+
+# Make the tie cells
+set added {}
+foreach tie $eco_ties {
+    lassign $tie name master
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set pin [expr {$master eq [lindex $tie_high 0] ? [lindex $tie_high 1] : [lindex $tie_low 1]}]
+    [$inst findITerm $pin] connect [odb::dbNet_create $block ${name}_net]
+    lappend added $inst
+}
+
+# Make the copied gates
+foreach cell $eco_cells {
+    lassign $cell name master connections
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    foreach connection $connections {
+        lassign $connection pin reference
+        [$inst findITerm $pin] connect [patch_net $reference]
+    }
+    lappend added $inst
+}
+puts $log "copied gates: [llength $eco_cells], ties: [llength $eco_ties]"
+
+# Make the new registers as scan flops
+# Clock, scan data and scan enable are joined once they are placed.
+set new_registers {}
+foreach register $eco_registers {
+    lassign $register name master connections
+    set scan_master [dict get $scan_equivalents $master]
+    set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+    set domain ""
+    foreach connection $connections {
+        lassign $connection pin reference
+        if {[lindex $reference 0] eq "clock"} {
+            set domain [lindex $reference 1]
+            continue
+        }
+        [$inst findITerm $pin] connect [patch_net $reference]
+    }
+    lappend new_registers [list $inst $domain]
+    lappend added $inst
+}
+puts $log "new registers: [llength $eco_registers]"
+
+# Point the changed endpoints at their new cones
+set released {}
+foreach change $eco_reconnect {
+    lassign $change kind name pin reference
+    if {$kind ne "pin"} { error "a changed output port needs a hand edit: $change" }
+    set iterm [[$block findInst $name] findITerm $pin]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [patch_net $reference]
+    if {$old_net ne "NULL"} { lappend released [$old_net getName] }
+}
+puts $log "reconnected endpoints: [llength $eco_reconnect]"
+
+# Remove the gates that now drive nothing
+set removed {}
+while {[llength $released]} {
+    set net [$block findNet [lindex $released 0]]
+    set released [lrange $released 1 end]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} continue
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match *clk* [$net getName]]} continue
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend released [[$iterm getNet] getName] }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+puts $log "removed gates: [llength $removed]"
+foreach name [lsort $removed] {
+    puts $log "  removed $name"
+}
+
+# Place each new cell at the mean of the cells that it connects to
+for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $added {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} continue
+                if {[$other_inst getPlacementStatus] eq "NONE" && $pass == 0} continue
+                lassign [$other_inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count} {
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} { error "[$inst getName] has no place" }
+}
+
+# Legalize the new cells around the locked old ones
+# Padding spreads the new cells, which gather where the changed logic is.
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+set padding 4
+set_placement_padding -global -left $padding -right $padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name]} { $inst setPlacementStatus [lindex [dict get $start $name] 2] }
+}
+check_placement -verbose
+
+# Trace a clock pin back to its clock port
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} break
+        set next ""
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} { set next [$input getNet] }
+        }
+        set net $next
+    }
+    return unknown
+}
+
+# Trace the scan chains from their outputs
+# A chain runs back through each flop's or lockup latch's scan or data input, and through
+# buffers that hold repair put on it.
+proc trace_chains {} {
+    global block scan_chains
+    set chains {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set members {}
+        set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        while {1} {
+            if {[llength [$net getBTerms]] && [lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_in\[$chain\]"] >= 0} break
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} { error "chain $chain is broken at [$net getName]" }
+            set master [$driver getMaster]
+            if {[$master findMTerm SCD] ne "NULL"} {
+                set members [linsert $members 0 $driver]
+                set net [[$driver findITerm SCD] getNet]
+            } elseif {[$master findMTerm D] ne "NULL"} {
+                set members [linsert $members 0 $driver]
+                set net [[$driver findITerm D] getNet]
+            } else {
+                set net [[$driver findITerm A] getNet]
+            }
+            if {[llength $members] > 100000} { error "chain $chain does not end" }
+        }
+        lappend chains $members
+    }
+    return $chains
+}
+
+# Hang each new register on the nearest clock leaf with room
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> port]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend leaves [list $net $port $x $y]
+            }
+        }
+    }
+}
+
+foreach entry $new_registers {
+    lassign $entry inst domain
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net port leaf_x leaf_y
+        if {$port ne $domain || [sink_count $net] >= $clock_cluster_size} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no clock leaf of $domain has room for [$inst getName]" }
+    [$inst findITerm CLK] connect $best
+    puts $log [format "clock: %s on %s, %.1f um from its buffer" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Insert each new register ahead of its nearest flop of the same clock that the slices leave free,
+# in a chain at most one flop longer than the shortest, so that the lengths differ by two at most
+set chains [trace_chains]
+foreach entry $new_registers {
+    lassign $entry inst domain
+    lassign [$inst getLocation] x y
+    set lengths {}
+    set candidates {}
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+        set flops {}
+        foreach member [lindex $chains $chain] {
+            if {[[$member getMaster] findMTerm SCD] eq "NULL"} continue
+            lappend flops $member
+            if {[clock_root [$member findITerm CLK]] eq $domain} { dict set candidates $chain 1 }
+        }
+        lappend lengths [llength $flops]
+    }
+    set shortest ""
+    dict for {chain -} $candidates {
+        if {$shortest eq "" || [lindex $lengths $chain] < $shortest} { set shortest [lindex $lengths $chain] }
+    }
+    set best ""
+    set best_distance 0
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+        if {![dict exists $candidates $chain] || [lindex $lengths $chain] > $shortest + 1} continue
+        foreach member [lindex $chains $chain] {
+            if {[[$member getMaster] findMTerm SCD] eq "NULL" || [$member isDoNotTouch]} continue
+            if {[clock_root [$member findITerm CLK]] ne $domain} continue
+            lassign [$member getLocation] member_x member_y
+            set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $member
+                set best_chain $chain
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { error "no chain takes [$inst getName]" }
+    set scan_data [[$best findITerm SCD] getNet]
+    [$best findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $scan_data
+    [$best findITerm SCD] connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+    set members [lindex $chains $best_chain]
+    set position [lsearch -exact $members $best]
+    lset chains $best_chain [linsert $members $position $inst]
+    puts $log [format "scan: %s into chain %d ahead of %s, %.1f um away" [$inst getName] $best_chain [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+
+# Write the chains as the placement stage reports them
+set chains [trace_chains]
+set out [open $reports/scan_chains.rpt w]
+puts $out [format "%-8s %6s %8s %-12s %-50s %-50s" chain flops lockups domains first last]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set members [lindex $chains $chain]
+    set flops 0
+    set lockups 0
+    set domains {}
+    foreach member $members {
+        if {[[$member getMaster] findMTerm SCD] eq "NULL"} {
+            incr lockups
+            continue
+        }
+        incr flops
+        set root [clock_root [$member findITerm CLK]]
+        if {$root ni $domains} { lappend domains $root }
+    }
+    puts $out [format "%-8d %6d %8d %-12s %-50s %-50s" $chain $flops $lockups [join [lsort $domains] ,] \
+        [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+close $out
+puts [read [open $reports/scan_chains.rpt]]
+
+# Join the supplies of the new cells
+global_connect
+
+# Reroute every net that gained, lost or moved a pin
+set touched {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach change $eco_reconnect {
+    lassign $change kind name pin
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+    dict set touched [$net getName] $net
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts $log "nets to route: [dict size $touched]"
+file delete $reports/congestion.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
+set overflow 0
+if {[file exists $reports/congestion.rpt]} {
+    foreach {- tracks} [regexp -all -inline {congestion:([0-9]+)} [read [open $reports/congestion.rpt]]] {
+        incr overflow $tracks
+    }
+}
+puts $log "global route overflow: $overflow"
+if {$overflow > $route_overflow_limit} {
+    close $log
+    write_db $reports/failed.odb
+    error "global route overflow $overflow"
+}
+
+# Time the new cells on the global routes
+estimate_parasitics -global_routing
+puts $log [format "global route: setup WNS %.3f, hold WNS %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Route
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+close $log
+puts [read [open $reports/functional_eco.rpt]]
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
