@@ -293,19 +293,24 @@ register shows. The request fires in the first ``core_clk`` cycle in which
 all of these hold:
 
 - ``s_axis_tvalid`` is low;
-- the input register and both derotator stages hold no data sample and no
-  block end;
+- the input register holds no sample, and neither derotator stage holds a
+  data sample or a block end;
 - no earlier end's padded word is still waiting to be read (see below).
 
 The first two conditions put every sample accepted before the fire into the
 buffer ahead of it, whenever the write reached the core. When the request
 fires, ``END_ARMED`` clears. If a data sample waits for its partner, the
-buffer writes it at once with an empty upper half, as at the end of a block,
-and records that word as the padded word. If no sample waits, the fire does
-nothing else.
+buffer records its word as the padded word in the next cycle, and in the
+cycle after that the derotator sends one more symbol. That symbol completes
+the word and takes the second slot, as a partner would, and its value is
+never read. No sample can reach the buffer in those two cycles, because none
+was offered in the cycle of the fire. If no sample waits, the fire does
+nothing else. The request is taken in the
+first of the two ``core_clk`` cycles of the fabric clock's write, so one
+write arms it once.
 
-The reader skips the empty upper half of the padded word, and the record
-clears when the reader takes the word's lower half. Only one padded word is
+The reader skips the upper half of the padded word, and the record clears
+when the reader takes the word's lower half. Only one padded word is
 recorded at a time, so a later request stays armed until the reader has
 passed it. The end pushes no epoch marker and changes neither the marker
 queue nor the table set, the input stage's block search and counts, the
@@ -320,8 +325,8 @@ core reset after its last soft-bit word has left.
 
 The request fires at most 3 cycles after ``s_axis_tvalid`` falls, or after it
 reaches the core if that is later, unless an earlier padded word still
-waits. The padded word is written in the next cycle and is the buffer's last
-one. With the decoder ready, its soft-bit word leaves within
+waits. The padded word is written three cycles after the fire and is the
+buffer's last one. With the decoder ready, its soft-bit word leaves within
 12 (N + 1) + L cycles of the fire, where N is the number of data symbols ahead
 of it in the buffer, 12 cycles is the longest symbol and L (LATENCY_PLACEHOLDER
 cycles) is the latency from a write into an empty buffer to the soft-bit

@@ -1,18 +1,21 @@
 diff --git a/rtl/msd_derot.sv b/rtl/msd_derot.sv
-index 1ed2025..a0237c1 100644
+index 1ed2025..9bf8f91 100644
 --- a/rtl/msd_derot.sv
 +++ b/rtl/msd_derot.sv
-@@ -29,7 +29,8 @@ module msd_derot (
+@@ -29,7 +29,11 @@ module msd_derot (
    output logic        sym_valid,
    output logic [23:0] sym_data,
    output logic        epoch_start,
 -  output logic        epoch_frame
 +  output logic        epoch_frame,
-+  output logic        multiply_busy
++  output logic        multiply_busy,
++
++  // Pad symbol of a stream end
++  input  logic        end_flush
  );
  
    logic signed [11:0] coef_cos;
-@@ -81,6 +82,9 @@ module msd_derot (
+@@ -81,6 +85,9 @@ module msd_derot (
      end
    end
  
@@ -22,11 +25,20 @@ index 1ed2025..a0237c1 100644
    // Add, round and saturate
    assign sum_i = 25'(product_ic) + 25'(product_qs);
    assign sum_q = 25'(product_qc) - 25'(product_is);
+@@ -119,7 +126,7 @@ module msd_derot (
+     end else begin
+       chip_valid <= multiply_chip;
+       chip_last <= multiply_chip & multiply_block_end;
+-      sym_valid <= multiply_buffer;
++      sym_valid <= multiply_buffer | end_flush;
+       epoch_start <= multiply_block_end;
+       epoch_frame <= multiply_frame;
+     end
 diff --git a/rtl/msd_ebuf.sv b/rtl/msd_ebuf.sv
-index f73b71c..ee1947f 100644
+index f73b71c..cc3da0f 100644
 --- a/rtl/msd_ebuf.sv
 +++ b/rtl/msd_ebuf.sv
-@@ -13,9 +13,30 @@ module msd_ebuf (
+@@ -13,9 +13,32 @@ module msd_ebuf (
    input  logic        buf_ready,
    output logic [23:0] buf_sample,
    output logic        buf_set,
@@ -37,18 +49,20 @@ index f73b71c..ee1947f 100644
 +  input  logic        stream_end,
 +  input  logic        port_busy,
 +  input  logic        multiply_busy,
-+  output logic        end_armed
++  output logic        end_armed,
++  output logic        end_flush
  );
  
 +  // Fire a stream end
 +  // A request waits while a sample is offered or still on its way to the buffer, so that it keeps its
-+  // place in the stream, and while the previous end's pad word is unread. The flush follows the fire
-+  // by a register, which keeps the sample port's valid out of the buffer's counters. No sample can
-+  // reach the buffer in that cycle, because none was offered in the cycle of the fire.
++  // place in the stream, and while the previous end's pad word is unread. When a sample waits for
++  // its partner at the fire, the derotator sends one more symbol two cycles later, which completes
++  // the word and takes the pad's slot as any sample does. Its value is never read, because the
++  // reader skips that half. No sample can reach the buffer in those cycles, because none was
++  // offered in the cycle of the fire.
 +  logic       end_request;
 +  logic       end_seen;
 +  logic       end_fire;
-+  logic       end_flush;
 +  logic       pad_valid;
 +  logic [9:0] pad_word;
 +
@@ -58,25 +72,7 @@ index f73b71c..ee1947f 100644
    // Pair the samples
    logic        pending;
    logic        complete_word;
-@@ -26,7 +47,7 @@ module msd_ebuf (
-   logic [23:0] upper_sample;
- 
-   assign lower_load = sym_valid & ~pending;
--  assign complete_word = pending & (sym_valid | epoch_start);
-+  assign complete_word = pending & (sym_valid | epoch_start | end_flush);
- 
-   msd_clock_gate u_lower_gate (
-     .clk         (core_clk),
-@@ -63,7 +84,7 @@ module msd_ebuf (
-     end else begin
-       if (sym_valid) begin
-         pending <= ~pending;
--      end else if (epoch_start) begin
-+      end else if (epoch_start | end_flush) begin
-         pending <= 1'b0;
-       end
- 
-@@ -217,6 +238,7 @@ module msd_ebuf (
+@@ -217,6 +240,7 @@ module msd_ebuf (
    logic        next_pad;
    logic [9:0]  next_start;
    logic        next_known;
@@ -84,7 +80,7 @@ index f73b71c..ee1947f 100644
    logic        skip_pad;
    logic        word_done;
    logic        out_load;
-@@ -237,7 +259,9 @@ module msd_ebuf (
+@@ -237,7 +261,9 @@ module msd_ebuf (
    assign next_start = first_symbol ? marker_start[marker_after] : marker_start[marker_head];
    assign next_pad = first_symbol ? marker_pad[marker_after] : marker_pad[marker_head];
  
@@ -95,16 +91,7 @@ index f73b71c..ee1947f 100644
    assign word_done = head_half | skip_pad;
    assign out_load = ~buf_valid & source_valid;
    assign marker_pop = out_load & first_symbol;
-@@ -266,7 +290,7 @@ module msd_ebuf (
-       free_next = free_next - 11'd1;
-     end
- 
--    if (epoch_start & pending) begin
-+    if ((epoch_start | end_flush) & pending) begin
-       free_next = free_next - 11'd1;
-     end
- 
-@@ -321,4 +345,28 @@ module msd_ebuf (
+@@ -321,4 +347,28 @@ module msd_ebuf (
      end
    end
  
@@ -121,9 +108,9 @@ index f73b71c..ee1947f 100644
 +    end else begin
 +      end_seen <= stream_end;
 +      end_armed <= (end_armed | end_request) & ~end_fire;
-+      end_flush <= end_fire;
++      end_flush <= end_fire & pending;
 +
-+      if (end_flush && pending) begin
++      if (end_flush) begin
 +        pad_valid <= 1'b1;
 +        pad_word <= fill_word;
 +      end else if (out_load && !head_half && end_pad) begin
@@ -200,7 +187,7 @@ index abc4d14..3bfd2b0 100644
        LOOP_GAIN: read_data = stage_out[1][17:0];
        PILOT_SPACING: read_data = stage_out[2][17:0];
 diff --git a/rtl/spume_msd.sv b/rtl/spume_msd.sv
-index 0c697f9..f9e8827 100644
+index 0c697f9..4d58dcd 100644
 --- a/rtl/spume_msd.sv
 +++ b/rtl/spume_msd.sv
 @@ -74,6 +74,8 @@ module spume_msd #(
@@ -241,25 +228,27 @@ index 0c697f9..f9e8827 100644
    );
  
    // Derotator
-@@ -176,6 +182,7 @@ module spume_msd #(
+@@ -176,6 +182,8 @@ module spume_msd #(
    logic [23:0] sym_data;
    logic        epoch_start;
    logic        epoch_frame;
 +  logic        multiply_busy;
++  logic        end_flush;
  
    msd_derot u_derot (
      .core_clk          (core_clk),
-@@ -198,7 +205,8 @@ module spume_msd #(
+@@ -198,7 +206,9 @@ module spume_msd #(
      .sym_valid         (sym_valid),
      .sym_data          (sym_data),
      .epoch_start       (epoch_start),
 -    .epoch_frame       (epoch_frame)
 +    .epoch_frame       (epoch_frame),
-+    .multiply_busy     (multiply_busy)
++    .multiply_busy     (multiply_busy),
++    .end_flush         (end_flush)
    );
  
    // Phase tracker
-@@ -287,7 +295,11 @@ module spume_msd #(
+@@ -287,7 +297,12 @@ module spume_msd #(
      .buf_ready       (buf_ready),
      .buf_sample      (buf_sample),
      .buf_set         (buf_set),
@@ -268,7 +257,8 @@ index 0c697f9..f9e8827 100644
 +    .stream_end      (stream_end),
 +    .port_busy       (port_busy),
 +    .multiply_busy   (multiply_busy),
-+    .end_armed       (end_armed)
++    .end_armed       (end_armed),
++    .end_flush       (end_flush)
    );
  
    // Search
