@@ -117,14 +117,19 @@ foreach register $eco_registers {
 puts $log "new registers: [llength $eco_registers]"
 
 # Point the changed endpoints at their new cones
+# A sliced register is held by dont_touch, which is lifted only while its pin is joined anew.
 set released {}
 foreach change $eco_reconnect {
     lassign $change kind name pin reference
     if {$kind ne "pin"} { error "a changed output port needs a hand edit: $change" }
-    set iterm [[$block findInst $name] findITerm $pin]
+    set inst [$block findInst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
     set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect [patch_net $reference]
+    $inst setDoNotTouch $held
     if {$old_net ne "NULL"} { lappend released [$old_net getName] }
 }
 puts $log "reconnected endpoints: [llength $eco_reconnect]"
@@ -159,27 +164,34 @@ foreach name [lsort $removed] {
     puts $log "  removed $name"
 }
 
-# Place each new cell at the mean of the cells that it connects to
+# Place each new cell at the mean of the cells that drive its inputs and take its outputs
+# A reused net's other loads say nothing of where the cell belongs, so they are left out.
 for {set pass 0} {$pass < 8} {incr pass} {
     foreach inst $added {
-        set sum_x 0
-        set sum_y 0
-        set count 0
+        set points {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} continue
+            if {$net eq "NULL" || [$net isSpecial]} continue
             foreach other [$net getITerms] {
                 set other_inst [$other getInst]
-                if {$other_inst eq $inst} continue
-                if {[$other_inst getPlacementStatus] eq "NONE" && $pass == 0} continue
-                lassign [$other_inst getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
-                incr count
+                if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+                if {[$iterm isOutputSignal] ? [$other isInputSignal] : [$other isOutputSignal]} {
+                    lappend points [$other_inst getLocation]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend points [list [$box xMin] [$box yMin]]
             }
         }
-        if {$count} {
-            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        if {[llength $points]} {
+            set sum_x 0
+            set sum_y 0
+            foreach point $points {
+                incr sum_x [lindex $point 0]
+                incr sum_y [lindex $point 1]
+            }
+            $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
             $inst setPlacementStatus PLACED
         }
     }
@@ -393,15 +405,61 @@ foreach net [dict values $touched] {
     }
 }
 puts $log "nets to route: [dict size $touched]"
+
+# Count the tracks over capacity in the congestion report
+proc route_overflow {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        foreach {- tracks} [regexp -all -inline {congestion:([0-9]+)} [read [open $report]]] {
+            incr overflow $tracks
+        }
+    }
+    return $overflow
+}
+
 file delete $reports/congestion.rpt
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
-set overflow 0
-if {[file exists $reports/congestion.rpt]} {
-    foreach {- tracks} [regexp -all -inline {congestion:([0-9]+)} [read [open $reports/congestion.rpt]]] {
-        incr overflow $tracks
-    }
-}
+set overflow [route_overflow $reports/congestion.rpt]
 puts $log "global route overflow: $overflow"
+
+# Spread the new gates at crowded gcell edges and route their nets again
+# The changed cones sit in the buffer's logic, which 1.0 already filled close to the routing
+# reserve, so a few edges can end a track or two over it. The new gates within reach of
+# such an edge get wider padding, and legalization moves them apart.
+set relief_reach 20.0
+set relief_padding 8
+for {set round 1} {$overflow > $route_overflow_limit && $round <= 3} {incr round} {
+    set boxes [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} \
+        [read [open $reports/congestion.rpt]]]
+    set crowded {}
+    foreach inst $added {
+        if {![string match eco_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        foreach {- x0 y0 x1 y1} $boxes {
+            if {$x >= ($x0 - $relief_reach) * $dbu && $x <= ($x1 + $relief_reach) * $dbu
+                    && $y >= ($y0 - $relief_reach) * $dbu && $y <= ($y1 + $relief_reach) * $dbu} {
+                lappend crowded [$inst getName]
+                break
+            }
+        }
+    }
+    if {![llength $crowded]} break
+    global_route -start_incremental
+    set_placement_padding -instances [get_cells $crowded] -left $relief_padding -right $relief_padding
+    foreach inst [$block getInsts] {
+        if {[dict exists $start [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name]} { $inst setPlacementStatus [lindex [dict get $start $name] 2] }
+    }
+    file delete $reports/congestion.rpt
+    global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
+    set overflow [route_overflow $reports/congestion.rpt]
+    puts $log "relief round $round: [llength $crowded] gates spread, global route overflow $overflow"
+}
+check_placement -verbose
 if {$overflow > $route_overflow_limit} {
     close $log
     write_db $reports/failed.odb

@@ -19,22 +19,14 @@ except = [
   "u_ebuf.end_armed*", "u_ebuf.end_flush*", "u_ebuf.end_seen*", "u_ebuf.pad_valid*", "u_ebuf.pad_word*",
   "u_regs.stream_end*",
   # Gates of 1.0 that fed only the changed registers, and are removed with their old cones
-  "_047432_", "_047433_", "_047434_", "_055278_", "_056187_", "_061516_", "_065264_", "_065265_",
-  "_065266_", "_065267_", "_065268_", "_065269_", "_065270_", "_065271_", "_065272_", "_065273_",
-  "_065274_", "_065275_", "_065276_", "_065277_", "_065278_", "_065279_", "_065280_", "_065281_",
-  "_065282_", "_065283_", "_065284_", "_065285_", "_065286_", "_065287_", "_065288_", "_065289_",
-  "_065290_", "_065291_", "_065292_", "_065293_", "_065294_", "_065295_", "_065296_", "_065297_",
-  "_065298_", "_065299_", "_065300_", "_065301_", "_065302_", "_065303_", "_065304_", "_065305_",
-  "_065306_", "_065307_", "_065308_", "_065309_", "_065310_", "_065311_", "_065312_", "_065313_",
-  "_065314_", "_065315_", "_065316_", "_065317_", "_065318_", "_065319_", "_065320_", "_065321_",
-  "_065322_", "_065323_", "_065407_", "_065450_", "_069173_", "_069174_", "_074441_", "_074442_",
-  "_074443_",
+  "_055278_", "_061516_", "_065408_", "_074441_", "_074442_", "_074443_"
 ]
-reason = "The new registers join the clock tree's leaves as new sinks, and the gates of 1.0 that drove only the changed registers' old next-state logic are removed with it; no other 1.0 cell is moved, resized or removed."
+reason = "The new registers join the clock tree's leaves as new sinks, and the gates of 1.0 that drove only the changed registers' old next-state logic are removed with it. Timing repair may resize 1.0 cells in place; none moves."
 
-# Targets of the ECO, set from the patch of the synthesized RTL before the layout ran:
-# 140 copied gates, 15 registers and 15 ties, 73 gates of 1.0 freed, and about 300 nets
-# that gain or lose a pin. Timing repair may add up to 80 buffers and their nets.
+# Targets of the ECO, set before the layout first ran from the first patch of the synthesized
+# RTL: 140 copied gates, 15 registers and 15 ties, 73 gates of 1.0 freed, and about 300 nets
+# that gain or lose a pin, with up to 80 buffers of timing repair and their nets. The patch
+# shrank later (the pad symbol comes from the derotator), and the targets were kept.
 [[goal]]
 figure = "cells_added"
 max = 250
