@@ -392,3 +392,142 @@ only the specification was silent, the fix says so.
      - ``core_reset``: minimum-length core resets at 16 successive offsets
        in full-rate traffic, bit-exact.
 
+
+Review of the stream end
+------------------------
+
+Release 1.1 adds the end of a stream (specification, End of a stream) as an
+ECO on the routed design of release 1.0. Rows E1 to E5 are the findings of
+the plan's own reading, traced by hand against the 1.0 RTL before the change
+was designed. The design answers E1 and E3 with a padded-word record beside
+the marker queue rather than a marker in it, so the queue holds only epoch
+markers as in 1.0. Rows F1 to F8 come from one reviewer who had only the
+requirements, the specification and the RTL patch. That reading was of the
+patch's first version, and F1 and F2 were already fixed in the version that
+was released. Every new case runs in the patched copy's ``stream_end`` run,
+which is named with the case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An end flushed as at a block end pushes a marker at word w + 1, and the
+       next stream's first block end pushes a second one there. The reader
+       pops one, the next stream loses its frame start, and at its third
+       block end the input stage waits for ever.
+     - high
+     - The end pushes no marker. Its pad goes into a record of its own, which
+       the reader checks beside the next epoch marker, so a block end after
+       an end pushes its marker as in 1.0.
+     - ``stream_end``: ends after 1 to 16 data samples, each followed at once
+       by a new block, and an end during a paused pilot block resumed over
+       four block ends, bit-exact.
+   * - E2
+     - An end with nothing held (an even count, a second end, or an end just
+       after a core reset) opens a phantom epoch, and the rest of the stream
+       uses the wrong table set.
+     - high
+     - An end with no sample waiting changes nothing: no write, no marker
+       and no change to the free count.
+     - ``stream_end``: ends with nothing accepted, after an even count, twice
+       in a row and during the start after a core reset, then the stream
+       resumes, bit-exact.
+   * - E3
+     - Ends are unbounded. With the decoder stalled, a fifth marker
+       overwrites the queue's head, and an extra soft-bit word comes out.
+     - high
+     - One padded word is recorded at a time. A later request stays armed,
+       with ``END_ARMED`` set, until the reader has passed the recorded word.
+     - ``stream_end``: repeated ends with the decoder held until the list
+       store and buffer are full, and an end behind an unread padded word, no
+       word lost or added. ``ebuf_tb``: an end at the last free slot, with a
+       monitor on the free count.
+   * - E4
+     - A command is not ordered with the samples. The last sample, accepted
+       as the command reaches the core or waiting at a stalled port, reaches
+       the buffer after the flush and is held.
+     - high
+     - The request fires only in a cycle where ``s_axis_tvalid`` is low, the
+       input register holds no sample and neither derotator stage holds a
+       data sample or a block end.
+     - ``stream_end``: the end write swept from 9 cycles before to 6 cycles
+       after the last accept, ending on a data sample, a frame-start pilot
+       and a block's last pilot, and the last sample held at a stalled port
+       with ``END_ARMED`` read as 1.
+   * - E5
+     - A new register behind a new clock gate changes the clock tree.
+     - low
+     - Every new register is on the plain core or fabric clock with a reset,
+       and loads through a multiplexer. The synthesized netlist keeps 1.0's
+       136 clock gates.
+     - Sign-off of 1.1, frozen: the clock tree changes only by the new
+       registers as sinks, which the configuration lists.
+   * - F1
+     - The patch's first version set the capability version to 2, which the
+       interface did not state, so a bench written from it fails.
+     - medium
+     - The version stays 1, so that 1.0's register reads hold unchanged.
+       Software tells the release from the chip's own identification.
+     - ``axil``: CAPABILITY reads 0x0000_0104.
+   * - F2
+     - The request pulse lasts two core cycles. A second write whose pulse
+       starts in the cycle of a fire armed a second end in the pulse's second
+       cycle, and ``END_ARMED`` stayed set after the end.
+     - medium
+     - The request arms only in the first core cycle of its pulse.
+     - ``stream_end``: a second end while armed, with ``END_ARMED`` read as 0
+       once each end has taken effect. ``ebuf_tb``: the request against the
+       busy inputs.
+   * - F3
+     - A fabric reset just after the write's handshake drops the response,
+       yet the end is requested, which the text called abandoned.
+     - medium
+     - The specification and interface now state that a write whose address
+       and data were taken requests the end, even if the reset drops its
+       response.
+     - ``stream_end``: a fabric reset swept over 17 offsets around an end
+       write, with ``END_ARMED`` checked after each.
+   * - F4
+     - The bound from the end to the last word left out the table wait of an
+       epoch's first symbol and the symbols already in the search, and its
+       latency was not given.
+     - medium
+     - The bound counts every soft-bit word still to come and takes
+       L = 94 cycles, the latency of an epoch's first symbol.
+     - ``stream_end``: every end is checked against 7 + 12 W + 94 cycles from
+       its handshake; the worst seen was 14,640 cycles for 1,313 words.
+   * - F5
+     - "Every data sample accepted" is searched, but samples accepted after a
+       core reset before the first complete block are dropped.
+     - low
+     - The text now says every data sample that went to the buffer.
+     - Text only.
+   * - F6
+     - STATUS after a fabric reset alone reads 0x0000_0003, not 0x0000_0001,
+       when an end request is still armed.
+     - low
+     - The interface now gives that case.
+     - ``stream_end``: a fabric reset with an end armed.
+   * - F7
+     - The 10-bit padded-word register has a load enable and no clock gate,
+       against the rule of the specification's Clocks section.
+     - low
+     - The rule now states that control registers with a reset value load
+       through a multiplexer on the ungated clock, as 1.0's buffer counters
+       do.
+     - Text only.
+   * - F8
+     - Outside the change: the status clear is also a one-fabric-cycle
+       pulse. An event that sets a sticky bit in its first core cycle is
+       cleared in the second, against the interface's rule that a clear in
+       the cycle of an event leaves the bit set.
+     - medium
+     - Not fixed. It is 1.0 behaviour, outside the stream end, and the ECO
+       keeps 1.0's logic elsewhere. It is listed among the known weaknesses.
+     - None. No run clears a bit in the cycle that an event sets it.

@@ -100,7 +100,8 @@ register reads are those of release 1.0 wherever ``STREAM_END`` is not
 written. In release 1.0, ``STREAM_END`` has no effect and ``END_ARMED``
 reads 0. STATUS reads 0 after both
 resets, and 0x0000_0001 after a fabric reset alone, because the defaults then
-wait to be loaded at the next frame start. Reads of 0x10 to 0x20 return
+wait to be loaded at the next frame start (0x0000_0003 if an end request had
+reached the core and is still armed). Reads of 0x10 to 0x20 return
 the staging registers, which is what software last wrote, not the set in
 force. COMMIT reads as zero.
 
@@ -114,10 +115,11 @@ End of a stream
 A stream that stops after an odd number of data samples since the last
 pilot block leaves its last data sample waiting for a partner. Once the
 front end has stopped, write 1 to ``STREAM_END``. The block then searches
-every data sample that it has accepted and sends its soft-bit word, with no
-further sample at the input. ``END_ARMED`` reads 1 from the write until the
-end takes effect, which is once ``s_axis_tvalid`` is low and the samples
-already accepted have reached the elastic buffer. Poll ``END_ARMED`` or wait
+every data sample that has gone to its buffer and sends its soft-bit word,
+with no further sample at the input. ``END_ARMED`` reads 1 from the write until the
+end takes effect, which is once ``s_axis_tvalid`` is low, the samples
+already accepted have reached the elastic buffer, and the padded word of an
+earlier end, if any, has been read. Poll ``END_ARMED`` or wait
 for the soft-bit words; the specification's End of a stream gives the
 longest time. An end with nothing waiting changes nothing, so you may write
 ``STREAM_END`` after every transmission.
@@ -192,9 +194,11 @@ set
 after a core reset)
 Core reset while ``END_ARMED`` is set        The request is dropped with the rest of the
                                              core's state.
-Fabric reset during a ``STREAM_END`` write   The write is abandoned and requests nothing.
-                                             A request that reached the core before the
-                                             reset stays armed.
+Fabric reset during a ``STREAM_END`` write   A write abandoned before its address and
+                                             data are taken requests nothing. Once they
+                                             are taken, the end is requested even if the
+                                             reset drops the response, and a request
+                                             that reached the core stays armed.
 ``STREAM_END`` with bit 0 in one write, or   Independent. The commit follows its own
 at a frame start                             rules and the end does not change which set
                                              loads or when.

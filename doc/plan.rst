@@ -281,8 +281,8 @@ End of a stream
 
 From release 1.1 on, software ends a stream by writing 1 to ``STREAM_END``
 (bit 1 of the commit register) once the front end has stopped. Every data
-sample accepted before then is searched, and its soft-bit word is sent, with
-no further sample at the input. The terminal's controller stops the front
+sample that went to the buffer before then is searched, and its soft-bit
+word is sent, with no further sample at the input. The terminal's controller stops the front
 end itself and so knows when the stream ends. A command therefore costs two
 registers and needs no setting, while an idle time on ``s_axis_tvalid``
 would need a programmable threshold and would also end a slow stream at
@@ -323,14 +323,18 @@ end, so a stream that stops and later resumes with a new block sets
 To start an unrelated transmission from a fresh phase reference, apply a
 core reset after its last soft-bit word has left.
 
-The request fires at most 3 cycles after ``s_axis_tvalid`` falls, or after it
-reaches the core if that is later, unless an earlier padded word still
-waits. The padded word is written three cycles after the fire and is the
-buffer's last one. With the decoder ready, its soft-bit word leaves within
-12 (N + 1) + L cycles of the fire, where N is the number of data symbols ahead
-of it in the buffer, 12 cycles is the longest symbol and L (LATENCY_PLACEHOLDER
-cycles) is the latency from a write into an empty buffer to the soft-bit
-word at the port. With the buffer full, N is at most 1,023.
+The request reaches the core within 4 ``core_clk`` cycles of the write's
+handshake on the W channel. It fires at most 3 cycles after
+``s_axis_tvalid`` falls, or after it reaches the core if that is later,
+unless an earlier padded word still waits. The padded word is written three
+cycles after the fire and is the buffer's last one. With the decoder ready,
+the last soft-bit word leaves within 7 + 12 W + L cycles of the handshake.
+W is the number of soft-bit words still to come at the handshake, the held
+one included, whether their symbols wait in the buffer or are already in
+the search or the list store. 12 cycles is the longest symbol, and L = 94
+cycles is the latency from a write into an empty buffer to the soft-bit word
+at the port when the symbol is the first of its epoch, which waits for its
+table set.
 
 Search
 ------
@@ -559,7 +563,10 @@ Every register group with a load enable is clocked through a clock gate
 ``scan_en``. Every register resets synchronously, so a gate whose registers
 have a reset value takes its domain's reset into its enable as well: the
 registers must see clock edges while the reset lasts. The port registers of
-the sample and soft-bit interfaces are clocked without a gate.
+the sample and soft-bit interfaces are clocked without a gate. Control
+registers with a reset value (the counters and flags of the buffer, and the
+stream end's request and padded-word record) load through a multiplexer on
+the ungated clock instead.
 
 Test
 ----
