@@ -60,20 +60,16 @@ $(FLUSH)/patch/eco_patch.tcl: $(FLUSH)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN
 flush-patch: $(FLUSH)/patch/eco_patch.tcl
 
 # Functional ECO on the final database of release 1.0
-$(FLUSH)/functional/$(DESIGN).odb: $(FLUSH)/patch/eco_patch.tcl $(BUILD)/final/$(DESIGN).odb flow/functional_eco.tcl $(LAYOUT_COMMON)
+$(FLUSH)/functional/$(DESIGN).odb: $(FLUSH)/patch/eco_patch.tcl $(BUILD)/final/$(DESIGN).odb flow/functional_eco.tcl flow/spef.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(@D)/reports
 	@echo "Stage functional ECO"
 	ECO_PATCH=$< STAGE_IN=$(BUILD)/final/$(DESIGN).odb STAGE_OUT=$@ REPORTS=$(@D)/reports \
 	  $(call run_layout,flow/functional_eco.tcl,$(@D)/functional.log)
 
-# Timing repair, fill and final checks, by the flow's own stages
-$(FLUSH)/eco/$(DESIGN).odb: $(FLUSH)/functional/$(DESIGN).odb flow/eco.tcl flow/spef.tcl $(LAYOUT_COMMON)
-	@mkdir -p $(@D)/reports
-	@echo "Stage timing ECO of 1.1"
-	STAGE_IN=$< STAGE_OUT=$@ REPORTS=$(@D)/reports \
-	  $(call run_layout,flow/eco.tcl,$(@D)/eco.log)
-
-$(FLUSH)/final/$(DESIGN).odb: $(FLUSH)/eco/$(DESIGN).odb $(BUILD)/slices/reports/slices.tsv flow/finish.tcl flow/spef.tcl $(LAYOUT_COMMON)
+# Fill and final checks, by the flow's own stage
+# The functional stage repairs timing itself, with every 1.0 cell held, so the flow's timing
+# ECO stage, which may resize and move any cell, is not run on 1.1.
+$(FLUSH)/final/$(DESIGN).odb: $(FLUSH)/functional/$(DESIGN).odb $(BUILD)/slices/reports/slices.tsv flow/finish.tcl flow/spef.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(@D)/reports
 	@echo "Stage final of 1.1"
 	STAGE_IN=$< STAGE_OUT=$@ REPORTS=$(@D)/reports SLICE_MAP=$(BUILD)/slices/reports/slices.tsv \
@@ -102,7 +98,7 @@ flush-views: $(FLUSH_VIEWS)/$(DESIGN)_slow.lib $(FLUSH_VIEWS)/$(DESIGN)_fast.lib
   $(FLUSH_VIEWS)/$(DESIGN)_func.sdc $(FLUSH_VIEWS)/$(DESIGN)_shift.sdc $(FLUSH)/final/$(DESIGN).gds
 
 # The project's own checks on the 1.1 layout and the patched sources
-flush-check-floorplan: $(FLUSH)/eco/$(DESIGN).odb
+flush-check-floorplan: $(FLUSH)/functional/$(DESIGN).odb
 	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb STAGE_IN=$< SLICE_MAP=$(BUILD)/slices/reports/slices.tsv \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(FLUSH)/check_floorplan.log)
 

@@ -123,13 +123,13 @@ foreach change $eco_reconnect {
     lassign $change kind name pin reference
     if {$kind ne "pin"} { error "a changed output port needs a hand edit: $change" }
     set inst [$block findInst $name]
-    set held [$inst isDoNotTouch]
+    set was_held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     set iterm [$inst findITerm $pin]
     set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect [patch_net $reference]
-    $inst setDoNotTouch $held
+    $inst setDoNotTouch $was_held
     if {$old_net ne "NULL"} { lappend released [$old_net getName] }
 }
 puts $log "reconnected endpoints: [llength $eco_reconnect]"
@@ -164,8 +164,9 @@ foreach name [lsort $removed] {
     puts $log "  removed $name"
 }
 
-# Place each new cell at the mean of the cells that drive its inputs and take its outputs
-# A reused net's other loads say nothing of where the cell belongs, so they are left out.
+# Place each new cell at the median of the cells that drive its inputs and take its outputs
+# A reused net's other loads say nothing of where the cell belongs, so they are left out, and
+# the median keeps one far pin from pulling the cell away from the rest.
 for {set pass 0} {$pass < 8} {incr pass} {
     foreach inst $added {
         set points {}
@@ -185,13 +186,13 @@ for {set pass 0} {$pass < 8} {incr pass} {
             }
         }
         if {[llength $points]} {
-            set sum_x 0
-            set sum_y 0
-            foreach point $points {
-                incr sum_x [lindex $point 0]
-                incr sum_y [lindex $point 1]
-            }
-            $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+            set high [expr {[llength $points] / 2}]
+            set low [expr {([llength $points] - 1) / 2}]
+            set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+            set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+            set x [expr {([lindex $xs $low] + [lindex $xs $high]) / 2}]
+            set y [expr {([lindex $ys $low] + [lindex $ys $high]) / 2}]
+            $inst setLocation $x $y
             $inst setPlacementStatus PLACED
         }
     }
@@ -201,14 +202,12 @@ foreach inst [$block getInsts] {
 }
 
 # Legalize the new cells around the locked old ones
-# Padding spreads the new cells, which gather where the changed logic is.
+# No padding is given: padding of two to eight sites pushed new cells across a gcell edge of
+# the buffer's reader logic that 1.0 fills to its routing reserve.
 foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }
-set padding 4
-set_placement_padding -global -left $padding -right $padding
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start $name]} { $inst setPlacementStatus [lindex [dict get $start $name] 2] }
@@ -417,53 +416,90 @@ proc route_overflow {report} {
     return $overflow
 }
 
+# Hold every 1.0 cell against repair, and release it again
+# Repair then sizes only new cells, and puts its buffers on new nets or on the 1.0 nets that
+# feed them, so that no 1.0 cell is resized or moved.
+proc hold_start {} {
+    global block start held
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start [$inst getName]]} {
+            dict set held [$inst getName] [$inst isDoNotTouch]
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
+proc release_start {} {
+    global block start held
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name]} {
+            $inst setPlacementStatus [lindex [dict get $start $name] 2]
+            $inst setDoNotTouch [dict get $held $name]
+        }
+    }
+}
+
+proc release_placement {} {
+    global block start
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name]} { $inst setPlacementStatus [lindex [dict get $start $name] 2] }
+    }
+}
+
+# Legalize what repair added, around the locked 1.0 cells
+proc legalize_new {} {
+    global block start
+    foreach inst [$block getInsts] {
+        if {[dict exists $start [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+}
+
 file delete $reports/congestion.rpt
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
 set overflow [route_overflow $reports/congestion.rpt]
 puts $log "global route overflow: $overflow"
 
-# Spread the new gates at crowded gcell edges and route their nets again
+# Route the nets around a crowded gcell edge again
 # The changed cones sit in the buffer's logic, which 1.0 already filled close to the routing
-# reserve, so a few edges can end a track or two over it. The new gates within reach of
-# such an edge get wider padding, and legalization moves them apart.
-set relief_reach 20.0
-set relief_padding 8
-for {set round 1} {$overflow > $route_overflow_limit && $round <= 3} {incr round} {
+# reserve, so an edge can end a track over it. The router then reroutes, with the nets it
+# chose, every signal net with a pin near the edge, over a reach that grows each round.
+set relief_reach 15.0
+for {set round 1} {$overflow > $route_overflow_limit && $round <= 4} {incr round} {
     set boxes [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} \
         [read [open $reports/congestion.rpt]]]
-    set crowded {}
-    foreach inst $added {
-        if {![string match eco_* [$inst getName]]} continue
-        lassign [$inst getLocation] x y
-        foreach {- x0 y0 x1 y1} $boxes {
-            if {$x >= ($x0 - $relief_reach) * $dbu && $x <= ($x1 + $relief_reach) * $dbu
-                    && $y >= ($y0 - $relief_reach) * $dbu && $y <= ($y1 + $relief_reach) * $dbu} {
-                lappend crowded [$inst getName]
-                break
+    set reach [expr {$relief_reach * $round}]
+    set nearby {}
+    foreach {- x0 y0 x1 y1} $boxes {
+        set x_low [expr {round(($x0 - $reach) * $dbu)}]
+        set x_high [expr {round(($x1 + $reach) * $dbu)}]
+        set y_low [expr {round(($y0 - $reach) * $dbu)}]
+        set y_high [expr {round(($y1 + $reach) * $dbu)}]
+        foreach inst [$block getInsts] {
+            lassign [$inst getLocation] x y
+            if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+                if {[string match clknet* [$net getName]]} continue
+                dict set nearby [$net getName] $net
             }
         }
     }
-    if {![llength $crowded]} break
     global_route -start_incremental
-    set_placement_padding -instances [get_cells $crowded] -left $relief_padding -right $relief_padding
-    foreach inst [$block getInsts] {
-        if {[dict exists $start [$inst getName]]} { $inst setPlacementStatus LOCKED }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $start $name]} { $inst setPlacementStatus [lindex [dict get $start $name] 2] }
+    foreach net [dict values $nearby] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     file delete $reports/congestion.rpt
     global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
     set overflow [route_overflow $reports/congestion.rpt]
-    puts $log "relief round $round: [llength $crowded] gates spread, global route overflow $overflow"
-}
-check_placement -verbose
-if {$overflow > $route_overflow_limit} {
-    close $log
-    write_db $reports/failed.odb
-    error "global route overflow $overflow"
+    puts $log [format "relief round %d: %d nets within %.0f um of the crowded edges rerouted, global route overflow %d" \
+        $round [dict size $nearby] $reach $overflow]
 }
 
 # Time the new cells on the global routes
@@ -472,6 +508,72 @@ puts $log [format "global route: setup WNS %.3f, hold WNS %.3f" [sta::worst_slac
 
 # Route
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair in rounds on the extracted routes, at both corners, with every 1.0 cell held
+# The func constraints leave scan_en free, so shift paths are repaired with the others.
+source flow/spef.tcl
+define_process_corner -ext_model_index 0 nominal
+for {set round 0} {1} {incr round} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $reports/routed.spef
+    foreach corner {slow fast} {
+        scale_spef $reports/routed.spef $reports/routed_$corner.spef [dict get $spef_scale $corner]
+        read_spef -corner $corner $reports/routed_$corner.spef
+    }
+    set setup_slack [sta::worst_slack -max -corner slow]
+    set hold_slack [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner slow])}]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+        + [sta::max_fanout_violation_count]}]
+    puts $log [format "extracted round %d: setup WNS %.3f, hold WNS %.3f, %d slew, load or fanout misses" \
+        $round $setup_slack $hold_slack $electrical]
+    if {($setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $electrical == 0)
+            || $round == $eco_rounds} break
+
+    # Note every cell before the repair
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    hold_start
+    global_route -start_incremental
+    if {$electrical > 0} {
+        repair_design
+    }
+    if {$setup_slack < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    if {$hold_slack < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    legalize_new
+    release_start
+
+    # Reroute the nets of new, resized and moved cells
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    file delete $reports/congestion.rpt
+    global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
+    set overflow [route_overflow $reports/congestion.rpt]
+    puts $log "extracted round $round: rerouted [dict size $touched] nets, global route overflow $overflow"
+    if {$overflow > $route_overflow_limit} {
+        close $log
+        write_db $reports/failed.odb
+        error "global route overflow $overflow in repair round $round"
+    }
+    detailed_route -output_drc $reports/drc_$round.rpt -droute_end_iter 64 -verbose 1
+}
 close $log
 puts [read [open $reports/functional_eco.rpt]]
 

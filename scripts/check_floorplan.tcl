@@ -242,7 +242,8 @@ proc chain_successor {net port lockup_latch} {
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
             if {$pin eq "SCD" || ($pin eq "D" && $master eq $lockup_latch)} { return [list $inst 0] }
-            if {[string match sg13g2_buf_* $master] && ![dict exists $seen $inst]} {
+            if {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])
+                    && ![dict exists $seen $inst]} {
                 dict set seen $inst 1
                 lappend queue [[$inst findITerm X] getNet]
             }

@@ -321,19 +321,27 @@ def main():
     new_endpoints = endpoints(new)
     layout_endpoints = endpoints(layout)
     print(f"eco_patch: simulating {len(new_endpoints)} endpoints over {64 * args.words} patterns", flush=True)
-    # An endpoint whose new cone reads a register or port that its layout cone does not read has
-    # changed too, even where the random patterns never reach the difference.
+    # An endpoint whose new cone reads a new register has changed too, even where the random
+    # patterns never reach the difference. Other differences of support come from synthesis
+    # alone and are left to the equivalence check of the final netlist.
     new_support = Support(new)
     layout_support = Support(layout)
     layout_support.index = new_support.index
+    new_leaves = 0
     changed = []
     added = []
+    layout_bases = {base_name(name) for name, (master, _) in layout.cells.items() if SEQUENTIAL.match(master)}
+    for name, (master, pins) in new.cells.items():
+        if SEQUENTIAL.match(master) and base_name(name) not in layout_bases:
+            for pin in pins:
+                if directions[master][pin.split("[")[0]] == "output":
+                    new_leaves |= new_support.bit(f"seq {base_name(name)} {pin}")
     for key, net in sorted(new_endpoints.items()):
         if key not in layout_endpoints:
             added.append(key)
         elif fingerprint(new_values.of(net)) != fingerprint(layout_values.of(layout_endpoints[key])):
             changed.append(key)
-        elif new_support.of(net) & ~layout_support.of(layout_endpoints[key]):
+        elif new_support.of(net) & new_leaves:
             changed.append(key)
     missing = [key for key in layout_endpoints if key not in new_endpoints and key[1] not in ("SCD", "SCE")
                and not key[0].startswith(("scan_lockup", "scan_in", "scan_out"))]
@@ -353,12 +361,20 @@ def main():
     # Layout nets by function, where the function is not close to a constant
     for net in layout.driver:
         layout_values.of(net)
-    reusable = {}
+    reusable = defaultdict(list)
     for net, value in layout_values.values.items():
         driver = layout.driver.get(net)
         if driver is None or not balanced(value, args.words):
             continue
-        reusable.setdefault(fingerprint(value), net)
+        reusable[fingerprint(value)].append(net)
+
+    # A layout net serves only where it also reads the same registers and ports, because a
+    # difference that the patterns seldom reach (a new register's rare effect) looks like none.
+    def reusable_net(net):
+        for candidate in reusable.get(fingerprint(new_values.of(net)), []):
+            if layout_support.of(candidate) == new_support.of(net):
+                return candidate
+        return None
 
     # Copy the changed cones from the new netlist, down to nets whose function the layout has
     copied = {}
@@ -388,10 +404,10 @@ def main():
             if base not in layout_instances:
                 sys.exit(f"eco_patch: FAIL, {base} is not in the layout")
             return ["pin", layout_instances[base], pin]
-        key = fingerprint(new_values.of(net))
-        if key in reusable:
-            reused.add(reusable[key])
-            return ["net", reusable[key]]
+        candidate = reusable_net(net)
+        if candidate is not None:
+            reused.add(candidate)
+            return ["net", candidate]
         if BUFFER.match(master):
             ((_, source),) = new.inputs_of[name]
             return reference(source)

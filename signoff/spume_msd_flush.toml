@@ -19,7 +19,13 @@ except = [
   "u_ebuf.end_armed*", "u_ebuf.end_flush*", "u_ebuf.end_seen*", "u_ebuf.pad_valid*", "u_ebuf.pad_word*",
   "u_regs.stream_end*",
   # Gates of 1.0 that fed only the changed registers, and are removed with their old cones
-  "_055278_", "_061516_", "_065408_", "_074441_", "_074442_", "_074443_"
+  "_055278_", "_060608_", "_061516_", "_065408_", "_065505_", "_071798_", "_071803_", "_071808_",
+  "_071809_", "_071833_", "_071834_", "_071839_", "_071844_", "_071845_", "_071846_", "_071847_",
+  "_071848_", "_074441_", "_074442_", "_074443_", "_076560_", "_076561_", "_076562_", "_076563_",
+  "_076564_", "_076565_", "_079675_", "_079676_", "_079677_", "_079679_", "_079680_", "_079681_",
+  "_079682_", "_079683_", "_079684_", "_079685_", "_079686_", "_079687_", "_079688_", "_079689_",
+  "_079690_", "_079691_", "_079692_", "_079693_", "_079694_", "_079695_", "_079696_", "_083669_",
+  "_083931_", "_083932_", "_083933_", "rebuffer13521"
 ]
 reason = "The new registers join the clock tree's leaves as new sinks, and the gates of 1.0 that drove only the changed registers' old next-state logic are removed with it. Timing repair may resize 1.0 cells in place; none moves."
 
@@ -42,3 +48,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 600
+
+# The new runs must fail on the 1.0 RTL, where the last odd sample of a stream waits for ever
+[[fault]]
+name = "frozen_rtl"
+build = "make flush-src ECO_RTL_PATCH="
+fails = "bench"
