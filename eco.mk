@@ -144,3 +144,12 @@ FLUSH_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_flush
 
 flush-signoff: flush-views flush-check-floorplan flush-scan-shift flush-xcheck flush-units flush-port-timing flush-pin-edges
 	$(SIGNOFF) run $(FLUSH_CONFIG) -j $(THREADS) --out $(FLUSH_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Picture of the 1.1 layout with the cells that the ECO added marked
+runs/spume_msd_flush_layout.png: $(FLUSH)/final/$(DESIGN).odb flow/picture.tcl flow/picture.py
+	LAYOUT_DEF=$(FLUSH)/final/$(DESIGN).def IMAGE=$(FLUSH)/final/picture \
+	  $(call draw_layout,flow/picture.tcl,$(FLUSH)/final/picture.log)
+	$(PYTHON_EXE) flow/picture.py --width 900 --mark $(FLUSH)/functional/reports/added_cells.txt \
+	  $(FLUSH)/final/picture.tsv $@
+
+flush-picture: runs/spume_msd_flush_layout.png

@@ -577,5 +577,14 @@ for {set round 0} {1} {incr round} {
 close $log
 puts [read [open $reports/functional_eco.rpt]]
 
+# List the cells that 1.1 adds, for the picture
+set out [open $reports/added_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        puts $out [$inst getName]
+    }
+}
+close $out
+
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def

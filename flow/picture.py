@@ -19,7 +19,12 @@ def main():
     parser.add_argument("boxes", help="unit map written by flow/picture.tcl")
     parser.add_argument("image", help="PNG to write")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark", help="file of cell names to mark, one a line")
     args = parser.parse_args()
+    marked = set()
+    if args.mark:
+        with open(args.mark) as handle:
+            marked = {line.strip() for line in handle if line.strip()}
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -28,6 +33,8 @@ def main():
     macro_layer = layout.layer(100, 0)
     pin_layer = layout.layer(101, 0)
     die_layer = layout.layer(102, 0)
+    mark_layer = layout.layer(103, 0)
+    found = 0
     counts = dict.fromkeys(COLOURS, 0)
 
     with open(args.boxes) as handle:
@@ -50,6 +57,12 @@ def main():
                 unit = fields[5] if fields[5] in COLOURS else "other"
                 counts[unit] += 1
                 top.shapes(layers[unit]).insert(box.to_itype(layout.dbu))
+                # Marked cells are drawn larger, as the pins are
+                if fields[6] in marked:
+                    found += 1
+                    centre = box.center()
+                    top.shapes(mark_layer).insert(db.DBox(centre.x - 4, centre.y - 4, centre.x + 4, centre.y + 4)
+                                                  .to_itype(layout.dbu))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
@@ -71,11 +84,16 @@ def main():
     add(macro_layer, 0x5a5a5a, 0, 0xffffff)
     add(die_layer, 0x000000, 1, 0xffffff)
     add(pin_layer, 0xffffff, 0)
+    add(mark_layer, 0xffffff, 0, 0xff0000)
     view.max_hier()
     view.zoom_box(db.DBox(die.left - 20, die.bottom - 20, die.right + 20, die.top + 20))
     height = round(args.width * (die.height() + 40) / (die.width() + 40))
     view.save_image(args.image, args.width, height)
     print("Picture " + args.image + ": " + ", ".join(f"{unit} {count}" for unit, count in counts.items()))
+    if args.mark:
+        print(f"Picture {args.image}: {found} of {len(marked)} marked cells drawn")
+        if found != len(marked):
+            raise SystemExit("picture: FAIL, some marked cells are not in the layout")
 
 
 if __name__ == "__main__":

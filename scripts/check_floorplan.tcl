@@ -226,7 +226,7 @@ proc clock_of {inst} {
     }
     return unknown
 }
-# Find the next chain element behind a net, through buffers that repair put in
+# Find the next chain element behind a net, through buffers, delay cells and inverters that repair put in
 proc chain_successor {net port lockup_latch} {
     set queue [list $net]
     set seen {}
@@ -246,6 +246,12 @@ proc chain_successor {net port lockup_latch} {
                     && ![dict exists $seen $inst]} {
                 dict set seen $inst 1
                 lappend queue [[$inst findITerm X] getNet]
+            }
+            # Repair puts inverter pairs on long scan wires too, so inverters are followed as well.
+            # The scan shift simulation checks that the data arrive true.
+            if {[string match sg13g2_inv_* $master] && ![dict exists $seen $inst]} {
+                dict set seen $inst 1
+                lappend queue [[$inst findITerm Y] getNet]
             }
         }
     }
