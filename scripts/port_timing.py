@@ -135,10 +135,16 @@ def main():
     args = parser.parse_args()
 
     # Reserved and constant bits have no arcs by design
-    with open(args.config, "rb") as handle:
-        config = tomllib.load(handle)
-    exempt = {name for allow in config.get("allow", []) if allow["what"] in ("unread_input", "constant_output")
-              for name in allow["names"]}
+    # The allowances may stand in a file that the configuration includes.
+    exempt = set()
+    files = [args.config]
+    while files:
+        with open(files.pop(), "rb") as handle:
+            config = tomllib.load(handle)
+        include = config.get("include", [])
+        files.extend([include] if isinstance(include, str) else include)
+        exempt |= {name for allow in config.get("allow", []) if allow["what"] in ("unread_input", "constant_output")
+                   for name in allow["names"]}
 
     failures = 0
     print(f"{'interface':<14} {'corner':<6} {'insertion':>9} {'setup':>7} {'hold':>7} {'clk->out':>8} "
