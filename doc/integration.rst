@@ -183,9 +183,13 @@ Known weaknesses
 =============================================  =============================================
 Weakness                                       Effect at the ports
 =============================================  =============================================
-A stream that stops after an odd number of     The last soft-bit word of the stream waits
-data samples holds its last symbol in the      until the next data sample or block end is
-input stage                                    accepted
+In release 1.0, a stream that stops after an   The last soft-bit word of the stream waits
+odd number of data samples holds its last      until the next data sample or block end is
+symbol in the buffer                           accepted. Release 1.1 sends it once software
+                                               writes ``STREAM_END``
+A status clear pulse lasts two core cycles     A sticky bit set by an event in the first of
+                                               them is cleared in the second, so a clear
+                                               written as an event occurs may lose it
 Valid outputs stay high for the two            A neighbour that leaves reset earlier can
 synchronizer cycles after a reset pin falls    take one more word or request
 A fabric reset alone before any core reset     STATUS and commit responses are unknown until

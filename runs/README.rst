@@ -27,6 +27,8 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 11    a58223e   release: make          +0.450     0         +0.061     0         0      921,929     ``09_release.rst``
                 signoff, then
                 --release
+12    1b2367a   1.1 functional ECO,    +0.167     0         +0.074     0         0      -           ``10_stream_end_eco.rst``
+                fill (flow figures)
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
 
 Run 10 is the clean rebuild of closure from which the README's figures

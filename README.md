@@ -53,13 +53,14 @@ period of 8 cycles, four lanes, list-store reads first); the second RTL
 freeze and the fixed outline; global route at zero overflow; a clean
 `make signoff` with SIGNOFF PASS and an empty `signoff/pending`.
 
-Open: nothing is pending. Known weaknesses, each with its effect at the
-ports in `doc/integration.rst`: three control mutants survive, because no
-port sequence reaches the state they change (`runs/04_verification.rst`);
-a stream that stops after an odd number of data samples holds its last
-soft bits until it goes on; a fabric reset alone before any core reset
-leaves the commit state unknown, so both resets are needed at power-up; the
-design is 1.7 times the planned 31,000 cells.
+Open for release 1.0: nothing is pending. Known weaknesses, each with its
+effect at the ports in `doc/integration.rst`: three control mutants survive,
+because no port sequence reaches the state they change
+(`runs/04_verification.rst`); a stream that stops after an odd number of
+data samples holds its last soft bits until it goes on (removed in release
+1.1); a fabric reset alone before any core reset leaves the commit state
+unknown, so both resets are needed at power-up; the design is 1.7 times the
+planned 31,000 cells.
 
 ## Release 1.0
 
@@ -76,14 +77,59 @@ fast corners, the netlist, SPEF at both corners and the SDC of the `func` and
 `shift` modes (`views/`). `doc/integration.rst` describes each of them and
 what the chip must provide.
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds the end of a stream: software writes `STREAM_END` (bit 1 of
+the commit register) once the front end has stopped, and the block sends the
+soft bits of every sample it holds (specification, End of a stream). It is
+built as a functional ECO on the final database of release 1.0, which `make`
+still rebuilds from the frozen RTL and scripts. The RTL, model and test
+changes are patches in `eco/stream_flush/`, which `make flush-src` applies
+to a copy under `build/spume_msd_flush/src/`. `scripts/eco_patch.py` finds
+the registers whose next state changed by simulating both netlists over
+random register and port values, and copies their new fan-in cones into the
+layout, reusing 1.0 nets of the same function and support.
+`flow/functional_eco.tcl` places the new cells without moving a 1.0 cell,
+adds the 15 new flops to the clock leaves and scan chains, routes
+incrementally and repairs timing with every 1.0 cell held; the flow's own
+finish stage then fills the rows and writes the final database.
+`signoff/spume_msd_flush.toml` is its sign-off configuration, with the same
+locked limits, a `[frozen]` table started from the 1.0 final database and
+the ECO's own goals.
+
+Figures of the working build at commit 1b2367a (not a clean rebuild):
+
+| Check | Target | Measured |
+|---|---|---|
+| Cells added | at most 250 | 181 (138 copied gates, 15 flops, 15 ties, 13 repair cells) |
+| Cells removed | at most 73 | 52 gates of the old cones |
+| Cells moved, resized | 0 moved | 0 moved, 0 resized |
+| Nets rerouted | at most 600 | 513 |
+| Global route overflow | 0 | 0 |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for listed exceptions | pass |
+| Equivalence with the patched synthesis | proved | pass |
+| Setup and hold of the flow's own timing, slow and fast | met | +0.167 ns setup, +0.074 ns hold |
+| Bench, coverage, mutants of the patched copy | 12 runs, 90%, bars | pass; 100% lines, 99.9% branches, 30 of 30 and 17 of 20 |
+| Floorplan, scan and slice checks on the 1.1 layout | pass | pass; chains of 786 to 788 flops |
+| Port timing of the 1.1 Liberty | within budgets | pass |
+
+Open for release 1.1: the full `make signoff` of both configurations from a
+fresh clone, the sign-off command's `--release` run of
+`signoff/spume_msd_flush.toml`, the scan shift simulation, four-state check
+and unit benches on the 1.1 layout and copy, and its run record in `runs/`
+were not run in this session, so release 1.1 is not signed off. The 1.1 rows
+of `runs/signoff.csv` are not yet recorded.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: feed-point check, bench, coverage and mutants; flow through placement; constraint, floorplan and equivalence checks; early sign-off |
+| `make ci` | the test command: feed-point check, bench, coverage and mutants of both releases, the 1.1 case check; flow through placement; constraint, floorplan and equivalence checks; early sign-off |
 | `make place` | synthesis, floorplan, power grid, scan, bit slices, placement and scan stitching |
 | `make final gds views` | clock trees, routing, ECO, fill, the GDS and the hand-off views |
-| `make signoff` | everything above from a clean checkout, the project's own checks (floorplan, scan shift, four-state reset, unit benches, port timing, pins), then the full sign-off run |
+| `make signoff` | everything above from a clean checkout, the project's own checks (floorplan, scan shift, four-state reset, unit benches, port timing, pins), then the full sign-off run, for release 1.0 and then for the ECO of 1.1 |
+| `make flush-final flush-views` | the patched copy, its synthesis, the functional ECO on the 1.0 database, fill, GDS and views of 1.1 |
+| `make flush-signoff` | the project's own checks on the 1.1 layout, then the sign-off run of `signoff/spume_msd_flush.toml` |
 | `make outline` | the outline that a netlist gives, used once at RTL freeze |
 | `make feed-points` | writes the static-drop feed points from the outline |
 | `make units` | the unit benches |
