@@ -37,6 +37,32 @@ puts $log "start: [dict size $start] cells without fill"
 
 global_route -start_incremental
 
+# Name a new cell or net as the database names one read from the netlist
+# The netlist reader keeps an escaped identifier's brackets escaped (u_ebuf.head_word\[0\]$_DFFE_PP_).
+# A name made without them is written to the netlist and SPEF alike, and the sign-off timer,
+# which reads the database, then finds no cell or net of that name in the SPEF.
+proc odb_name {name} {
+    if {[string first "\\" $name] >= 0} { return $name }
+    return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
+# The net that logic reads for a port: past the input buffer that 1.0 put on each input
+# New logic on the port's own net would meet the port with no buffer between.
+proc port_side_net {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return [$output getNet] }
+            }
+        }
+        error "input port [$bterm getName] has no buffer to read behind"
+    }
+    return $net
+}
+
 # Find or make the net that a patch reference names
 proc patch_net {reference} {
     global block db
@@ -45,7 +71,7 @@ proc patch_net {reference} {
         port {
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} { error "no port $name" }
-            return [$bterm getNet]
+            return [port_side_net [$bterm getNet]]
         }
         pin {
             set inst [$block findInst $name]
@@ -57,13 +83,13 @@ proc patch_net {reference} {
         net {
             foreach candidate [list $name ${name}_net] {
                 set net [$block findNet $candidate]
-                if {$net ne "NULL"} { return $net }
+                if {$net ne "NULL"} { return [port_side_net $net] }
             }
             error "no net $name"
         }
         new {
             set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+            if {$net eq "NULL"} { set net [odb::dbNet_create $block [odb_name $name]] }
             return $net
         }
         tie {
@@ -77,16 +103,16 @@ proc patch_net {reference} {
 set added {}
 foreach tie $eco_ties {
     lassign $tie name master
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [odb_name $name]]
     set pin [expr {$master eq [lindex $tie_high 0] ? [lindex $tie_high 1] : [lindex $tie_low 1]}]
-    [$inst findITerm $pin] connect [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm $pin] connect [odb::dbNet_create $block [odb_name ${name}_net]]
     lappend added $inst
 }
 
 # Make the copied gates
 foreach cell $eco_cells {
     lassign $cell name master connections
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [odb_name $name]]
     foreach connection $connections {
         lassign $connection pin reference
         [$inst findITerm $pin] connect [patch_net $reference]
@@ -101,7 +127,7 @@ set new_registers {}
 foreach register $eco_registers {
     lassign $register name master connections
     set scan_master [dict get $scan_equivalents $master]
-    set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $scan_master] [odb_name $name]]
     set domain ""
     foreach connection $connections {
         lassign $connection pin reference
@@ -277,9 +303,20 @@ proc sink_count {net} {
     return $count
 }
 
+# A leaf net of the tree that also drives a clock gate, a buffer or a memory ends earlier than
+# the leaves of registers, so only leaves whose sinks are all flip-flops take a new register.
+proc register_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match "sg13g2_*df*" [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set leaves {}
 foreach net [$block getNets] {
-    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> port]} {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> port] && [register_leaf $net]} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 lassign [[$iterm getInst] getLocation] x y
