@@ -12,7 +12,7 @@ FLUSH_COPY := rtl tb model tests/units tests/xcheck tests/scan design.json
 
 .PHONY: flush-src flush-synth flush-patch flush-final flush-views flush-signoff flush-bench \
   flush-check-floorplan flush-scan-shift flush-xcheck flush-units flush-port-timing flush-pin-edges \
-  flush-cases check-flush-cases flush-picture
+  flush-cases check-flush-cases flush-picture eco-timing
 
 # Patched copy of the sources
 $(FLUSH)/src.sha: FORCE
@@ -153,3 +153,11 @@ runs/spume_msd_flush_layout.png: $(FLUSH)/final/$(DESIGN).odb flow/picture.tcl f
 	  $(FLUSH)/final/picture.tsv $@
 
 flush-picture: runs/spume_msd_flush_layout.png
+
+# Worst setup and hold of 1.0 and 1.1 by mode and corner, from the two sign-off runs of make signoff
+ECO_TIMING_SOURCE ?= From the sign-off runs of make signoff.
+
+eco-timing:
+	python3 scripts/timing_compare.py --before $(SIGNOFF_OUT) --after $(FLUSH_SIGNOFF_OUT) \
+	  --title "Worst slack of release 1.0 (before) and 1.1 (after) by mode and corner" \
+	  --source "$(ECO_TIMING_SOURCE)" --out runs/10_stream_end_timing.rst
