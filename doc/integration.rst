@@ -7,6 +7,9 @@ macro must provide. The ports, registers and their behaviour are in
 *Spume-MSD interface*, and the function in *Spume-MSD specification*.
 Figures on this page come from run 10 of the runs table
 (commit 156ce4c), and release 1.0 (commit a58223e, run 11) gave the same.
+Release 1.1 (commit 63f81b4) is the same macro with the end of a stream
+added by a functional ECO; its figures, where they differ, come from run 14
+and are given in its own paragraphs.
 
 Hand-off views
 --------------
@@ -36,6 +39,17 @@ Parasitics         ``views/spume_msd_slow.spef``,  extracted from the final rout
 Constraints        ``views/spume_msd_func.sdc``,   the functional and scan shift constraints as
                    ``views/spume_msd_shift.sdc``   the built tree sees them, port delays resolved
 =================  ==============================  =============================================
+
+Release 1.1. ``make flush-views`` builds the same set of views from the
+1.1 database, under ``build/spume_msd_flush/`` with the same file names
+(``final/spume_msd.gds``, ``views/spume_msd.lef`` and so on). The outline,
+ports, pins, pin order and placement of every 1.0 cell are those of 1.0, as
+the ECO configuration's ``[frozen]`` check showed in run 14. The 1.1 LEF
+differs from 1.0's only in the antenna figures of the ``test_mode`` pin,
+whose net the router moved (a pin-by-pin comparison of the two files in
+run 14); the Liberty, netlist and SPEF change with the 181 added cells. A
+chip built with 1.0 takes 1.1 by swapping the views, with no change to
+floorplan, pins or power straps.
 
 The timing views are written from constraints without a driving cell on the
 clock ports, so that the clock port's driver is not counted into every arc.
@@ -75,6 +89,22 @@ soft bits       fast        0.654  0.267  0.353           1.484       0.921     
 configuration   fast        0.654  0.460  0.428           1.100       1.115      7.076      -0.227       0.445       7.076
 ==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
 
+In release 1.1 (run 14) the sample interface's input setup rises, since
+``s_axis_tvalid`` now also feeds the end request; every interface stays
+within its budget at both corners:
+
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
+Interface       Corner  Insertion  Setup  Hold   Clock to        Setup need  Setup      Hold need   Output      Output
+                                                 output                      budget                 need        budget
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
+samples         slow        1.579  0.861  0.981           4.460       2.440      4.433      -0.598       2.881       4.433
+soft bits       slow        1.579  0.745  0.869           3.905       2.325      3.333      -0.710       2.326       3.333
+configuration   slow        1.597  1.257  1.074           2.795       2.853      7.076      -0.523       1.198       7.076
+samples         fast        0.656  0.204  0.420           1.705       0.859      4.433      -0.236       1.049       4.433
+soft bits       fast        0.656  0.266  0.354           1.533       0.922      3.333      -0.302       0.877       3.333
+configuration   fast        0.655  0.486  0.428           1.101       1.140      7.076      -0.227       0.446       7.076
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
+
 Outline and pins
 ----------------
 
@@ -110,7 +140,9 @@ Inside the block the ``fabric_clk`` tree is delayed to match the
 1.518 ns for ``fabric_clk`` and 1.520 ns for ``core_clk`` at the slow
 corner, and 0.622 and 0.649 ns at the fast corner. The Liberty's clock
 insertion delays (the table above) agree within 0.02 ns, so give both pins
-the same insertion from the chip's clock source.
+the same insertion from the chip's clock source. In release 1.1 the means
+are 1.520 and 1.524 ns at the slow corner and 0.623 and 0.651 ns at the
+fast corner; the 15 new registers hang on existing leaves of the trees.
 
 Resets
 ------
@@ -141,7 +173,8 @@ feed points (``signoff/spume_msd_power.toml``, written by
 ``scripts/feed_points.py``).
 
 The block's own static drop at the workload's power is 0.077% (VDD) and 0.073% (VSS) of the
-supply, against its limit of 3% for each rail. Give the chip's TopMetal2
+supply, against its limit of 3% for each rail (release 1.1: 0.077% and
+0.074%, at 46.0 mW against 45.8 mW). Give the chip's TopMetal2
 grid and package the rest of the chip's drop budget, since the two drops
 add.
 
@@ -169,6 +202,39 @@ with at least one data sample between blocks, and flag a frame start on the
 first pilot of a block only. A data sample is detected once the next data
 sample or the end of the next pilot block has been accepted.
 
+End of a stream (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream that stops after an odd number of data samples since its last
+pilot block leaves its last sample waiting for a partner. In release 1.1
+the chip's software ends a transmission as follows:
+
+1. Stop the front end, so that ``s_axis_tvalid`` stays low.
+2. Write ``0x2`` to the commit register (``STREAM_END``, bit 1). Bit 0
+   (``COMMIT``) may be set in the same write; each bit acts alone.
+3. Wait until ``END_ARMED`` (bit 1 of STATUS) reads 0, or until the
+   transmission's last soft-bit word has left ``m_axis``. The
+   specification's End of a stream bounds the time from the write's
+   handshake on the W channel to the last word at 7 + 12 W + 94
+   ``core_clk`` cycles, W being the soft-bit words still to come, the held
+   one included, while the decoder keeps ``m_axis_tready`` high.
+
+The end searches every sample that reached the block before it and sends
+its word, bit-exact with the model; it adds no word of its own. A write
+with nothing waiting changes nothing, so software may write ``STREAM_END``
+after every transmission, and a second write while ``END_ARMED`` is set
+arms the same request once. A sample sent after the end continues the
+stream as after a pause; to start an unrelated transmission from a fresh
+phase reference, apply a core reset after the last word has left. A core
+reset drops an armed request and clears ``END_ARMED``; a fabric reset does
+not. The interface's Requests that meet gives the outcome of the end
+against each other event.
+
+``CAPABILITY`` reads ``0x0000_0104`` in both releases, so software tells
+them apart only by whether ``END_ARMED`` can be seen set. In release 1.0
+bit 1 of the commit register is ignored, and the last word of an odd
+stream waits until the next data sample or block end is accepted.
+
 Test
 ----
 
@@ -183,10 +249,6 @@ Known weaknesses
 =============================================  =============================================
 Weakness                                       Effect at the ports
 =============================================  =============================================
-In release 1.0, a stream that stops after an   The last soft-bit word of the stream waits
-odd number of data samples holds its last      until the next data sample or block end is
-symbol in the buffer                           accepted. Release 1.1 sends it once software
-                                               writes ``STREAM_END``
 A status clear pulse lasts two core cycles     A sticky bit set by an event in the first of
                                                them is cleared in the second, so a clear
                                                written as an event occurs may lose it

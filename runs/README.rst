@@ -29,7 +29,22 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
                 --release
 12    1b2367a   1.1 functional ECO,    +0.167     0         +0.074     0         0      -           ``10_stream_end_eco.rst``
                 fill (flow figures)
+13    8e64841   clean make signoff     +0.449     0         -0.042     0         0      923,996     ``10_stream_end_eco.rst``
+                of 1.0 and 1.1; 1.1
+                failed (names, ports,
+                clock leaves)
+14    63f81b4   clean make signoff     +0.448     0         +0.061     0         0      923,996     ``10_stream_end_eco.rst``
+                of 1.0 and 1.1 with
+                --record
+15    63f81b4   release 1.1:           +0.448     0         +0.061     0         0      923,996     ``10_stream_end_eco.rst``
+                --release of the ECO
+                configuration
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+
+Rows 13 to 15 give the 1.1 layout's figures; 1.0 in the same runs gave
+those of run 10. Run 14 is the clean rebuild from which the README's 1.1
+figures come, and run 15 the release run of the ECO configuration in the
+same clone.
 
 Run 10 is the clean rebuild of closure from which the README's figures
 come. It ended with SIGNOFF PASS and nothing pending. Run 11 is release

@@ -16,3 +16,23 @@ spume_msd,setup_slack_ns,0.449937
 spume_msd,synth_cells,52449
 spume_msd,timed_endpoints,25902
 spume_msd,wire_length_um,3.52055e+06
+spume_msd_flush,bench_cycles_per_symbol,12
+spume_msd_flush,bench_end_last_word_cycles,14640
+spume_msd_flush,bench_end_single_word_cycles,94
+spume_msd_flush,bench_short_cycles_per_symbol,8
+spume_msd_flush,bench_steady_end_ns,87727.9
+spume_msd_flush,bench_steady_start_ns,12814.2
+spume_msd_flush,bench_word_latency_cycles,97
+spume_msd_flush,cell_area_um2,923996
+spume_msd_flush,core_area_um2,2.42218e+06
+spume_msd_flush,die_area_um2,2.49155e+06
+spume_msd_flush,excepted_endpoints,4
+spume_msd_flush,exceptions,8
+spume_msd_flush,hold_slack_ns,0.061368
+spume_msd_flush,max_delays_ns,7.1428
+spume_msd_flush,period_ns,7.1428
+spume_msd_flush,power_mw,45.9751
+spume_msd_flush,setup_slack_ns,0.448294
+spume_msd_flush,synth_cells,52305
+spume_msd_flush,timed_endpoints,25962
+spume_msd_flush,wire_length_um,3.56087e+06

@@ -20,27 +20,33 @@ white marks on the edges. It is drawn by `flow/picture.tcl` and
 
 ## Targets and results
 
-Figures come from the clean `make signoff` of commit 156ce4c (run 10 in
-`runs/README.rst`), which ended with **SIGNOFF PASS** with nothing pending.
-The RTL is frozen at commit e1bb77b (the RTL of 4d04c4d).
+Release 1.0 figures come from the clean `make signoff` of commit 156ce4c
+(run 10 in `runs/README.rst`), and release 1.1 figures from the clean
+`make signoff` of a fresh clone of commit 63f81b4 (run 14), which rebuilt
+1.0 and then the ECO. Each ended with **SIGNOFF PASS** with nothing
+pending. The 1.0 RTL is frozen at commit e1bb77b (the RTL of 4d04c4d); 1.1
+is that RTL with the patch in `eco/stream_flush/`.
 
-| Target | Requirement | Measured |
-|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 210 ps setup uncertainty | 140 MHz | met, setup slack +0.450 ns |
-| Hold, fast and slow corners, 50 ps uncertainty | met in both modes | +0.093 ns functional and +0.061 ns shift at the fast corner; +0.234 ns at the slow corner |
-| Fabric clock | 70 MHz, edge-aligned | met; mean clock arrival 1.518 ns against 1.520 ns for core_clk at the slow corner |
-| Scan shift mode | 25 MHz, 8 chains | met; chains of 785 and 786 flops, shift simulation passes |
-| Throughput | one symbol per 48/4 = 12 cycles at four lanes | 12.00 cycles a symbol on the sustained workload; 8.000 with 8-cycle symbols |
-| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met at every corner; port register skew 0.081 ns (limit 0.5) |
-| Size | about 31,000 cells (estimate), 62,000 ceiling | 52,449 synthesized cells; 51,263 without buffers and ties |
-| Outline | 3:2 at 56% starting utilization, die at most 2.867 mm^2 | 1,932.96 x 1,288.98 um, 2.492 mm^2; 56.08% at the start, 58.3% placed, 59.3% final |
-| Static IR drop | 3% per rail | 0.077% (VDD), 0.073% (VSS) |
-| Power on the workload | none given | 45.8 mW (typical corner) |
-| Bit slices | no register out of its slice | 0 of 1,253 |
-| Global route | no overflow before detailed routing | 0 tracks |
-| DRC, LVS, antennas | clean | clean (kit deck with its extra rules) |
-| Coverage | 90% of lines and branches | 100% and 99.9% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 |
+| Target | Requirement | Release 1.0 (run 10) | Release 1.1 (run 14) |
+|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 210 ps setup uncertainty | 140 MHz | met, setup slack +0.450 ns | met, +0.448 ns |
+| Hold, fast and slow corners, 50 ps uncertainty | met in both modes | +0.093 ns functional and +0.061 ns shift at the fast corner; +0.234 ns at the slow corner | +0.093 ns and +0.061 ns at the fast corner; +0.236 ns at the slow corner |
+| Fabric clock | 70 MHz, edge-aligned | met; mean clock arrival 1.518 ns against 1.520 ns for core_clk at the slow corner | met; 1.520 ns against 1.524 ns |
+| Scan shift mode | 25 MHz, 8 chains | met; chains of 785 and 786 flops, shift simulation passes | met; chains of 786 to 788 flops, shift simulation passes |
+| Throughput | one symbol per 48/4 = 12 cycles at four lanes | 12.00 cycles a symbol on the sustained workload; 8.000 with 8-cycle symbols | the same |
+| End of a stream | every accepted sample's word sent, within 7 + 12 W + 94 cycles | none (the last odd word waits) | met; bench runs bit-exact, single held word out in 94 cycles |
+| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met at every corner; port register skew 0.081 ns (limit 0.5) | met at every corner; 0.083 ns |
+| Size | about 31,000 cells (estimate), 62,000 ceiling | 52,449 synthesized cells; 51,263 without buffers and ties | 52,305 synthesized cells of the patched RTL; the layout is 1.0's with 181 cells added and 52 removed |
+| Outline | 3:2 at 56% starting utilization, die at most 2.867 mm^2 | 1,932.96 x 1,288.98 um, 2.492 mm^2; 56.08% at the start, 58.3% placed, 59.3% final | the same outline (frozen) |
+| Static IR drop | 3% per rail | 0.077% (VDD), 0.073% (VSS) | 0.077% (VDD), 0.074% (VSS) |
+| Power on the workload | none given | 45.8 mW (typical corner) | 46.0 mW |
+| Bit slices | no register out of its slice | 0 of 1,253 | 0 of 1,253 |
+| Global route | no overflow before detailed routing | 0 tracks | 0 tracks (functional stage) |
+| DRC, LVS, antennas | clean | clean (kit deck with its extra rules) | clean (the same) |
+| Coverage | 90% of lines and branches | 100% and 99.9% | 100% and 99.9% |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
+| ECO: cells added, removed, moved; nets rerouted | goals of 250, 73, 0 and 600 | - | 181, 52, 0 (0 resized); 495 |
+| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for listed exceptions | - | pass |
 
 ## What is closed and what is open
 
@@ -51,16 +57,21 @@ findings R1 to R10, S1 to S5, T1 to T8, C1 to C5 and D1 to D5, each with its
 test or run in `doc/design_review.rst`; the closure revision (pre-stage
 period of 8 cycles, four lanes, list-store reads first); the second RTL
 freeze and the fixed outline; global route at zero overflow; a clean
-`make signoff` with SIGNOFF PASS and an empty `signoff/pending`.
+`make signoff` with SIGNOFF PASS and an empty `signoff/pending`. Release
+1.1: the end of a stream as a functional ECO on the 1.0 database, its
+review rows E1 to E5 and F1 to F7, and its sign-off (below).
 
-Open for release 1.0: nothing is pending. Known weaknesses, each with its
-effect at the ports in `doc/integration.rst`: three control mutants survive,
-because no port sequence reaches the state they change
-(`runs/04_verification.rst`); a stream that stops after an odd number of
-data samples holds its last soft bits until it goes on (removed in release
-1.1); a fabric reset alone before any core reset leaves the commit state
-unknown, so both resets are needed at power-up; the design is 1.7 times the
-planned 31,000 cells.
+Open: nothing is pending in either configuration. Known weaknesses, each
+with its effect at the ports in `doc/integration.rst`: three control
+mutants survive, because no port sequence reaches the state they change
+(`runs/04_verification.rst`); a status clear pulse spans two core cycles
+and can clear a sticky bit that an event sets in the first of them (review
+row F8, found in the reading of the 1.1 change and present in 1.0, not
+changed); a fabric reset alone before any core reset leaves the commit
+state unknown, so both resets are needed at power-up; the design is 1.7
+times the planned 31,000 cells. In release 1.0 a stream that stops after
+an odd number of data samples holds its last soft bits until it goes on;
+release 1.1 removes that.
 
 ## Release 1.0
 
@@ -77,7 +88,7 @@ fast corners, the netlist, SPEF at both corners and the SDC of the `func` and
 `shift` modes (`views/`). `doc/integration.rst` describes each of them and
 what the chip must provide.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 adds the end of a stream: software writes `STREAM_END` (bit 1 of
 the commit register) once the front end has stopped, and the block sends the
@@ -90,35 +101,30 @@ the registers whose next state changed by simulating both netlists over
 random register and port values, and copies their new fan-in cones into the
 layout, reusing 1.0 nets of the same function and support.
 `flow/functional_eco.tcl` places the new cells without moving a 1.0 cell,
-adds the 15 new flops to the clock leaves and scan chains, routes
-incrementally and repairs timing with every 1.0 cell held; the flow's own
-finish stage then fills the rows and writes the final database.
+hangs the 15 new flops on clock leaves of flip-flops and in the scan chains,
+routes incrementally and repairs timing with every 1.0 cell held; the flow's
+own finish stage then fills the rows and writes the final database.
 `signoff/spume_msd_flush.toml` is its sign-off configuration, with the same
 locked limits, a `[frozen]` table started from the 1.0 final database and
 the ECO's own goals.
 
-Figures of the working build at commit 1b2367a (not a clean rebuild):
+The design of release 1.1 is commit 63f81b4. A fresh clone of it ran
+`make signoff` (run 14): SIGNOFF PASS for `signoff/spume_msd.toml` (29
+passed) and for `signoff/spume_msd_flush.toml` (31 passed, frozen, goals
+and the fault included), with the project's own checks on both layouts.
+The sign-off command's `--release` run of the ECO configuration is run 15
+(`runs/10_stream_end_eco.rst`). The first fresh-clone run (run 13) failed
+1.1's parasitics, port buffers, hold and port skew, which the fixes of
+63f81b4 removed; the record gives the causes.
 
-| Check | Target | Measured |
-|---|---|---|
-| Cells added | at most 250 | 181 (138 copied gates, 15 flops, 15 ties, 13 repair cells) |
-| Cells removed | at most 73 | 52 gates of the old cones |
-| Cells moved, resized | 0 moved | 0 moved, 0 resized |
-| Nets rerouted | at most 600 | 513 |
-| Global route overflow | 0 | 0 |
-| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for listed exceptions | pass |
-| Equivalence with the patched synthesis | proved | pass |
-| Setup and hold of the flow's own timing, slow and fast | met | +0.167 ns setup, +0.074 ns hold |
-| Bench, coverage, mutants of the patched copy | 12 runs, 90%, bars | pass; 100% lines, 99.9% branches, 30 of 30 and 17 of 20 |
-| Floorplan, scan and slice checks on the 1.1 layout | pass | pass; chains of 786 to 788 flops |
-| Port timing of the 1.1 Liberty | within budgets | pass |
+![Layout of release 1.1, with the cells that the ECO added marked](runs/spume_msd_flush_layout.png)
 
-Open for release 1.1: the full `make signoff` of both configurations from a
-fresh clone, the sign-off command's `--release` run of
-`signoff/spume_msd_flush.toml`, the scan shift simulation, four-state check
-and unit benches on the 1.1 layout and copy, and its run record in `runs/`
-were not run in this session, so release 1.1 is not signed off. The 1.1 rows
-of `runs/signoff.csv` are not yet recorded.
+The picture is the 1.1 layout of run 14 drawn as the one above, with the
+181 cells that the ECO added marked in white (`make flush-picture`).
+
+`make flush-views` builds the hand-off views of 1.1 under
+`build/spume_msd_flush/`, named as those of 1.0 (`final/spume_msd.gds`,
+`views/`); `doc/integration.rst` says what changed for the chip.
 
 ## Using the repository
 
@@ -130,6 +136,8 @@ of `runs/signoff.csv` are not yet recorded.
 | `make signoff` | everything above from a clean checkout, the project's own checks (floorplan, scan shift, four-state reset, unit benches, port timing, pins), then the full sign-off run, for release 1.0 and then for the ECO of 1.1 |
 | `make flush-final flush-views` | the patched copy, its synthesis, the functional ECO on the 1.0 database, fill, GDS and views of 1.1 |
 | `make flush-signoff` | the project's own checks on the 1.1 layout, then the sign-off run of `signoff/spume_msd_flush.toml` |
+| `make flush-picture` | the 1.1 layout picture with the added cells marked |
+| `make eco-timing` | the table of worst setup and hold of 1.0 and 1.1 by mode and corner, from the two sign-off runs |
 | `make outline` | the outline that a netlist gives, used once at RTL freeze |
 | `make feed-points` | writes the static-drop feed points from the outline |
 | `make units` | the unit benches |
