@@ -177,6 +177,31 @@ The 1.1 abstract is that of 1.0 but for the antenna figures of one pin
 shape, layer and place, and the obstructions are the same (a comparison of
 the two LEF files, pin by pin).
 
+Release run (run 15, commit 63f81b4)
+------------------------------------
+
+In the clone of run 14, with the 1.1 rows that run 14 wrote into
+``runs/signoff.csv``: ``signoff run signoff/spume_msd_flush.toml --release
+-j 8 --out build/signoff/flush_release``, in 14.1 minutes::
+
+  PASS  bench        16 of 16 items passed, 25 s
+  PASS  slack        30 of 30 items passed, 156 s
+  PASS  clocks       16 of 16 items passed, 271 s
+  PASS  frozen       7 of 7 items passed, 308 s
+  PASS  mutants      2 of 2 items passed, 661 s
+  PASS  drc          3 of 3 items passed, 820 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+          note: density was not checked
+  PASS  lvs          11 of 11 items passed, 820 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 19 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS spume_msd_flush: 32 passed; not applicable: rebuilt, levels
+
+As in release 1.0, the release run's DRC leaves out the kit's extra rules
+for a design of over 10,000 cells; the ``make signoff`` run of the same
+commit (run 14) ran them, clean.
+
 The layout picture with the cells that the ECO added marked,
 ``runs/spume_msd_flush_layout.png``, is drawn from run 14's database by
 ``make flush-picture``.

@@ -112,15 +112,19 @@ The design of release 1.1 is commit 63f81b4. A fresh clone of it ran
 `make signoff` (run 14): SIGNOFF PASS for `signoff/spume_msd.toml` (29
 passed) and for `signoff/spume_msd_flush.toml` (31 passed, frozen, goals
 and the fault included), with the project's own checks on both layouts.
-The sign-off command's `--release` run of the ECO configuration is run 15
-(`runs/10_stream_end_eco.rst`). The first fresh-clone run (run 13) failed
+Then, in the same clone, `signoff run signoff/spume_msd_flush.toml
+--release` ended with SIGNOFF PASS, 32 passed and nothing open, the record
+check included (run 15, `runs/10_stream_end_eco.rst`). The first fresh-clone run (run 13) failed
 1.1's parasitics, port buffers, hold and port skew, which the fixes of
 63f81b4 removed; the record gives the causes.
 
 ![Layout of release 1.1, with the cells that the ECO added marked](runs/spume_msd_flush_layout.png)
 
 The picture is the 1.1 layout of run 14 drawn as the one above, with the
-181 cells that the ECO added marked in white (`make flush-picture`).
+181 cells that the ECO added marked as white squares framed in red
+(`make flush-picture`): most sit beside the elastic buffer (brown, left of
+centre) and the register file (lavender, top), and the flops on the clock
+leaves and scan chains that took them.
 
 `make flush-views` builds the hand-off views of 1.1 under
 `build/spume_msd_flush/`, named as those of 1.0 (`final/spume_msd.gds`,
