@@ -7,7 +7,7 @@ macro must provide. The ports, registers and their behaviour are in
 *Spume-MSD interface*, and the function in *Spume-MSD specification*.
 Figures on this page come from run 10 of the runs table
 (commit 156ce4c), and release 1.0 (commit a58223e, run 11) gave the same.
-Release 1.1 (commit 63f81b4) is the same macro with the end of a stream
+Release 1.1 (commit c82adab, with the design of 63f81b4) is the same macro with the end of a stream
 added by a functional ECO; its figures, where they differ, come from run 14
 and are given in its own paragraphs.
 

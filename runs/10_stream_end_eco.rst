@@ -4,8 +4,9 @@ Stream-end ECO of release 1.1
 This record covers the stream-end ECO from its RTL patch to a signed-off
 1.1 layout on the final database of release 1.0: the working builds
 (run 12), the first fresh-clone sign-off, which failed (run 13), the
-fixes, the fresh-clone sign-off of both configurations (run 14) and the
-release run (run 15).
+fixes, the fresh-clone sign-off of both configurations (run 14), the
+release run in its clone (run 15) and release 1.1 from a fresh clone of
+commit c82adab (run 16).
 
 Working builds (run 12)
 -----------------------
@@ -201,6 +202,44 @@ In the clone of run 14, with the 1.1 rows that run 14 wrote into
 As in release 1.0, the release run's DRC leaves out the kit's extra rules
 for a design of over 10,000 cells; the ``make signoff`` run of the same
 commit (run 14) ran them, clean.
+
+Release 1.1 (run 16, commit c82adab)
+------------------------------------
+
+Commit c82adab has the design of 63f81b4 and the 1.1 rows of
+``runs/signoff.csv`` from run 14. In a fresh clone of it, one after the
+other:
+
+- ``make signoff THREADS=8``: 1.0 and 1.1 rebuilt from the sources, the
+  project's own checks on both layouts and both sign-off runs, in 68.1
+  minutes;
+- ``signoff run signoff/spume_msd_flush.toml --release -j 8 --out
+  build/signoff/flush_release``, in 12.7 minutes.
+
+Lines of the two runs::
+
+  PASS  drc          3 of 3 items passed, 1864 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS spume_msd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  frozen       7 of 7 items passed, 268 s
+  PASS  drc          3 of 3 items passed, 1976 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS spume_msd_flush: 32 passed; not applicable: rebuilt, levels
+
+  (release run)
+  PASS  frozen       7 of 7 items passed, 270 s
+  PASS  lvs          11 of 11 items passed, 676 s
+  PASS  drc          3 of 3 items passed, 741 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS spume_msd_flush: 32 passed; not applicable: rebuilt, levels
+
+The record checks compared every recorded figure of both configurations
+with ``runs/signoff.csv`` and found them within their bounds; the ECO's
+figures were the same as in run 14 (181 added, 52 removed, 0 moved, 0
+resized, 495 nets rerouted).
 
 The layout picture with the cells that the ECO added marked,
 ``runs/spume_msd_flush_layout.png``, is drawn from run 14's database by

@@ -39,12 +39,17 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 15    63f81b4   release 1.1:           +0.448     0         +0.061     0         0      923,996     ``10_stream_end_eco.rst``
                 --release of the ECO
                 configuration
+16    c82adab   release 1.1: fresh     +0.448     0         +0.061     0         0      923,996     ``10_stream_end_eco.rst``
+                clone, make signoff,
+                then --release
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
 
 Rows 13 to 15 give the 1.1 layout's figures; 1.0 in the same runs gave
 those of run 10. Run 14 is the clean rebuild from which the README's 1.1
 figures come, and run 15 the release run of the ECO configuration in the
-same clone.
+same clone. Run 16 is release 1.1: a fresh clone of c82adab, ``make
+signoff`` and then the sign-off command with ``--release``, all SIGNOFF
+PASS with the same figures and the record check passing.
 
 Run 10 is the clean rebuild of closure from which the README's figures
 come. It ended with SIGNOFF PASS and nothing pending. Run 11 is release

@@ -108,7 +108,14 @@ own finish stage then fills the rows and writes the final database.
 locked limits, a `[frozen]` table started from the 1.0 final database and
 the ECO's own goals.
 
-The design of release 1.1 is commit 63f81b4. A fresh clone of it ran
+Release 1.1 is commit c82adab. From a fresh clone of it, `make signoff`
+and then `signoff run signoff/spume_msd_flush.toml --release` ended with
+**SIGNOFF PASS**: 30 checks passed for `signoff/spume_msd.toml` and 32 for
+`signoff/spume_msd_flush.toml` in the first, 32 in the second, each with
+its record check comparing the figures with `runs/signoff.csv`, and nothing
+open (run 16, `runs/10_stream_end_eco.rst`). Its design is that of commit
+63f81b4, the later commits adding only records, the timing table's script
+and documents. A fresh clone of 63f81b4 ran
 `make signoff` (run 14): SIGNOFF PASS for `signoff/spume_msd.toml` (29
 passed) and for `signoff/spume_msd_flush.toml` (31 passed, frozen, goals
 and the fault included), with the project's own checks on both layouts.
@@ -116,15 +123,17 @@ Then, in the same clone, `signoff run signoff/spume_msd_flush.toml
 --release` ended with SIGNOFF PASS, 32 passed and nothing open, the record
 check included (run 15, `runs/10_stream_end_eco.rst`). The first fresh-clone run (run 13) failed
 1.1's parasitics, port buffers, hold and port skew, which the fixes of
-63f81b4 removed; the record gives the causes.
+63f81b4 removed; the record gives the causes. As in 1.0, the release run's DRC leaves out the
+kit's extra rules, which the `make signoff` runs ran clean, and no run
+checks metal density, since the block has no metal fill.
 
 ![Layout of release 1.1, with the cells that the ECO added marked](runs/spume_msd_flush_layout.png)
 
 The picture is the 1.1 layout of run 14 drawn as the one above, with the
 181 cells that the ECO added marked as white squares framed in red
-(`make flush-picture`): most sit beside the elastic buffer (brown, left of
-centre) and the register file (lavender, top), and the flops on the clock
-leaves and scan chains that took them.
+(`make flush-picture`). Most sit beside the elastic buffer (brown, left of
+centre) and the register file (lavender, top); the rest are new flops placed
+near the clock leaves and scan neighbours that took them.
 
 `make flush-views` builds the hand-off views of 1.1 under
 `build/spume_msd_flush/`, named as those of 1.0 (`final/spume_msd.gds`,
