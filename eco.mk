@@ -60,7 +60,7 @@ $(FLUSH)/patch/eco_patch.tcl: $(FLUSH)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN
 flush-patch: $(FLUSH)/patch/eco_patch.tcl
 
 # Functional ECO on the final database of release 1.0
-$(FLUSH)/functional/$(DESIGN).odb: $(FLUSH)/patch/eco_patch.tcl $(BUILD)/final/$(DESIGN).odb flow/functional_eco.tcl flow/spef.tcl $(LAYOUT_COMMON)
+$(FLUSH)/functional/$(DESIGN).odb: $(FLUSH)/patch/eco_patch.tcl $(BUILD)/final/$(DESIGN).odb flow/functional_eco.tcl flow/eco_common.tcl flow/spef.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(@D)/reports
 	@echo "Stage functional ECO"
 	ECO_PATCH=$< STAGE_IN=$(BUILD)/final/$(DESIGN).odb STAGE_OUT=$@ REPORTS=$(@D)/reports \
