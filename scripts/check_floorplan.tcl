@@ -213,7 +213,8 @@ result routing-layers $layers_ok \
 # Follow each chain from its scan_in port through the scan data pins to its scan_out port.
 proc clock_of {inst} {
     set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    # A clock tied low, as on a spare flop, ends at a tie cell, which has no input to follow.
+    for {set depth 0} {$depth < 32 && $net ni {NULL {}}} {incr depth} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set next ""
         foreach iterm [$net getITerms] {
@@ -227,12 +228,15 @@ proc clock_of {inst} {
     return unknown
 }
 # Find the next chain element behind a net, through buffers, delay cells and inverters that repair put in
+# Every net walked is kept in chain_nets, so that a spare flop on a chain wire is found too.
 proc chain_successor {net port lockup_latch} {
+    global chain_nets
     set queue [list $net]
     set seen {}
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
+        dict set chain_nets $net 1
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $port} { return [list "" 1] }
         }
@@ -258,10 +262,20 @@ proc chain_successor {net port lockup_latch} {
     return [list "" 0]
 }
 
+# Count design and spare scan flops apart
+# Spare flops (spare_*) have their scan input tied low and belong on no chain.
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
+        incr scan_flops
+    }
 }
+set chain_nets {}
+set spares_on_chain {}
 set lengths {}
 set stitched 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -293,6 +307,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set after_lockup 0
             set last $next
             incr length
+            if {[string match spare_* [$next getName]]} {
+                dict set spares_on_chain [$next getName] "chain $chain"
+                incr stitched -1
+            }
         }
         set net [[$next findITerm Q] getNet]
     }
@@ -307,9 +325,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     result scan-chain [expr {[llength $problems] == 0 && $length > 0}] \
         "chain $chain: $length flops[expr {[llength $problems] ? ", [join $problems {; }]" : ""}]"
 }
+
+# Find spare flops whose scan input or output sits on a chain wire
+foreach inst $spare_flops {
+    foreach pin {SCD Q} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [dict exists $chain_nets $net] && ![dict exists $spares_on_chain [$inst getName]]} {
+            dict set spares_on_chain [$inst getName] "a chain wire at $pin"
+        }
+    }
+}
+
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+set spare_count [llength $spare_flops]
+set on_chain [dict size $spares_on_chain]
 result scan-balance [expr {$stitched == $scan_flops && $spread <= 2}] \
-    "$stitched of $scan_flops scan flops on $scan_chains chains, lengths differ by $spread"
+    "$stitched of $scan_flops scan flops on $scan_chains chains, lengths differ by $spread[expr {$spare_count ? ", $spare_count spare flops left out" : ""}]"
+if {$spare_count} {
+    set placed_on {}
+    dict for {name where} $spares_on_chain {
+        lappend placed_on "$name on $where"
+    }
+    result scan-spares [expr {$on_chain == 0}] \
+        "$spare_count spare flops (spare_*), $on_chain on a chain[expr {$on_chain ? ": [join [lrange $placed_on 0 4] {, }]" : ""}]"
+}
 
 # Bit slices
 if {[info exists ::env(SLICE_MAP)] && [file exists $::env(SLICE_MAP)]} {
