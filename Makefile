@@ -157,3 +157,4 @@ FORCE:
 
 include checks.mk
 include eco.mk
+include spares.mk

@@ -1,0 +1,286 @@
+#!/usr/bin/env python3
+"""Plan the spare-cell clusters in the free sites of a routed layout"""
+
+import argparse
+import re
+import sys
+
+import numpy as np
+
+
+def fail(message):
+    sys.exit(f"spare_plan: FAIL, {message}")
+
+
+def read_lef(paths):
+    sizes = {}
+    inputs = {}
+    for path in paths:
+        macro = None
+        pin = None
+        direction = None
+        use = "SIGNAL"
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    inputs[macro] = []
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin, direction, use = words[1], None, "SIGNAL"
+                elif words[0] == "DIRECTION" and pin:
+                    direction = words[1]
+                elif words[0] == "USE" and pin:
+                    use = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    if direction == "INPUT" and use in ("SIGNAL", "CLOCK"):
+                        inputs[macro].append(pin)
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, inputs
+
+
+def read_def(path):
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        fail(f"{path} has no UNITS DISTANCE MICRONS")
+    dbu = int(units.group(1))
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+        site, x, y, orient, count, step = match.groups()
+        rows.append((int(x), int(y), orient, int(count), int(step)))
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section or not rows:
+        fail(f"{path} has no COMPONENTS or ROW section")
+    components = []
+    for entry in section.group(2).split(";"):
+        entry = " ".join(entry.split())
+        if not entry:
+            continue
+        match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        if not match:
+            fail(f"unparsed component: {entry[:100]}")
+        name, master, x, y, orient = match.groups()
+        components.append((name, master, int(x), int(y), orient))
+    if len(components) != int(section.group(1)):
+        fail(f"{len(components)} components read, the section says {section.group(1)}")
+    blockages = []
+    section = re.search(r"^BLOCKAGES (\d+) ;\n(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for entry in section.group(2).split(";"):
+            if "PLACEMENT" not in entry:
+                continue
+            match = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            if not match:
+                fail(f"unparsed blockage: {' '.join(entry.split())}")
+            blockages.append(tuple(int(value) for value in match.groups()))
+    return dbu, rows, components, blockages
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="routed layout to add spares to")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--mix", required=True, help="master:count,... of one cluster")
+    parser.add_argument("--tie", required=True, help="tie cell master and pin, as MASTER:PIN")
+    parser.add_argument("--tie-fanout", type=int, default=8)
+    parser.add_argument("--pitch", type=float, required=True, help="row pitch of the staggered grid, um")
+    parser.add_argument("--max-distance", type=float, required=True, help="Manhattan reach of a cluster, um")
+    parser.add_argument("--edge", type=float, default=40.0, help="least distance of a centre from the east and west core edges, um")
+    parser.add_argument("--max-added", type=int, default=10, help="clusters that may be added off the grid")
+    parser.add_argument("--double", default="", help="units whose clusters hold the mix twice")
+    parser.add_argument("--double-share", type=float, default=0.1)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    sizes, inputs = read_lef(args.lef)
+    dbu, rows, components, blockages = read_def(args.def_path)
+    mix = []
+    for item in args.mix.split(","):
+        master, count = item.split(":")
+        if master not in sizes:
+            fail(f"{master} is not in the LEF")
+        mix.append((master, int(count)))
+    tie_master, tie_pin = args.tie.split(":")
+    print(f"spare_plan: {len(components)} components, {len(rows)} rows, {dbu} units a micron", flush=True)
+
+    # Mark the sites that cells of the layout hold; fill is taken out by the stage
+    rows.sort(key=lambda row: row[1])
+    row_y = np.array([row[1] for row in rows])
+    row_height = round(sizes[tie_master][1] * dbu)
+    used = [np.zeros(row[3], dtype=bool) for row in rows]
+    cells = []
+    unit_points = {}
+    for name, master, x, y, orient in components:
+        if master not in sizes:
+            fail(f"{master} of {name} is not in the LEF")
+        if master.startswith("sg13g2_fill"):
+            continue
+        width, height = sizes[master]
+        if orient in ("R90", "R270", "MXR90", "MYR90"):
+            width, height = height, width
+        x1 = x + round(width * dbu)
+        y1 = y + round(height * dbu)
+        for index in np.nonzero((row_y < y1) & (row_y + row_height > y))[0]:
+            row_x, _, _, count, step = rows[index]
+            first = max(0, (x - row_x) // step)
+            last = min(count, -(-(x1 - row_x) // step))
+            if last > first:
+                used[index][first:last] = True
+        if master.startswith("RM_"):
+            continue
+        cells.append(((x + x1) / 2 / dbu, (y + y1) / 2 / dbu))
+        unit = name.split(".")[0].lstrip("\\")
+        if "." in name:
+            unit_points.setdefault(unit, []).append(((x + x1) / 2 / dbu, (y + y1) / 2 / dbu))
+    cells = np.array(cells)
+
+    # Keep out of placement blockages, partial ones too, where the placer's check takes no fixed cell
+    for x, y, x1, y1 in blockages:
+        for index in np.nonzero((row_y < y1) & (row_y + row_height > y))[0]:
+            row_x, _, _, count, step = rows[index]
+            first = max(0, (x - row_x) // step)
+            last = min(count, -(-(x1 - row_x) // step))
+            if last > first:
+                used[index][first:last] = True
+    print(f"spare_plan: {len(cells)} standard cells of the layout", flush=True)
+
+    # Lay a staggered grid over the rows: rows of centres one pitch apart, centres two pitches
+    # apart in a row, shifted by a pitch on every other row, so that the diamonds of Manhattan
+    # radius one pitch tile the plane
+    pitch = args.pitch
+    left = min(row[0] for row in rows) / dbu
+    right = max(row[0] + row[3] * row[4] for row in rows) / dbu
+    bottom = rows[0][1] / dbu
+    top = (rows[-1][1] + row_height) / dbu
+    centres = []
+    for j in range(int(np.ceil((top - bottom) / pitch)) + 1):
+        y = min(bottom + j * pitch, top)
+        x = left + (j % 2) * pitch
+        while x < right + pitch:
+            centres.append((min(max(x, left + args.edge), right - args.edge), y))
+            x += 2 * pitch
+    print(f"spare_plan: staggered grid of {len(centres)} centres at a pitch of {pitch:g} um", flush=True)
+
+    # Find free sites nearest a point for a cell of a given width
+    def take(cx, cy, width_sites):
+        best = None
+        order = np.argsort(np.abs(row_y / dbu + row_height / dbu / 2 - cy))
+        for index in order[:120]:
+            row_x, ry, _, count, step = rows[index]
+            dy = abs(ry / dbu + row_height / dbu / 2 - cy)
+            if best and dy >= best[0]:
+                break
+            free = ~used[index]
+            target = int(round((cx * dbu - row_x) / step - width_sites / 2))
+            reach = int(300 * dbu / step)
+            low = max(0, target - reach)
+            high = min(count - width_sites, target + reach)
+            if high < low:
+                continue
+            window = np.convolve(free[low:high + width_sites].astype(int), np.ones(width_sites, dtype=int), "valid")
+            starts = np.nonzero(window == width_sites)[0] + low
+            if len(starts) == 0:
+                continue
+            pick = starts[np.argmin(np.abs(starts - target))]
+            dx = abs(row_x / dbu + (pick + width_sites / 2) * step / dbu - cx)
+            if best is None or dx + dy < best[0]:
+                best = (dx + dy, index, pick)
+        if best is None:
+            fail(f"no free sites near ({cx:.1f}, {cy:.1f})")
+        _, index, pick = best
+        used[index][pick:pick + width_sites] = True
+        row_x, ry, orient, _, step = rows[index]
+        return row_x + pick * step, ry, orient
+
+    # Place the clusters, then add one at the farthest cell until every cell is in reach
+    doubled_units = [unit for unit in args.double.split(",") if unit]
+    plan = []
+
+    def place_cluster(cx, cy, copies):
+        number = len(plan)
+        members = []
+        for master, count in sorted(mix, key=lambda item: -sizes[item[0]][0]):
+            width_sites = round(sizes[master][0] * dbu / rows[0][4])
+            for copy in range(count * copies):
+                x, y, orient = take(cx, cy, width_sites)
+                role = master.removeprefix("sg13g2_").rsplit("_", 1)[0]
+                index = sum(1 for member in members if member[1] == master)
+                members.append([f"spare_c{number:03d}_{role}_{index}", master, x, y, orient])
+        pins = [(member[0], pin) for member in members for pin in inputs[member[1]]]
+        ties = []
+        width_sites = round(sizes[tie_master][0] * dbu / rows[0][4])
+        for start in range(0, len(pins), args.tie_fanout):
+            x, y, orient = take(cx, cy, width_sites)
+            name = f"spare_c{number:03d}_tie_{len(ties)}"
+            members.append([name, tie_master, x, y, orient])
+            ties.append((name, pins[start:start + args.tie_fanout]))
+        points = np.array([[member[2] / dbu, member[3] / dbu] for member in members])
+        centre = (points.min(axis=0) + points.max(axis=0)) / 2
+        plan.append({"centre": centre, "target": (cx, cy), "members": members, "ties": ties, "copies": copies})
+
+    # Double the clusters that hold a share of a named unit's registers
+    targets = np.array(centres)
+    copies = np.ones(len(targets), dtype=int)
+    for unit in doubled_units:
+        if unit not in unit_points:
+            fail(f"no registers of {unit}")
+        points = np.array(unit_points[unit])
+        nearest = np.argmin(np.abs(points[:, None, 0] - targets[None, :, 0])
+                            + np.abs(points[:, None, 1] - targets[None, :, 1]), axis=1)
+        counts = np.bincount(nearest, minlength=len(targets))
+        copies[counts >= args.double_share * len(points)] = 2
+    for (cx, cy), count in zip(centres, copies):
+        place_cluster(cx, cy, count)
+    for added in range(args.max_added + 1):
+        positions = np.array([cluster["centre"] for cluster in plan])
+        distance = np.min(np.abs(cells[:, None, 0] - positions[None, :, 0])
+                          + np.abs(cells[:, None, 1] - positions[None, :, 1]), axis=1)
+        farthest = int(np.argmax(distance))
+        if distance[farthest] <= args.max_distance:
+            break
+        if added == args.max_added:
+            fail(f"a cell at ({cells[farthest][0]:.1f}, {cells[farthest][1]:.1f}) is still {distance[farthest]:.1f} um "
+                 f"from a cluster after {added} added clusters")
+        print(f"spare_plan: cell at ({cells[farthest][0]:.1f}, {cells[farthest][1]:.1f}) is {distance[farthest]:.1f} um "
+              f"from a cluster; one is added there", flush=True)
+        place_cluster(cells[farthest][0], cells[farthest][1], 1)
+
+    # Write the plan for the layout stage
+    spare_cells = []
+    spare_ties = []
+    for cluster in plan:
+        for name, master, x, y, orient in cluster["members"]:
+            spare_cells.append(f"{{{name} {master} {x} {y} {orient}}}")
+        for name, pins in cluster["ties"]:
+            spare_ties.append(f"{{{name} {tie_pin} {{{' '.join(f'{{{cell} {pin}}}' for cell, pin in pins)}}}}}")
+    with open(args.tcl, "w") as handle:
+        handle.write("# Generated by scripts/spare_plan.py. Do not edit.\n")
+        handle.write(f"set spare_cells {{{' '.join(spare_cells)}}}\n")
+        handle.write(f"set spare_ties {{{' '.join(spare_ties)}}}\n")
+
+    total = sum(len(cluster["members"]) for cluster in plan)
+    with open(args.report, "w") as handle:
+        handle.write(f"clusters: {len(plan)}, of which {sum(c['copies'] == 2 for c in plan)} hold the mix twice "
+                     f"({', '.join(doubled_units)})\n")
+        handle.write(f"spare cells: {total}, {100 * total / len(cells):.2f}% of the layout's {len(cells)} standard cells\n")
+        handle.write(f"farthest standard cell from a cluster centre: {distance[farthest]:.1f} um\n")
+        handle.write(f"{'cluster':8} {'x':>8} {'y':>8} {'cells':>6} {'copies':>6} {'shift':>7}\n")
+        for number, cluster in enumerate(plan):
+            cx, cy = cluster["target"]
+            shift = abs(cluster["centre"][0] - cx) + abs(cluster["centre"][1] - cy)
+            handle.write(f"c{number:03d}     {cluster['centre'][0]:8.1f} {cluster['centre'][1]:8.1f} "
+                         f"{len(cluster['members']):6d} {cluster['copies']:6d} {shift:7.1f}\n")
+    print("".join(open(args.report).readlines()[:3]), end="")
+    print(f"spare_plan: wrote {args.tcl}")
+
+
+if __name__ == "__main__":
+    main()
