@@ -106,8 +106,16 @@ the staging registers, which is what software last wrote, not the set in
 force. COMMIT reads as zero.
 
 The sticky status bits are set in the core domain and cleared by a core
-reset or by a write of 1 to the bit. A write that clears a bit in the same
-``core_clk`` cycle as an event sets it leaves the bit set.
+reset or by a write of 1 to the bit. The clear acts in exactly one
+``core_clk`` cycle, the first in which the core sees the write. That cycle
+begins at the rising edge on which the write's address and data are taken.
+An event in that cycle or the next leaves its bit set, because the set wins
+over the clear in every case. An event comes in the cycle after the sample
+that causes it is accepted, so a sample accepted on the edge that takes the
+write, or on the next ``core_clk`` edge, leaves its bit set. In releases 1.0
+and 1.1 the clear also acts in the second ``core_clk`` cycle of the
+``fabric_clk`` cycle and can clear an event of the first, which release 1.2
+does not.
 
 End of a stream
 ---------------
@@ -158,8 +166,17 @@ frame start                                  before the commit. The new set wait
                                              set.
 A configuration write in the middle of a     No effect on that frame.
 frame
-STATUS write of 1 in the cycle that the      The bit stays set.
-same event sets it again
+STATUS write of 1 to a bit whose event       The bit stays set.
+comes in the first or second ``core_clk``
+cycle of the clear
+Core reset during a STATUS write             The bits read 0 after the reset. The next
+                                             event sets its bit, even if the core sees
+                                             the clear as the reset ends.
+Fabric reset during a STATUS write           A write abandoned before its address and
+                                             data are taken clears nothing. Once they
+                                             are taken, the clear acts as usual even if
+                                             the reset drops the response. The sticky
+                                             bits keep their values.
 Core reset during an AXI4-Lite transfer      The transfer completes. A STATUS read
                                              returns the sticky bits as cleared once the
                                              core reset is in effect.

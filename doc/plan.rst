@@ -129,6 +129,20 @@ data sample (P = 0), and it ends at its pilot with k = 31.
   comparison is skipped for the first block after a core reset. A frame
   whose last epoch is shorter than the spacing sets the bit too.
 
+An event comes in the cycle after its sample is accepted, and its bit stays
+set until a core reset or a write of 1 to the bit (STATUS bits 11:8) clears
+it. The register file holds a write's clear for one ``fabric_clk`` cycle
+from the edge on which the write's address and data are taken, so the core
+sees it in two ``core_clk`` cycles. It acts in the first of them only. The
+set wins over the clear, so a sample accepted on the edge that takes the
+write, or on the next ``core_clk`` edge, leaves its bit set, while one
+accepted on the ``core_clk`` edge before is cleared. The input stage keeps
+the clear of the previous cycle in a 4-bit register (``status_clear_seen``)
+to mask its second cycle. The slave takes two writes at least three
+``fabric_clk`` cycles apart, so the clear is always low in the cycle before
+it starts. In releases 1.0 and 1.1 the clear acts in both cycles and so
+undoes an event of the first.
+
 After a core reset the input stage accepts and drops samples until one
 complete pilot block has been correlated. It first waits for an accepted
 data sample, so that a block already in progress at the reset is never
@@ -514,8 +528,8 @@ A core reset alone:
 
 - clears the NCO, the correlators, the elastic buffer, the marker queue,
   the end request and the padded-word record, both table sets' valid flags, the search, the lists, the list store and the
-  LLR unit, and the sticky status bits. Every valid flag of the pre-stage,
-  the result register and the lanes clears in the first cycle of the
+  LLR unit, the sticky status bits and ``status_clear_seen``. Every valid
+  flag of the pre-stage, the result register and the lanes clears in the first cycle of the
   synchronized reset, so no
   symbol taken before the reset comes out after it, however short the
   reset;
@@ -525,7 +539,10 @@ A core reset alone:
   progress as they are;
 - on its end, loads the committed set as the active set, so that the
   configuration in force is the last committed one, and restarts the input
-  stage's block search.
+  stage's block search. A status clear whose first ``core_clk`` cycle is
+  the last of the reset acts in the first cycle after it instead, on bits
+  that are all 0. No event can come in that cycle, because the port
+  register is empty, so every bit reads 0 until its next event.
 
 A fabric reset alone:
 
@@ -537,7 +554,9 @@ A fabric reset alone:
 - holds every AXI4-Lite ready and valid output low while it lasts, and
   abandons any transfer in progress, so a ``STREAM_END`` write that it
   abandons requests nothing, while a request that has reached the core stays
-  armed;
+  armed. A STATUS write taken on or before the edge on which the reset
+  takes effect clears its bits in its first ``core_clk`` cycle as usual,
+  and one that the reset abandons clears nothing;
 - leaves the core domain running with its active set.
 
 No port accepts a transfer while the logic behind it is in reset.
