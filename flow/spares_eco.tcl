@@ -50,6 +50,48 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "NONE"} { error "[$inst getName] has no place" }
 }
 
+# Buffer the new loads of a start net whose driver is far from them
+# Read straight from the driver, the long wire slowed the core reset's inverter by 0.4 ns on
+# its paths to the ports. A buffer beside the driver leaves it one short load.
+set isolated 0
+set far_loads {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial]} continue
+        dict lappend far_loads [$net getName] $iterm
+    }
+}
+dict for {name loads} $far_loads {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![dict exists $start [$driver getName]]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set xs [lmap load $loads {lindex [[$load getInst] getLocation] 0}]
+    set ys [lmap load $loads {lindex [[$load getInst] getLocation] 1}]
+    set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+    if {$distance <= 100.0} continue
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] clear_buffer$isolated]
+    set buffered [odb::dbNet_create $block clear_buffered$isolated]
+    foreach load $loads {
+        $load disconnect
+        $load connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    incr isolated
+    puts $log [format "buffer: %d new loads of %s, %.1f um from its driver" [llength $loads] $name $distance]
+}
+puts $log "nets buffered from their new loads: $isolated"
+
 # Give each new register the nearest leaf of its own clock with room, and draw it toward the leaf
 # Placed by its data alone, a register can land far from every leaf of flip-flops of its clock,
 # so it is drawn to within 40 um of the leaf's buffer before it is legalized.
