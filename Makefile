@@ -138,7 +138,7 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb STAGE_IN=$< SLICE_MAP=$(BUILD)/slices/reports/slices.tsv \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
-# Full sign-off of release 1.0 and of the ECO of 1.1, each after the project's own checks
+# Full sign-off of release 1.0 and of the ECOs of 1.1 and 1.2, each after the project's own checks
 # The final stage itself fails on a register outside its slice.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
@@ -148,7 +148,7 @@ SIGNOFF_FLAGS ?=
 signoff-base: views check-floorplan scan-shift xcheck units port-timing pin-edges
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-signoff: signoff-base flush-signoff
+signoff: signoff-base flush-signoff spares-signoff
 
 clean:
 	rm -rf $(BUILD)

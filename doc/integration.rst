@@ -194,6 +194,51 @@ sliced register again on the routed layout
 slice. In the final layout of run 10, 0 of the 1,253 sliced
 registers lie outside their slice.
 
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 carries 1,391 spare cells in 92 clusters, so that a later fix
+can be made in metal alone. The specification's Floorplan gives the grid,
+the mix and the reasons. Every standard cell of the layout lies within
+150 um (Manhattan) of a cluster's centre. ``make spares-report`` lists the
+spares by function and cluster and the farthest standard cell from a
+cluster, and fails where that distance is over 150 um or a cluster lacks a
+function of the mix.
+
+Each spare is named ``spare_c<cluster>_<function>_<index>``, is placed as a
+fixed cell (``FIXED`` in the DEF) and carries dont_touch. Every input is
+tied low through one of its cluster's ``sg13g2_tielo`` cells
+(``spare_c<cluster>_tie_<index>``), and every output is open. To use a
+spare gate, cut its inputs from the tie net and wire them and its output in
+metal. Lift dont_touch first, since the tools refuse to connect a pin of a
+dont_touch cell.
+
+A spare flip-flop (``sg13g2_sdfrbpq_1``) has its clock, reset, data, scan
+data and scan enable tied low, so it sits in reset with its output at 0 and
+is on no scan chain. A later fix that uses one must, all in metal:
+
+1. Connect its clock to the nearest leaf of the register's own clock and
+   clock gate whose sinks are all flip-flops. A leaf net is named
+   ``clknet_leaf_<n>_<root>``, where ``<root>`` is the clock port
+   (``core_clk``, ``fabric_clk``) for an ungated register, or the output
+   net of the clock gate for a gated one. A leaf that also drives a clock
+   gate, a buffer or a memory ends earlier in the tree, and a leaf of the
+   other clock or of another gate has another arrival, so take neither.
+   Keep a leaf at 8 sinks or fewer.
+2. Connect its reset to the reset net of the registers it joins (the
+   design's registers use a synchronous reset in their data logic and tie
+   ``RESET_B`` high), and its data input to the new logic.
+3. Stitch it into a scan chain: take the scan data net of a flop of the
+   same clock on one of the shortest chains, feed it to the spare's
+   ``SCD``, drive that flop's ``SCD`` from the spare's ``Q``, and join its
+   ``SCE`` to the chain's scan enable. Keep the chain lengths within two
+   flops of each other, and give the tester the new lengths.
+
+A metal-only fix keeps ``base_layers`` and ``placement`` in its sign-off
+configuration's ``[frozen]`` table, and lists under ``layers`` only the
+layers that must stay untouched; a layer that the fix rewires must not be
+listed there.
+
 Streams
 -------
 

@@ -670,6 +670,61 @@ Signals route on Metal1 to Metal5. The power grid has Metal1 rails,
 TopMetal1 straps over the whole core, which are the block's supply pins, and
 Metal5 straps over each SRAM. TopMetal2 stays empty.
 
+Spare cells (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds spare cells, so that a later fix can be made in metal
+alone. They go only on sites that 1.1's rows leave free, in place of fill,
+and no 1.1 cell moves. A later fix can take a spare only if one is close to
+the logic it changes, so every standard cell of 1.1 must lie within 150 um
+(Manhattan) of a cluster of spares.
+
+The clusters stand on a staggered grid: rows of centres 130 um apart, the
+centres of a row 260 um apart, and every other row shifted by 130 um. The
+diamonds of Manhattan radius 130 um around such centres tile the plane, so
+every point of the core lies within 130 um of a centre, and the 20 um left
+to the 150 um limit covers a cluster's own spread. The grid's rows start on
+the core's lower edge, and centres keep 40 um from the east and west core
+edges, where the list-store ends leave no routing room for the tie wires.
+This gives 88 centres. A cluster takes the free sites nearest its centre,
+so one whose centre falls on a memory, its halo, or one of the four partial
+placement blockages (the detailed placer's check takes no fixed cell under
+a blockage) moves to the nearest free sites outside it. Clusters may use
+the free sites in the lane columns and the insertion columns, between the
+sliced registers. Where a standard cell is still more than 140 um from
+every cluster after these moves, a cluster is added at that cell, which
+adds four. Clusters near the register file, the input stage, the elastic
+buffer and the list insertion, where control changes fall, hold the mix
+twice: those are the clusters nearest to at least 10% of one of these
+units' registers, 15 of them.
+
+The mix follows the cells that the 1.1 change added, counted by function:
+23 XNOR and 2 XOR gates, 37 AND-OR and OR-AND gates, 23 NAND and 28 NOR
+gates, 15 inverters and 15 flip-flops, nearly all at drive strength 1. One
+copy of the mix is:
+
+=====================  =====  ==============================================
+Cell                   Count  Use
+=====================  =====  ==============================================
+``sg13g2_sdfrbpq_1``   1      a register, of the design's own scan type
+``sg13g2_nand2_1``     2      logic
+``sg13g2_nor2_1``      2      logic
+``sg13g2_inv_1``       2      inversion, or a short buffer pair
+``sg13g2_mux2_1``      1      a select, or a hold path for a register
+``sg13g2_xnor2_1``     1      compare
+``sg13g2_a21oi_1``     1      AND-OR
+``sg13g2_tielo``       3      ties the 23 inputs, at most 8 each
+=====================  =====  ==============================================
+
+Every spare input is tied low through a tie cell of its cluster, never
+straight to a rail, and the outputs are left open. The flip-flop's clock
+and reset are tied low too, and it is on no scan chain, so the chains keep
+their lengths. Spares are named ``spare_c<cluster>_<function>_<index>``
+(``spare_c017_nand2_1``, ``spare_c017_tie_0``), are placed as fixed cells
+and carry dont_touch, so that no later repair resizes or removes them. The
+92 clusters hold 1,391 cells (107 flip-flops), 2.3% of 1.1's 61,335 cells.
+The count is set by the 150 um reach rather than by a share of the design.
+
 Sizes and margins
 -----------------
 

@@ -27,7 +27,7 @@ except = [
   "_079690_", "_079691_", "_079692_", "_079693_", "_079694_", "_079695_", "_079696_", "_083669_",
   "_083931_", "_083932_", "_083933_", "rebuffer13521"
 ]
-reason = "The new registers join the clock tree's leaves as new sinks, and the gates of 1.0 that drove only the changed registers' old next-state logic are removed with it. Timing repair may resize 1.0 cells in place; none moves."
+reason = "The new registers join the clock tree's leaves as new sinks, and the gates of 1.0 that drove only the changed registers' old next-state logic are removed with it. Timing repair holds every 1.0 cell, so none is resized or moved."
 
 # Targets of the ECO, set before the layout first ran from the first patch of the synthesized
 # RTL: 140 copied gates, 15 registers and 15 ties, 73 gates of 1.0 freed, and about 300 nets
