@@ -8,7 +8,7 @@ CLEAR_DIR := eco/status_clear
 CLEAR_RTL_PATCH ?= $(CLEAR_DIR)/rtl.patch
 CLEAR_TEST_PATCH ?= $(CLEAR_DIR)/tests.patch
 
-.PHONY: spares-src
+.PHONY: spares-src spares-cases check-spares-cases
 
 # Patched copy of the sources: the stream end, then the status clear
 $(SPARES)/src.sha: FORCE
@@ -23,10 +23,29 @@ $(SPARES_SRC)/design.json: $(SPARES)/src.sha
 	patch -s -p1 -d $(SPARES_SRC) < $(ECO_RTL_PATCH)
 	patch -s -p1 -d $(SPARES_SRC) < $(ECO_TEST_PATCH)
 	$(if $(CLEAR_RTL_PATCH),patch -s -p1 -d $(SPARES_SRC) < $(CLEAR_RTL_PATCH))
-	$(if $(wildcard $(CLEAR_TEST_PATCH)),patch -s -p1 -d $(SPARES_SRC) < $(CLEAR_TEST_PATCH))
+	patch -s -p1 -d $(SPARES_SRC) < $(CLEAR_TEST_PATCH)
 	python3 scripts/eco_copy.py $(SPARES_SRC)
 
 spares-src: $(SPARES_SRC)/design.json
+
+# Cases of the new checks, written by the patched generator into tests/cases
+# The generator writes the status-clear part beside the pilot_faults case, which must come out unchanged.
+SPARES_CASES := pilot_faults
+
+spares-cases: $(SPARES_SRC)/design.json
+	cd $(SPARES_SRC) && python3 model/gen_cases.py --out $(CURDIR)/tests/cases --only $(SPARES_CASES)
+
+check-spares-cases: $(SPARES_SRC)/design.json
+	@rm -rf $(SPARES)/checks/cases
+	@mkdir -p $(SPARES)/checks/cases
+	@cd $(SPARES_SRC) && python3 model/gen_cases.py --out $(CURDIR)/$(SPARES)/checks/cases --only $(SPARES_CASES) > /dev/null
+	@for case in $(SPARES_CASES); do \
+	  if diff -r $(SPARES)/checks/cases/$$case tests/cases/$$case > /dev/null; then \
+	    echo "check-spares-cases: PASS, tests/cases/$$case matches the 1.2 generator"; \
+	  else \
+	    echo "check-spares-cases: FAIL, tests/cases/$$case is stale; run make spares-cases"; exit 1; \
+	  fi; \
+	done
 
 SPARES_RTL_LIST := $(SPARES_SRC)/files.f
 SPARES_RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(SPARES_RTL_LIST))
