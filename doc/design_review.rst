@@ -528,6 +528,166 @@ which is named with the case below.
        cleared in the second, against the interface's rule that a clear in
        the cycle of an event leaves the bit set.
      - medium
-     - Not fixed. It is 1.0 behaviour, outside the stream end, and the ECO
-       keeps 1.0's logic elsewhere. It is listed among the known weaknesses.
-     - None. No run clears a bit in the cycle that an event sets it.
+     - Not fixed in 1.1, which keeps 1.0's logic outside the stream end.
+       Fixed in release 1.2 (review of release 1.2 below).
+     - In 1.1, none. In 1.2, ``pilot_faults`` (its status-clear part).
+
+Review of release 1.2
+---------------------
+
+Release 1.2 fixes F8 and adds spare cells, as an ECO on the routed design of
+release 1.1. Rows G1 to G5 are the findings of the plan's own reading of
+the change before it was built. Rows G6 to G17 come from one reviewer who
+had only the requirements, the specification (with its new Spare cells
+section) and the RTL patch. The reviewer simulated the patched input stage
+and register file with its own stand-ins for the package and clock gate,
+and computed the grid's reach from the specification's text. Sign-off
+checks named below are those of ``signoff/spume_msd_spares.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With spares kept out of the slice columns, about 41% of the lane
+       area and the middle of the insertion area are over 150 um from a
+       cluster.
+     - high
+     - Clusters take free sites inside the lane and insertion columns,
+       between the sliced registers.
+     - ``make spares-report`` on the 1.2 layout: farthest standard cell
+       within 150 um; the final stage's slice report (0 of 1,253 outside).
+   * - G2
+     - The ``[frozen]`` clock tree lists every clock pin and its driver, so
+       the tied-low spare flip-flops and the clear's new register are new
+       entries, and with no exception the check fails.
+     - high
+     - ``except`` lists ``spare_*`` and ``u_input.status_clear_seen*`` with
+       a reason.
+     - ``frozen``. A trial without the exceptions failed clock_tree with
+       107 added spare flip-flops.
+   * - G3
+     - The floorplan check passes only when every cell with a scan input is
+       stitched, and 1.2 would read 6,302 of 6,409.
+     - medium
+     - The scan balance counts spare flip-flops apart, and a new result
+       fails on a spare that is on a chain.
+     - ``make spares-check-floorplan``; seen to fail with one design flop
+       left off its chain and with a spare put on a chain.
+   * - G4
+     - ``[frozen]`` ``layers`` names the layers that stay unchanged, so a
+       later metal-only fix that lists its rewired layers there fails.
+     - medium
+     - The integration notes say that a metal-only fix keeps
+       ``base_layers`` and ``placement`` and lists under ``layers`` only
+       what must stay untouched.
+     - Text only.
+   * - G5
+     - "Nearest leaf of flip-flops" can take a gated leaf or the other
+       clock's leaf.
+     - low
+     - The stage takes only leaves of the register's own root (clock port
+       or clock gate) whose sinks are all flip-flops, and the integration
+       notes state the rule.
+     - The stage's report: each new register on a ``core_clk`` leaf within
+       45 um of its buffer; ``clocks`` and ``slack``.
+   * - G6
+     - The new path from ``status_clear`` to ``status_clear_seen`` crosses
+       from the fabric tree to the core tree through one gate. A hold miss
+       would capture the clear early and lose it, a setup miss would bring
+       F8 back.
+     - medium
+     - The two clocks are timed as synchronous, so the path is repaired and
+       signed off like any other; the buffers that the stage puts on the
+       long new loads add delay to it.
+     - ``slack`` at both corners. On the flow's final database the four
+       paths have hold slack of +0.234 to +0.301 ns at the fast corner and
+       setup slack of +4.57 ns or more at the slow corner.
+   * - G7
+     - The interface's "the first cycle in which the core sees the write"
+       and "an event comes in the cycle after its sample" can each be read
+       one edge late.
+     - low
+     - The interface now also counts in edges from the edge that takes the
+       write, with the core-reset case.
+     - Text; ``pilot_faults`` checks samples on both sides of that edge.
+   * - G8
+     - CAPABILITY still reads version 1, so software cannot tell 1.2 from
+       1.1.
+     - low
+     - Not changed, as in 1.1: a new version would change tie cells of
+       the register file for no change in function that software must
+       work round. Listed among the known weaknesses.
+     - None.
+   * - G9
+     - The specification does not say whether the four new flops are scan
+       flops on a chain.
+     - low
+     - They are scan flops, stitched into the chains by the stage.
+     - ``make spares-check-floorplan`` (6,302 of 6,302 on 8 chains) and
+       ``make spares-scan-shift``.
+   * - G10
+     - The grid as written has no row on the upper edge, and its count of
+       88 centres cannot be reproduced.
+     - medium
+     - The specification now gives the grid as built: eleven rows, the last
+       on the upper edge, centres moved in to 40 um from the east and west
+       edges.
+     - ``make spares-plan`` reports 88 centres; ``make spares-report``.
+   * - G11
+     - "Within 150 um of a cluster" does not say where a cluster is, and a
+       cell may be farther from the spare of the function it needs.
+     - medium
+     - The specification defines a cluster's place and the cells counted
+       (every standard cell of the final layout) and states the cluster's
+       spread of about 20 um. A reach to each function is not checked.
+     - ``make spares-report``.
+   * - G12
+     - The spare flip-flop's reset is tied low and the cluster has no
+       tie-high, so a user who connects only clock and data gets a flop
+       stuck at 0.
+     - medium
+     - The integration notes give the steps to use a spare flip-flop,
+       ``RESET_B`` driven high from a cluster inverter on the tie net or a
+       nearby design tie-high.
+     - Text only; no metal-only fix was tried.
+   * - G13
+     - Clocking, load enable, scan stitching and the checks are unspecified
+       for a spare put into use.
+     - medium
+     - The integration notes give the clock rule, the multiplexer hold
+       path, the stitching, the lockup rule and how each check takes unused
+       spares.
+     - Text; ``clocks``, ``constrained``, ``structure`` and ``frozen`` pass
+       with the 107 unused spare flip-flops.
+   * - G14
+     - One flip-flop, one XNOR and one AND-OR gate a cluster do not cover a
+       fix the size of 1.1's.
+     - low
+     - The specification states the size of fix that a cluster serves.
+     - Text only.
+   * - G15
+     - A used spare keeps its name; dont_touch is not in the hand-off DEF
+       or netlist.
+     - low
+     - The specification defines an unused spare by its tie net, and the
+       integration notes say to set dont_touch again.
+     - Text only.
+   * - G16
+     - The clear's cells need the same free sites beside the input stage as
+       the doubled clusters.
+     - low
+     - The spares are placed first and the clear's cells are legalized
+       around them; the reach counts the cells of the final layout.
+     - The stage's report; ``placement``; ``make spares-report``.
+   * - G17
+     - No antenna diode is spare.
+     - low
+     - Not changed; the integration notes say a long new route is mended by
+       a layer change.
+     - None.

@@ -225,14 +225,31 @@ is on no scan chain. A later fix that uses one must, all in metal:
    gate, a buffer or a memory ends earlier in the tree, and a leaf of the
    other clock or of another gate has another arrival, so take neither.
    Keep a leaf at 8 sinks or fewer.
-2. Connect its reset to the reset net of the registers it joins (the
-   design's registers use a synchronous reset in their data logic and tie
-   ``RESET_B`` high), and its data input to the new logic.
+2. Drive its ``RESET_B`` high, because the design's registers reset
+   synchronously through their data logic. The cluster has no tie-high
+   cell, so use one of its inverters with its input left on the tie net,
+   or the tie-high of a nearby design register. Connect the data input to
+   the new logic, with the reset term in it where the register needs a
+   reset value.
 3. Stitch it into a scan chain: take the scan data net of a flop of the
    same clock on one of the shortest chains, feed it to the spare's
    ``SCD``, drive that flop's ``SCD`` from the spare's ``Q``, and join its
-   ``SCE`` to the chain's scan enable. Keep the chain lengths within two
-   flops of each other, and give the tester the new lengths.
+   ``SCE`` to the chain's scan enable. A ``fabric_clk`` spare goes next to
+   a ``fabric_clk`` flop, since there is no spare lockup latch. Keep the
+   chain lengths within two flops of each other, and give the tester the
+   new lengths.
+
+A register that needs a load enable takes the cluster's multiplexer as its
+hold path. There is no spare clock gate, and a metal-only fix cannot
+resize a leaf buffer, so keep to leaves with fewer than 8 sinks. The
+hand-off DEF and netlist carry the spares' fixed placement but not their
+dont_touch, so set it again in the tool that makes the fix. The project's
+checks take the unused spares as follows: the floorplan check counts spare
+flip-flops apart from the chains, the slice report counts only sliced
+registers, and the sign-off's frozen check lists ``spare_*`` among its
+exceptions. An equivalence check against new RTL must leave unused spares
+out and map a used spare to the register it becomes. No antenna diode is
+spare, so a long new route must be mended by a layer change.
 
 A metal-only fix keeps ``base_layers`` and ``placement`` in its sign-off
 configuration's ``[frozen]`` table, and lists under ``layers`` only the

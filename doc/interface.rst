@@ -112,7 +112,11 @@ begins at the rising edge on which the write's address and data are taken.
 An event in that cycle or the next leaves its bit set, because the set wins
 over the clear in every case. An event comes in the cycle after the sample
 that causes it is accepted, so a sample accepted on the edge that takes the
-write, or on the next ``core_clk`` edge, leaves its bit set. In releases 1.0
+write, or on the next ``core_clk`` edge, leaves its bit set. Counted in
+edges, with E the edge that takes the write: a bit set at or before E is
+clear after edge E + 1, and a sample accepted at E or later sets its bit.
+If a core reset covers edge E + 1, the clear acts at E + 2 on bits that
+the reset has already cleared. In releases 1.0
 and 1.1 the clear also acts in the second ``core_clk`` cycle of the
 ``fabric_clk`` cycle and can clear an event of the first, which release 1.2
 does not.

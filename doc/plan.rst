@@ -683,10 +683,13 @@ The clusters stand on a staggered grid: rows of centres 130 um apart, the
 centres of a row 260 um apart, and every other row shifted by 130 um. The
 diamonds of Manhattan radius 130 um around such centres tile the plane, so
 every point of the core lies within 130 um of a centre, and the 20 um left
-to the 150 um limit covers a cluster's own spread. The grid's rows start on
-the core's lower edge, and centres keep 40 um from the east and west core
-edges, where the list-store ends leave no routing room for the tie wires.
-This gives 88 centres. A cluster takes the free sites nearest its centre,
+to the 150 um limit covers a cluster's own spread. The first row lies on
+the core's lower edge and the eleventh on its upper edge (it would fall
+34 um above it). In each row the centres start at the core's west edge,
+on even rows, or 130 um east of it, on odd rows, and run to one pitch past
+the east edge. Centres closer than 40 um to the east or west core edge
+are moved in to 40 um, because the list-store ends leave no routing room
+there for the tie wires. This gives 88 centres. A cluster takes the free sites nearest its centre,
 so one whose centre falls on a memory, its halo, or one of the four partial
 placement blockages (the detailed placer's check takes no fixed cell under
 a blockage) moves to the nearest free sites outside it. Clusters may use
@@ -716,8 +719,19 @@ Cell                   Count  Use
 ``sg13g2_tielo``       3      ties the 23 inputs, at most 8 each
 =====================  =====  ==============================================
 
+A cluster's place is the centre of the bounding box of its cells'
+centres, and the reach of 150 um is measured from there to the centre of
+every standard cell of the final layout, including the cells that the
+release's own change adds. The spares are placed first, and the change's
+cells are legalized around them. A cluster spreads over about 20 um, so a
+given spare of a cluster may lie up to about 20 um farther away. A cluster
+serves a fix of a few gates and one register (two in a doubled cluster);
+a larger fix takes the spares of several clusters, and one of the size of
+the 1.1 change needs new base layers.
+
 Every spare input is tied low through a tie cell of its cluster, never
-straight to a rail, and the outputs are left open. The flip-flop's clock
+straight to a rail, and the outputs are left open. A spare is unused while
+every input is on its cluster's tie net. The flip-flop's clock
 and reset are tied low too, and it is on no scan chain, so the chains keep
 their lengths. Spares are named ``spare_c<cluster>_<function>_<index>``
 (``spare_c017_nand2_1``, ``spare_c017_tie_0``), are placed as fixed cells
