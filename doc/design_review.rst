@@ -680,10 +680,13 @@ checks named below are those of ``signoff/spume_msd_spares.toml``.
      - Text only.
    * - G16
      - The clear's cells need the same free sites beside the input stage as
-       the doubled clusters.
+       the doubled clusters, and free sites can lie under Metal1 signal
+       wires.
      - low
      - The spares are placed first and the clear's cells are legalized
        around them; the reach counts the cells of the final layout.
+       Clusters take sites that no Metal1 signal wire crosses where they
+       can, which cut the 1.1 nets that the router moved from 668 to 363.
      - The stage's report; ``placement``; ``make spares-report``.
    * - G17
      - No antenna diode is spare.

@@ -684,22 +684,24 @@ centres of a row 260 um apart, and every other row shifted by 130 um. The
 diamonds of Manhattan radius 130 um around such centres tile the plane, so
 every point of the core lies within 130 um of a centre, and the 20 um left
 to the 150 um limit covers a cluster's own spread. The first row lies on
-the core's lower edge and the eleventh on its upper edge (it would fall
-34 um above it). In each row the centres start at the core's west edge,
-on even rows, or 130 um east of it, on odd rows, and run to one pitch past
-the east edge. Centres closer than 40 um to the east or west core edge
-are moved in to 40 um, because the list-store ends leave no routing room
-there for the tie wires. This gives 88 centres. A cluster takes the free sites nearest its centre,
-so one whose centre falls on a memory, its halo, or one of the four partial
-placement blockages (the detailed placer's check takes no fixed cell under
-a blockage) moves to the nearest free sites outside it. Clusters may use
-the free sites in the lane columns and the insertion columns, between the
-sliced registers. Where a standard cell is still more than 140 um from
-every cluster after these moves, a cluster is added at that cell, which
-adds four. Clusters near the register file, the input stage, the elastic
-buffer and the list insertion, where control changes fall, hold the mix
-twice: those are the clusters nearest to at least 10% of one of these
-units' registers, 15 of them.
+the core's lower edge and the eleventh on its upper edge (it would fall 34
+um above it). In each row the centres start at the core's west edge, on
+even rows, or 130 um east of it, on odd rows, and run to one pitch past the
+east edge. Centres closer than 40 um to the east or west core edge are
+moved in to 40 um, because the list-store ends leave no routing room there
+for the tie wires. This gives 88 centres. A cluster takes the free sites
+nearest its centre that no Metal1 signal wire or Via1 crosses, within 60
+um, and other free sites only where there are none, because the router must
+move every wire that a new cell blocks. So a cluster whose centre falls on
+a memory, its halo, or one of the four partial placement blockages (the
+detailed placer's check takes no fixed cell under a blockage) moves to the
+nearest free sites outside it. Clusters may use the free sites in the lane
+columns and the insertion columns, between the sliced registers. Where a
+standard cell is still more than 140 um from every cluster after these
+moves, a cluster is added at that cell, which adds four. Clusters near the
+register file, the input stage, the elastic buffer and the list insertion,
+where control changes fall, hold the mix twice: those are the clusters
+nearest to at least 10% of one of these units' registers, 15 of them.
 
 The mix follows the cells that the 1.1 change added, counted by function:
 23 XNOR and 2 XOR gates, 37 AND-OR and OR-AND gates, 23 NAND and 28 NOR

@@ -249,3 +249,12 @@ Not checked: the kit's density rules (no metal fill in the block, as in
 1.0); the SRAMs inside (black boxes to DRC and LVS); the 272 compare points
 of the derotator's products that the sign-off's RTL comparison settles by
 20,000 random cycles rather than a proof, as in 1.0.
+
+Weakness found later: the functional stage places a new flop by its data
+pins alone and then hangs it on the nearest leaf with room, so two of the
+15 new flops hang far from their leaf buffers, ``u_ebuf.pad_word[9]`` at
+355 um from ``clknet_leaf_109_core_clk`` and ``u_regs.stream_end`` at
+371 um from ``clknet_leaf_8_fabric_clk`` (the stage's report). The clock
+slew, port skew and slack checks passed with them, but the long leaf wires
+take routing and add to the clocks' spread. The release 1.2 stage draws a
+new flop toward its leaf before it is legalized (``11_spares_eco.rst``).

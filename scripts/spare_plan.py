@@ -80,7 +80,22 @@ def read_def(path):
             if not match:
                 fail(f"unparsed blockage: {' '.join(entry.split())}")
             blockages.append(tuple(int(value) for value in match.groups()))
-    return dbu, rows, components, blockages
+    # Metal1 wires and Via1 landings of the signal routes, which a cell placed under them would block
+    wires = []
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if section:
+        point = r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)"
+        for match in re.finditer(r"(?:ROUTED|NEW) (Metal1|Metal2)(?: \d+)? " + point + r"(?: " + point + r")?(?: (Via1\S*))?",
+                                 section.group(1)):
+            layer, x0, y0, x1, y1, via = match.groups()
+            x0, y0 = int(x0), int(y0)
+            if layer == "Metal1" and x1 is not None:
+                x1 = x0 if x1 == "*" else int(x1)
+                y1 = y0 if y1 == "*" else int(y1)
+                wires.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            elif layer == "Metal1" or via:
+                wires.append((x0, y0, x0, y0))
+    return dbu, rows, components, blockages, wires
 
 
 def main():
@@ -92,6 +107,7 @@ def main():
     parser.add_argument("--tie-fanout", type=int, default=8)
     parser.add_argument("--pitch", type=float, required=True, help="row pitch of the staggered grid, um")
     parser.add_argument("--max-distance", type=float, required=True, help="Manhattan reach of a cluster, um")
+    parser.add_argument("--reach", type=float, default=60.0, help="farthest site from its centre that a cluster takes, um")
     parser.add_argument("--edge", type=float, default=40.0, help="least distance of a centre from the east and west core edges, um")
     parser.add_argument("--max-added", type=int, default=10, help="clusters that may be added off the grid")
     parser.add_argument("--double", default="", help="units whose clusters hold the mix twice")
@@ -101,7 +117,7 @@ def main():
     args = parser.parse_args()
 
     sizes, inputs = read_lef(args.lef)
-    dbu, rows, components, blockages = read_def(args.def_path)
+    dbu, rows, components, blockages, wires = read_def(args.def_path)
     mix = []
     for item in args.mix.split(","):
         master, count = item.split(":")
@@ -152,6 +168,20 @@ def main():
                 used[index][first:last] = True
     print(f"spare_plan: {len(cells)} standard cells of the layout", flush=True)
 
+    # Mark the free sites that signal wiring on Metal1 crosses
+    # A spare placed there would make the router move those wires, and every net moved counts
+    # as rerouted, so such sites are taken only where a cluster finds no other.
+    wired = [np.zeros(row[3], dtype=bool) for row in rows]
+    for x, y, x1, y1 in wires:
+        for index in np.nonzero((row_y <= y1) & (row_y + row_height >= y))[0]:
+            row_x, _, _, count, step = rows[index]
+            first = max(0, (x - row_x) // step - 1)
+            last = min(count, (x1 - row_x) // step + 2)
+            if last > first:
+                wired[index][first:last] = True
+    print(f"spare_plan: {len(wires)} Metal1 wires and Via1 landings of signal nets, "
+          f"{sum(int((w & ~u).sum()) for w, u in zip(wired, used))} free sites under them", flush=True)
+
     # Lay a staggered grid over the rows: rows of centres one pitch apart, centres two pitches
     # apart in a row, shifted by a pitch on every other row, so that the diamonds of Manhattan
     # radius one pitch tile the plane
@@ -171,6 +201,17 @@ def main():
 
     # Find free sites nearest a point for a cell of a given width
     def take(cx, cy, width_sites):
+        spot = search(cx, cy, width_sites, True)
+        if spot is None:
+            spot = search(cx, cy, width_sites, False)
+        if spot is None:
+            fail(f"no free sites near ({cx:.1f}, {cy:.1f})")
+        _, index, pick = spot
+        used[index][pick:pick + width_sites] = True
+        row_x, ry, orient, _, step = rows[index]
+        return row_x + pick * step, ry, orient
+
+    def search(cx, cy, width_sites, avoid_wires):
         best = None
         order = np.argsort(np.abs(row_y / dbu + row_height / dbu / 2 - cy))
         for index in order[:120]:
@@ -178,7 +219,7 @@ def main():
             dy = abs(ry / dbu + row_height / dbu / 2 - cy)
             if best and dy >= best[0]:
                 break
-            free = ~used[index]
+            free = ~used[index] & ~wired[index] if avoid_wires else ~used[index]
             target = int(round((cx * dbu - row_x) / step - width_sites / 2))
             reach = int(300 * dbu / step)
             low = max(0, target - reach)
@@ -193,12 +234,9 @@ def main():
             dx = abs(row_x / dbu + (pick + width_sites / 2) * step / dbu - cx)
             if best is None or dx + dy < best[0]:
                 best = (dx + dy, index, pick)
-        if best is None:
-            fail(f"no free sites near ({cx:.1f}, {cy:.1f})")
-        _, index, pick = best
-        used[index][pick:pick + width_sites] = True
-        row_x, ry, orient, _, step = rows[index]
-        return row_x + pick * step, ry, orient
+        if best is None or (avoid_wires and best[0] > args.reach):
+            return None
+        return best
 
     # Place the clusters, then add one at the farthest cell until every cell is in reach
     doubled_units = [unit for unit in args.double.split(",") if unit]
