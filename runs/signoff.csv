@@ -36,3 +36,23 @@ spume_msd_flush,setup_slack_ns,0.448294
 spume_msd_flush,synth_cells,52305
 spume_msd_flush,timed_endpoints,25962
 spume_msd_flush,wire_length_um,3.56087e+06
+spume_msd_spares,bench_cycles_per_symbol,12
+spume_msd_spares,bench_end_last_word_cycles,14640
+spume_msd_spares,bench_end_single_word_cycles,94
+spume_msd_spares,bench_short_cycles_per_symbol,8
+spume_msd_spares,bench_steady_end_ns,87727.9
+spume_msd_spares,bench_steady_start_ns,12814.2
+spume_msd_spares,bench_word_latency_cycles,97
+spume_msd_spares,cell_area_um2,942272
+spume_msd_spares,core_area_um2,2.42218e+06
+spume_msd_spares,die_area_um2,2.49155e+06
+spume_msd_spares,excepted_endpoints,4
+spume_msd_spares,exceptions,8
+spume_msd_spares,hold_slack_ns,0.061702
+spume_msd_spares,max_delays_ns,7.1428
+spume_msd_spares,period_ns,7.1428
+spume_msd_spares,power_mw,46.0169
+spume_msd_spares,setup_slack_ns,0.447434
+spume_msd_spares,synth_cells,52715
+spume_msd_spares,timed_endpoints,25978
+spume_msd_spares,wire_length_um,3.58567e+06
