@@ -83,6 +83,10 @@ $(eval $(call layout_stage,cts,place,tools/layout_hooks.tcl))
 $(eval $(call layout_stage,route,cts))
 $(eval $(call layout_stage,eco,route,flow/spef.tcl))
 
+# The slice map comes with the slices stage's database
+$(BUILD)/slices/reports/slices.tsv: $(BUILD)/slices/$(DESIGN).odb
+	@test -f $@
+
 # Fill, final checks and the final database
 $(BUILD)/final/inputs.sha: FORCE
 	$(call stamp,$(BUILD)/eco/$(DESIGN).odb $(BUILD)/slices/reports/slices.tsv flow/finish.tcl flow/spef.tcl $(LAYOUT_COMMON))
