@@ -9,7 +9,9 @@ Figures on this page come from run 10 of the runs table
 (commit 156ce4c), and release 1.0 (commit a58223e, run 11) gave the same.
 Release 1.1 (commit c82adab, with the design of 63f81b4) is the same macro with the end of a stream
 added by a functional ECO; its figures, where they differ, come from run 14
-and are given in its own paragraphs.
+and are given in its own paragraphs. Release 1.2 (the design of commit ac5ccac, runs 19 and 20) adds the fixed
+status clear and spare cells by a second ECO on the 1.1 database; its
+figures come from run 19 and are given in paragraphs of their own.
 
 Hand-off views
 --------------
@@ -50,6 +52,13 @@ whose net the router moved (a pin-by-pin comparison of the two files in
 run 14); the Liberty, netlist and SPEF change with the 181 added cells. A
 chip built with 1.0 takes 1.1 by swapping the views, with no change to
 floorplan, pins or power straps.
+
+Release 1.2. ``make spares-views`` builds the same set under
+``build/spume_msd_spares/``. The outline, ports, pins, pin order and the
+placement of every 1.1 cell are those of 1.1, as the 1.2 configuration's
+``[frozen]`` check showed in run 19, and ``make spares-pin-edges`` lists
+the same pins on the same edges. The Liberty, netlist and SPEF change
+with the 1,425 added cells (1,391 spares, the clear's 34 cells).
 
 The timing views are written from constraints without a driving cell on the
 clock ports, so that the clock port's driver is not counted into every arc.
@@ -105,6 +114,23 @@ soft bits       fast        0.656  0.266  0.354           1.533       0.922     
 configuration   fast        0.655  0.486  0.428           1.101       1.140      7.076      -0.227       0.446       7.076
 ==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
 
+In release 1.2 (run 19) the clock-to-output of the sample and soft-bit
+interfaces rises by 0.03 ns at the slow corner, since the clear's reset
+gates read the core reset's nets through buffers; every interface stays
+within its budget at both corners:
+
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
+Interface       Corner  Insertion  Setup  Hold   Clock to        Setup need  Setup      Hold need   Output      Output
+                                                 output                      budget                 need        budget
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
+samples         slow        1.580  0.860  0.981           4.490       2.440      4.433      -0.599       2.910       4.433
+soft bits       slow        1.580  0.747  0.869           3.934       2.327      3.333      -0.711       2.354       3.333
+configuration   slow        1.597  1.256  1.074           2.808       2.853      7.076      -0.523       1.211       7.076
+samples         fast        0.656  0.204  0.420           1.716       0.859      4.433      -0.236       1.060       4.433
+soft bits       fast        0.656  0.267  0.354           1.547       0.923      3.333      -0.302       0.891       3.333
+configuration   fast        0.655  0.485  0.429           1.104       1.141      7.076      -0.227       0.449       7.076
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
+
 Outline and pins
 ----------------
 
@@ -143,6 +169,9 @@ insertion delays (the table above) agree within 0.02 ns, so give both pins
 the same insertion from the chip's clock source. In release 1.1 the means
 are 1.520 and 1.524 ns at the slow corner and 0.623 and 0.651 ns at the
 fast corner; the 15 new registers hang on existing leaves of the trees.
+In release 1.2 they are 1.521 and 1.525 ns, and 0.623 and 0.651 ns; the
+clear's four registers hang on ``core_clk`` leaves within 45 um of their
+buffers, and the spare flip-flops' clocks are tied low.
 
 Resets
 ------
@@ -174,7 +203,8 @@ feed points (``signoff/spume_msd_power.toml``, written by
 
 The block's own static drop at the workload's power is 0.077% (VDD) and 0.073% (VSS) of the
 supply, against its limit of 3% for each rail (release 1.1: 0.077% and
-0.074%, at 46.0 mW against 45.8 mW). Give the chip's TopMetal2
+0.074%, at 46.0 mW against 45.8 mW; release 1.2: 0.077% and 0.075%, at
+46.0 mW). Give the chip's TopMetal2
 grid and package the rest of the chip's drop budget, since the two drops
 add.
 
@@ -192,7 +222,8 @@ position and whether it lies inside its slice. The final stage checks every
 sliced register again on the routed layout
 (``final/reports/slices.rpt``) and fails on any that moved or left its
 slice. In the final layout of run 10, 0 of the 1,253 sliced
-registers lie outside their slice.
+registers lie outside their slice, and the same holds for 1.1 and 1.2,
+whose stages move no 1.0 cell.
 
 Spare cells (release 1.2)
 -------------------------
@@ -311,9 +342,12 @@ Known weaknesses
 =============================================  =============================================
 Weakness                                       Effect at the ports
 =============================================  =============================================
-A status clear pulse lasts two core cycles     A sticky bit set by an event in the first of
-                                               them is cleared in the second, so a clear
-                                               written as an event occurs may lose it
+In releases 1.0 and 1.1 a status clear         A sticky bit set by an event in the first of
+pulse acts in two core cycles                  them is cleared in the second, so a clear
+                                               written as an event occurs may lose it;
+                                               fixed in 1.2
+CAPABILITY reads the same in all releases      Software tells 1.2 from 1.1 only by its
+                                               release notes, not by a register
 Valid outputs stay high for the two            A neighbour that leaves reset earlier can
 synchronizer cycles after a reset pin falls    take one more word or request
 A fabric reset alone before any core reset     STATUS and commit responses are unknown until

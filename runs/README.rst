@@ -42,7 +42,25 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 16    c82adab   release 1.1: fresh     +0.448     0         +0.061     0         0      923,996     ``10_stream_end_eco.rst``
                 clone, make signoff,
                 then --release
+17    5d016a5   working build, 1.2     +0.441     0         +0.063     0         0      942,272     ``11_spares_eco.rst``
+                sign-off failed one
+                goal (nets rerouted
+                1,032 over 600)
+18    ca8cab1   working build, 1.2     +0.447     0         +0.062     0         0      942,272     ``11_spares_eco.rst``
+                sign-off with
+                --record
+19    ac5ccac   fresh clone, make -j3  +0.447     0         +0.062     0         0      942,272     ``11_spares_eco.rst``
+                signoff of 1.0, 1.1
+                and 1.2
+20    ac5ccac   release 1.2:           +0.447     0         +0.062     0         0      942,272     ``11_spares_eco.rst``
+                --release of the 1.2
+                configuration
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+
+Rows 17 to 20 give the 1.2 layout's figures; 1.0 and 1.1 in run 19 gave
+those of runs 10 and 14. Run 19 is the clean rebuild from which the
+README's 1.2 figures come, and run 20 the release run of the 1.2
+configuration in the same clone.
 
 Rows 13 to 15 give the 1.1 layout's figures; 1.0 in the same runs gave
 those of run 10. Run 14 is the clean rebuild from which the README's 1.1
