@@ -9,7 +9,7 @@ Figures on this page come from run 10 of the runs table
 (commit 156ce4c), and release 1.0 (commit a58223e, run 11) gave the same.
 Release 1.1 (commit c82adab, with the design of 63f81b4) is the same macro with the end of a stream
 added by a functional ECO; its figures, where they differ, come from run 14
-and are given in its own paragraphs. Release 1.2 (the design of commit ac5ccac, runs 19 and 20) adds the fixed
+and are given in its own paragraphs. Release 1.2 (commit ec828d0, with the design of ac5ccac, runs 19 to 21) adds the fixed
 status clear and spare cells by a second ECO on the 1.1 database; its
 figures come from run 19 and are given in paragraphs of their own.
 

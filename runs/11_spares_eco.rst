@@ -4,8 +4,9 @@ Status-clear and spare-cell ECO of release 1.2
 This record covers release 1.2 from its patches to a signed-off layout on
 the final database of release 1.1: the working builds, the first sign-off
 of the working build, which missed the goal for nets rerouted (run 17),
-the fix, the recorded sign-off of the working build (run 18), and release
-1.2 from a fresh clone (runs 19 and 20).
+the fix, the recorded sign-off of the working build (run 18), the
+fresh-clone sign-off and release run (runs 19 and 20), and release 1.2
+from a fresh clone of commit ec828d0 (run 21).
 
 Patch and plan
 --------------
@@ -200,6 +201,21 @@ check included::
 
 As for 1.0 and 1.1, the release run's DRC leaves out the kit's extra
 rules, which the ``make signoff`` run of run 19 ran clean.
+
+Run 21 is release 1.2: a fresh clone of commit ec828d0, which adds to
+ac5ccac only records and documents. ``make -j3 signoff`` ended with
+SIGNOFF PASS for the three configurations (30, 32 and 32 passed, record
+checks included), and ``signoff run signoff/spume_msd_spares.toml
+--release`` then with SIGNOFF PASS, 32 passed and nothing open::
+
+  SIGNOFF PASS spume_msd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS spume_msd_spares: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_flush: 32 passed; not applicable: rebuilt, levels
+  spare_report: PASS, 1391 spare cells in 92 clusters, every cluster holds the mix, farthest design cell 139.5 um from a cluster (limit 150 um)
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS spume_msd_spares: 32 passed; not applicable: rebuilt, levels
+
+The 1.2 final DEF of run 21 is bit-identical with those of runs 18 and 19.
 
 The layout picture with the spares and the clear's cells marked,
 ``runs/spume_msd_spares_layout.png``, is drawn by ``make spares-picture``

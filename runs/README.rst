@@ -55,12 +55,19 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 20    ac5ccac   release 1.2:           +0.447     0         +0.062     0         0      942,272     ``11_spares_eco.rst``
                 --release of the 1.2
                 configuration
+21    ec828d0   release 1.2: fresh     +0.447     0         +0.062     0         0      942,272     ``11_spares_eco.rst``
+                clone, make -j3
+                signoff, then
+                --release
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
 
 Rows 17 to 20 give the 1.2 layout's figures; 1.0 and 1.1 in run 19 gave
 those of runs 10 and 14. Run 19 is the clean rebuild from which the
 README's 1.2 figures come, and run 20 the release run of the 1.2
-configuration in the same clone.
+configuration in the same clone. Run 21 is release 1.2: a fresh clone of
+ec828d0, ``make -j3 signoff`` and then the sign-off command with
+``--release`` on the 1.2 configuration, all SIGNOFF PASS with the same
+figures and the record checks passing.
 
 Rows 13 to 15 give the 1.1 layout's figures; 1.0 in the same runs gave
 those of run 10. Run 14 is the clean rebuild from which the README's 1.1

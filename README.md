@@ -171,6 +171,14 @@ checks the reach of the clusters. `signoff/spume_msd_spares.toml` is the
 sign-off configuration, with the same locked limits, a `[frozen]` table
 started from the 1.1 final database and the ECO's own goals.
 
+Release 1.2 is commit ec828d0. From a fresh clone of it (run 21),
+`make -j3 signoff` rebuilt 1.0, 1.1 and 1.2 and ended with **SIGNOFF
+PASS** for all three configurations (30, 32 and 32 checks passed, the
+record checks included), and `signoff run signoff/spume_msd_spares.toml
+--release` then ended with SIGNOFF PASS, 32 passed and nothing open. Its
+design is that of commit ac5ccac, the later commits adding only records,
+documents and the tools README.
+
 From a fresh clone of commit ac5ccac (run 19), `make -j3 signoff` rebuilt
 1.0, 1.1 and 1.2 and ended with **SIGNOFF PASS** for all three
 configurations: 30 checks passed for `signoff/spume_msd.toml`, 32 for
