@@ -52,7 +52,7 @@ SPARES_RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(SPARES_RTL_LIST))
 
 .PHONY: spares-synth spares-patch spares-plan spares-final spares-views spares-signoff spares-bench \
   spares-check-floorplan spares-scan-shift spares-xcheck spares-units spares-port-timing spares-pin-edges \
-  spares-report spares-picture spares-timing
+  spares-report spares-picture spares-timing spare-reach-baseline check-spare-reach-baseline
 
 # Synthesis of the patched RTL
 $(SPARES)/synth/inputs.sha: $(SPARES_SRC)/design.json FORCE
@@ -166,10 +166,29 @@ spares-port-timing: $(SPARES_VIEWS)/$(DESIGN)_slow.lib $(SPARES_VIEWS)/$(DESIGN)
 spares-pin-edges: $(SPARES_VIEWS)/$(DESIGN)_slow.lib scripts/pin_edges.py
 	$(call pin_edges,$(SPARES_VIEWS),$(SPARES)/checks)
 
+# Spare use and reach by function, against the reach of 1.2 that release 1.3 must not make worse
+SPARE_REACH_BASELINE := eco/revision/spare_reach_1.2.tsv
+SPARE_REPORT = python3 scripts/spare_report.py --def $(SPARES)/final/$(DESIGN).def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+  --mix $(SPARE_FUNCTIONS) --max-distance 150
+
 spares-report: $(SPARES)/final/$(DESIGN).odb scripts/spare_report.py
 	@mkdir -p $(SPARES)/checks
-	python3 scripts/spare_report.py --def $(SPARES)/final/$(DESIGN).def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
-	  --mix $(SPARE_FUNCTIONS) --max-distance 150 --report $(SPARES)/checks/spare_report.rpt
+	$(SPARE_REPORT) --baseline $(SPARE_REACH_BASELINE) --report $(SPARES)/checks/spare_report.rpt
+
+spare-reach-baseline: $(SPARES)/final/$(DESIGN).odb scripts/spare_report.py
+	@mkdir -p $(SPARES)/checks $(dir $(SPARE_REACH_BASELINE))
+	$(SPARE_REPORT) --baseline-out $(SPARE_REACH_BASELINE) --baseline-command "make spare-reach-baseline" \
+	  --report $(SPARES)/checks/spare_reach_baseline.rpt
+
+check-spare-reach-baseline: $(SPARES)/final/$(DESIGN).odb scripts/spare_report.py
+	@mkdir -p $(SPARES)/checks
+	@$(SPARE_REPORT) --baseline-out $(SPARES)/checks/spare_reach_1.2.tsv --baseline-command "make spare-reach-baseline" \
+	  --report $(SPARES)/checks/spare_reach_check.rpt > /dev/null || { tail -n 1 $(SPARES)/checks/spare_reach_check.rpt; exit 1; }
+	@if diff -u $(SPARE_REACH_BASELINE) $(SPARES)/checks/spare_reach_1.2.tsv; then \
+	  echo "check-spare-reach-baseline: PASS, $(SPARE_REACH_BASELINE) matches the 1.2 layout"; \
+	else \
+	  echo "check-spare-reach-baseline: FAIL, $(SPARE_REACH_BASELINE) differs from the 1.2 layout; run make spare-reach-baseline"; exit 1; \
+	fi
 
 # Bench, coverage and mutants of the patched copy
 spares-bench: $(SPARES_SRC)/design.json
