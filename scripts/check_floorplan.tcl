@@ -73,11 +73,13 @@ result outline [expr {abs($die_width / $die_height - $aspect) < 0.01 && $margin_
         [expr {$fixed ? "" : ", not the die and core of the settings"}] [expr {$on_grid ? "" : ", core off the site and row grid"}]]
 
 # Placed utilization
-# Placement adds tie cells and buffers, so this figure lies above the starting one.
+# Placement adds tie cells and buffers, so this figure lies above the starting one. Fill cells
+# are left out, since a finished layout such as 1.2's, where 1.3 starts, already has them.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
