@@ -80,7 +80,7 @@ listed reads as zero and ignores writes, with an OKAY response.
 =======  ================  ======  ===========  ================================================
 Address  Name              Access  Default      Fields
 =======  ================  ======  ===========  ================================================
-0x00     CAPABILITY        RO      0x0000_010L  [3:0] LANES, [15:8] version (1)
+0x00     CAPABILITY        RO      0x0000_01RL  [3:0] LANES, [7:4] REVISION, [15:8] version (1)
 0x04     COMMIT            WO      0            [0] write 1 to commit the staging registers,
                                                 [1] STREAM_END, write 1 to end the stream
 0x08     STATUS            RO/W1C  see text     [0] COMMIT_PENDING (RO), [1] END_ARMED (RO),
@@ -94,8 +94,9 @@ Address  Name              Access  Default      Fields
 0x20     LLR_SCALE         RW      4            [7:0] LLR scale g, unsigned Q2.6
 =======  ================  ======  ===========  ================================================
 
-In CAPABILITY, L stands for the value of LANES, so the register reads
-0x0000_0104 in this design. Release 1.1 keeps the version at 1, so that its
+In CAPABILITY, L stands for the value of LANES and R for REVISION, so the
+register reads 0x0000_0134 in release 1.3 and 0x0000_0104 in releases 1.0 to
+1.2. Release 1.1 keeps the version at 1, so that its
 register reads are those of release 1.0 wherever ``STREAM_END`` is not
 written. In release 1.0, ``STREAM_END`` has no effect and ``END_ARMED``
 reads 0. STATUS reads 0 after both
@@ -120,6 +121,15 @@ the reset has already cleared. In releases 1.0
 and 1.1 the clear also acts in the second ``core_clk`` cycle of the
 ``fabric_clk`` cycle and can clear an event of the first, which release 1.2
 does not.
+
+REVISION reads 3 in release 1.3. A value of 0 means any of releases 1.0 to
+1.2, where you cannot assume that ``STREAM_END`` exists or that the status
+clear acts in one ``core_clk`` cycle. A value of 3 or more means that both
+are present. REVISION only increases from one release to the next, so a
+driver written for release 1.3 accepts later releases. Bits 7:4 were
+reserved and read 0 before release 1.3, so your driver must compare only
+the defined fields of CAPABILITY (LANES, REVISION and the version), never
+the whole word.
 
 End of a stream
 ---------------
@@ -192,6 +202,10 @@ loads the committed set                      or the defaults, never a mix; in ei
                                              the defaults load at the next frame start.
 Core reset while COMMIT_PENDING is set       The core loads the committed set when the
                                              reset ends, and COMMIT_PENDING clears.
+A commit during a core reset, taken at the   The core loads the new set as the reset
+latest on the ``core_clk`` edge on which     ends, and COMMIT_PENDING reads 0 after it.
+the reset ends                               A commit taken on a later edge waits for
+                                             the next frame start.
 Both resets together                         Both domains restart. The core loads the
                                              defaults when its reset ends.
 ``STREAM_END`` reaching the core in the      The sample is searched. The end waits

@@ -513,6 +513,15 @@ with one committed set whatever the buffer holds:
 - the search takes R0 from the table set of the symbol's epoch;
 - the LLR unit takes the LLR scale from word 0 of the symbol's list.
 
+The capability register (CAPABILITY) holds LANES in bits 3:0, REVISION in
+bits 7:4 and the register file version, 1, in bits 15:8, and reads
+0x0000_0134 in release 1.3. REVISION reads 3 in release 1.3. It reads 0 in
+releases 1.0 to 1.2, where ``STREAM_END`` and the one-cycle status clear
+cannot be assumed, and a value of 3 or more means that both are present.
+REVISION only increases from one release to the next. Software must compare
+only the defined fields, never the whole word, because bits 7:4 were
+reserved and read 0 before release 1.3.
+
 Resets
 ------
 
@@ -539,10 +548,12 @@ A core reset alone:
   progress as they are;
 - on its end, loads the committed set as the active set, so that the
   configuration in force is the last committed one, and restarts the input
-  stage's block search. A status clear whose first ``core_clk`` cycle is
-  the last of the reset acts in the first cycle after it instead, on bits
-  that are all 0. No event can come in that cycle, because the port
-  register is empty, so every bit reads 0 until its next event.
+  stage's block search. A commit taken on the edge on which the reset ends
+  is loaded too, in the first cycle after it. A status clear whose first
+  ``core_clk`` cycle is the last of the reset acts in the first cycle after
+  it instead, on bits that are all 0. No event can come in that cycle,
+  because the port register is empty, so every bit reads 0 until its next
+  event.
 
 A fabric reset alone:
 
