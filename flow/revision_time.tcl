@@ -76,6 +76,12 @@ while {[gets $source line] >= 0} {
     }
 }
 close $source
+
+# Check the kit's fanout, slew and capacitance limits, which a new branch can break
+report_check_types -max_fanout -max_slew -max_capacitance -violators > $reports/electrical_${corner}_$mode.rpt
+set violations [regexp -all {VIOLATED} [read [open $reports/electrical_${corner}_$mode.rpt]]]
+puts $out "electrical limits: $violations violations"
+if {$violations} { lappend failures "$violations fanout, slew or capacitance violations" }
 close $out
 puts [read [open $reports/time_${corner}_$mode.rpt]]
 if {[llength $failures]} { error "timing of the spares: [join $failures {; }]" }

@@ -1,10 +1,11 @@
 # Revision field of release 1.3, made of spare cells of release 1.2
 # The first nor gate reads 1.2's own address-0 decode (_009281_, low for CAPABILITY) and read
-# handshake (_015512_, low when a read is taken), so its output is high on a taken read of
-# CAPABILITY. For each bit that reads 1, a nor gate and an inverter OR it into the read-data
-# register's data input.
+# handshake (net14044, low when a read is taken), so its output is high on a taken read of
+# CAPABILITY. The handshake is taken from net14044 rather than _015512_, its first copy, which
+# already drives the kit's limit of 8 pins. For each bit that reads 1, a nor gate and an
+# inverter OR it into the read-data register's data input.
 # cell	pin	net
-spare_c084_nor2_2	A	_015512_
+spare_c084_nor2_2	A	net14044
 spare_c084_nor2_2	B	_009281_
 spare_c084_nor2_2	Y	revision_capability_read
 spare_c084_nor2_1	A	_015523_
