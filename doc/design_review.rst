@@ -620,10 +620,10 @@ checks named below are those of ``signoff/spume_msd_spares.toml``.
      - CAPABILITY still reads version 1, so software cannot tell 1.2 from
        1.1.
      - low
-     - Not changed, as in 1.1: a new version would change tie cells of
-       the register file for no change in function that software must
-       work round. Listed among the known weaknesses.
-     - None.
+     - Not changed in 1.2. Fixed in 1.3, whose REVISION field in bits 7:4
+       reads 3 (rows H1 to H6).
+     - 1.3: the bench reads CAPABILITY in every run, as a word and by
+       field; the ``revision_rtl`` fault.
    * - G9
      - The specification does not say whether the four new flops are scan
        flops on a chain.
@@ -645,7 +645,8 @@ checks named below are those of ``signoff/spume_msd_spares.toml``.
      - medium
      - The specification defines a cluster's place and the cells counted
        (every standard cell of the final layout) and states the cluster's
-       spread of about 20 um. A reach to each function is not checked.
+       spread of about 20 um. The reach to each function is measured from
+       1.3 on (row H2); on 1.2 it is over 150 um for three functions.
      - ``make spares-report``.
    * - G12
      - The spare flip-flop's reset is tied low and the cluster has no
@@ -694,3 +695,81 @@ checks named below are those of ``signoff/spume_msd_spares.toml``.
      - Not changed; the integration notes say a long new route is mended by
        a layer change.
      - None.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the REVISION field to CAPABILITY as a metal-only fix of
+the routed 1.2 layout, made of 1.2's spares (specification, Revision field
+in metal). Rows H1 to H6 are the findings of the plan's own reading of the
+change before it was built. Sign-off checks named below are those of
+``signoff/spume_msd_revision.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - One copy of a cluster's mix (9 logic cells, tie-low only) is used up
+       by an address-0 decode and the two bits that read 1, and cannot
+       also give a field that a later fix re-values in Metal1 and Metal2.
+     - medium
+     - No such promise is made. The fix reads 1.2's own address-0 decode
+       (``_009281_``) and read handshake (``net14044``), so it takes five
+       spares of cluster c084, and the specification counts them.
+     - The connect stage's list of spares used; ``frozen``; ``equiv``
+       against the synthesized 1.3 RTL.
+   * - H2
+     - The reach to each function can already be over 150 um on 1.2, whose
+       report measured only to cluster centres.
+     - medium
+     - The spare report gives each function's reach from its nearest
+       unused spare, with a committed baseline of 1.2, and fails where a
+       function is over 150 um and worse than on 1.2. On 1.2 the flip-flop
+       (184 um), multiplexer (161 um) and inverter (159 um) are over 150 um
+       already, a weakness of 1.2's plan. Both of c084's multiplexers would
+       have taken the multiplexer's reach to 192 um, so the fix uses NOR
+       gates and inverters.
+     - ``make revision-report``; ``make check-revision-report`` fails the
+       report with the NAND gates near the register file marked as used.
+   * - H3
+     - The address inputs' minimum input delay is 0, so hold on the new
+       path rests on its own delay, in both modes.
+     - medium
+     - The new gates follow the 1.2 decode and handshake gates, and each
+       choice of spares was timed at both corners in both modes on 1.2's
+       parasitics before routing (0.167 ns at the fast corner with the new
+       nets unwired). c084's two other inverters stay free as the only
+       delay mend.
+     - ``make revision-time``; ``slack`` at the fast corner in both modes.
+   * - H4
+     - A driver that compares the whole CAPABILITY word rejects
+       0x0000_0134.
+     - low
+     - The specification and interface say that software compares only the
+       defined fields, because bits 7:4 read 0 before 1.3.
+     - The bench reads the word and each field in every run.
+   * - H5
+     - A tapped net that is routed again whole loses its Via4 or Metal5
+       shapes and fails ``layers``, and a branch that reaches its driver
+       only through Metal5 can break an antenna rule.
+     - low
+     - Both tapped nets keep their 1.2 wiring and gain a branch from their
+       driver's pin, which the branch reaches on Metal1. A net that loses
+       a pin is routed again only if it has nothing on Metal5 or above, or
+       the stage stops.
+     - ``frozen`` (``layers``: Via4, Metal5, TopVia1, TopMetal1) and
+       ``antenna``; the GDS comparison lists Metal1 to Metal4 and Via1 to
+       Via3 as the only changed layers.
+   * - H6
+     - REVISION values defined one by one leave a later value undefined to
+       a 1.3 driver.
+     - low
+     - REVISION only increases from one release to the next, and 3 or more
+       means that both features are present.
+     - Text; the bench checks 3.

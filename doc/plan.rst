@@ -752,6 +752,67 @@ and carry dont_touch, so that no later repair resizes or removes them. The
 92 clusters hold 1,391 cells (107 flip-flops), 2.3% of 1.1's 61,335 cells.
 The count is set by the 150 um reach rather than by a share of the design.
 
+Measured from each function's nearest spare instead of a cluster's centre,
+as the spare report does from release 1.3 on, the 1.2 layout leaves three
+functions beyond 150 um: the flip-flop (184 um), the multiplexer (161 um)
+and the inverter (159 um). A function with one cell a copy has half the
+cells of one with two, and a cluster spreads over about 20 um, so the
+grid's 130 um pitch holds only for the cluster as a whole. This is a
+weakness of the 1.2 plan. A metal-only fix must not make a function's reach
+worse where it is over 150 um.
+
+Revision field in metal (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds REVISION to CAPABILITY (see Configuration) as a metal-only
+change of the 1.2 layout. Every cell of 1.2 keeps its master and place,
+fill and ties included, and nothing on Via4 or above changes. The new logic
+is made of 1.2's spares, and only wires and vias on Metal1 to Metal4 change.
+
+REVISION = 3 sets bits 4 and 5 of the read data on a read of CAPABILITY.
+The 1.2 netlist already decodes address 0: net ``_009281_`` is low exactly
+when ``s_axil_araddr[7:2]`` is 0, and it feeds the bits that CAPABILITY
+reads as 1 in 1.2 (bit 2 of LANES and bit 8 of the version). Net
+``net14044`` is low when a read is taken. It is the second copy of the
+handshake; the first, ``_015512_``, already drives the kit's limit of 8
+pins. The fix therefore needs no address gates of its own:
+
+=====================  ==========  ==============================================
+Spare                  Function    Connection
+=====================  ==========  ==============================================
+``spare_c084_nor2_2``  NOR2        ``net14044`` and ``_009281_``, high on a taken
+                                   read of CAPABILITY
+``spare_c084_nor2_1``  NOR2        that signal and the 1.2 data input of
+                                   ``read_value[4]``
+``spare_c084_inv_1``   inverter    the OR of the two into ``read_value[4]``
+``spare_c084_nor2_0``  NOR2        as for bit 4, into bit 5
+``spare_c084_inv_0``   inverter    as for bit 4, into bit 5
+=====================  ==========  ==============================================
+
+Five spares are used, three NOR gates and two inverters, all of cluster c084,
+the doubled cluster beside the register file's read-data register. A
+NOR and an inverter serve as the OR because using both of the cluster's
+multiplexers would take the reach to a multiplexer from 161 um to 192 um.
+The cluster keeps its other two inverters (``spare_c084_inv_2`` and
+``spare_c084_inv_3``) free, as the only delay that a hold miss on the new
+paths could be mended with. A later change that re-values the field in metal
+needs a second set of gates, from c084's remaining NOR gate and NAND gates
+or from another cluster; none is promised.
+
+The two nets that the fix reads keep their 1.2 wiring and gain a branch from
+their driver's pin, which the branch reaches on Metal1. The two data inputs
+of ``read_value[4]`` and ``read_value[5]`` lose the flip-flop's pin and gain
+the NOR gate's, so they are routed again whole; both lie on Metal1 to
+Metal3. With the five new nets and the two tie nets that the spares leave,
+11 nets change. Each choice of spares is timed at both corners in both modes
+on 1.2's extracted parasitics, with the changed nets unwired, before it is
+routed, and its fanout, slew and capacitance are checked against the kit's
+limits. The address inputs' minimum input delay is 0, so hold on the new
+paths rests on their own delay: the shortest of them, from
+``s_axil_arvalid`` through the handshake's NAND gate and two inverters and
+the three new gates, leaves 0.167 ns at the fast corner in both modes
+before routing.
+
 Sizes and margins
 -----------------
 
