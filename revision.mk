@@ -42,7 +42,7 @@ revision-cases: $(REVISION_SRC)/design.json
 check-revision-cases: $(REVISION_SRC)/design.json
 	@rm -rf $(REVISION)/checks/cases
 	@mkdir -p $(REVISION)/checks/cases
-	@cd $(REVISION_SRC) && python3 model/gen_cases.py --out $(CURDIR)/$(REVISION)/checks/cases --only $(REVISION_CASES) > /dev/null
+	@cd $(REVISION_SRC) && python3 model/gen_cases.py --out $(abspath $(REVISION))/checks/cases --only $(REVISION_CASES) > /dev/null
 	@for case in $(REVISION_CASES); do \
 	  if diff -r $(REVISION)/checks/cases/$$case $(REVISION_CASE_DIR)/$$case > /dev/null; then \
 	    echo "check-revision-cases: PASS, $(REVISION_CASE_DIR)/$$case matches the 1.3 generator"; \

@@ -10,13 +10,16 @@ note_start
 set held_layers {Metal5 TopMetal1 TopMetal2}
 
 # Read the plan
+# A fourth column names the net that a pin of the layout must be on before it moves.
 set plan {}
+set expected {}
 set source [open $::env(FIX_PLAN)]
 while {[gets $source line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
     set fields [split $line \t]
-    if {[llength $fields] != 3} { error "plan line not understood: $line" }
-    lappend plan $fields
+    if {[llength $fields] ni {3 4}} { error "plan line not understood: $line" }
+    lappend plan [lrange $fields 0 2]
+    if {[llength $fields] == 4} { dict set expected [join [lrange $fields 0 1] /] [lindex $fields 3] }
 }
 close $source
 puts $log "plan: [llength $plan] pins"
@@ -70,6 +73,12 @@ foreach row $plan {
     lassign $row name pin net_name
     set iterm [[$block findInst $name] findITerm $pin]
     set old [$iterm getNet]
+    if {[dict exists $expected $name/$pin]} {
+        set want [dict get $expected $name/$pin]
+        if {$old eq "NULL" || [$old getName] ne $want} {
+            error "$name/$pin is on [expr {$old eq "NULL" ? "no net" : [$old getName]}], not on $want as the plan says"
+        }
+    }
     if {$old ne "NULL"} {
         dict lappend lost [$old getName] $name/$pin
         $iterm disconnect

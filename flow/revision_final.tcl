@@ -24,12 +24,21 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set failures {}
 
-# Check the routes
+# Check the routes for rule violations, antennas and opens
+# The spliced wiring is checked here as a whole, since the routes were made in a scratch copy.
 set antenna_count [check_antennas -report_file $reports/antenna.rpt]
 drt::check_drc -output_file $reports/drc.rpt
 set violation_count [regexp -all -line {^violation type} [read [open $reports/drc.rpt]]]
 if {$antenna_count > 0} { lappend failures "$antenna_count antenna violations" }
 if {$violation_count > 0} { lappend failures "$violation_count DRC violations" }
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+if {[info commands wiring_faults] eq ""} {
+    error "no check for opens: the layout hooks give no wiring_faults"
+}
+set fault_count [wiring_faults]
+if {$fault_count > 0} { lappend failures "$fault_count opens or other wiring faults" }
 if {[llength $failures]} {
     write_db $reports/failed.odb
     error "final checks failed: [join $failures {; }]"

@@ -138,7 +138,26 @@ dict for {name entry} $changed {
     puts $log "branch: $name from $tap to [join $gained {, }]"
 }
 
+# Keep the routes inside the region, where the 1.2 wiring is held
+# Outside it this scratch copy has no wires, so a detour there would overlap them in the layout.
+set die [$block getDieArea]
+lassign $region region_x0 region_y0 region_x1 region_y1
+foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    set tech_layer [$tech findLayer $layer]
+    foreach box [list \
+            [list [$die xMin] [$die yMin] [$die xMax] $region_y0] \
+            [list [$die xMin] $region_y1 [$die xMax] [$die yMax]] \
+            [list [$die xMin] $region_y0 $region_x0 $region_y1] \
+            [list $region_x1 $region_y0 [$die xMax] $region_y1]] {
+        lassign $box x0 y0 x1 y1
+        if {$x1 > $x0 && $y1 > $y0} {
+            odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1
+        }
+    }
+}
+
 # Route the changed nets on Metal1 to Metal4
+# Global routing stops with an error where overflow remains, since congestion is not allowed.
 set_routing_layers -signal Metal1-Metal4
 foreach {layer adjustment} $layer_adjustments {
     if {$layer ne "Metal5"} { set_global_routing_layer_adjustment $layer $adjustment }

@@ -17,8 +17,8 @@ gds = "$revision/final/spume_msd.gds"
 [frozen]
 start = "build/spume_msd_spares/final/spume_msd.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "A metal-only revision: every cell of 1.2 keeps its place and size, fill and ties included, and nothing on Via4 or above changes."
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "A metal-only revision: every cell of 1.2 keeps its place and size, fill and ties included, and nothing on Via4 or above changes. The netlist is not frozen, since the fix rewires five spares and two data inputs; the equivalence check against the synthesized 1.3 RTL covers it."
 
 # Targets of the fix, set from its plan before the stage first routed: no cell changes, and the
 # 11 nets whose pins change. Those are the two 1.2 nets tapped by a branch (the address-0 decode
@@ -42,6 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+min = 11
 max = 11
 
 # The bench must fail on the 1.2 RTL, whose CAPABILITY has no revision field
