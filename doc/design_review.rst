@@ -702,8 +702,12 @@ Release 1.3
 Release 1.3 adds the REVISION field to CAPABILITY as a metal-only fix of
 the routed 1.2 layout, made of 1.2's spares (specification, Revision field
 in metal). Rows H1 to H6 are the findings of the plan's own reading of the
-change before it was built. Sign-off checks named below are those of
-``signoff/spume_msd_revision.toml``.
+change before it was built. Rows J1 to J12 come from one reviewer who had
+only the requirements, the specification, the interface and the change
+(patches, plan of spare connections, stage scripts and sign-off
+configuration). The reviewer derived the fix's function from the plan and
+ran the bench on four hand-made RTL mutants. Sign-off checks named below
+are those of ``signoff/spume_msd_revision.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -770,6 +774,101 @@ change before it was built. Sign-off checks named below are those of
      - REVISION values defined one by one leave a later value undefined to
        a 1.3 driver.
      - low
-     - REVISION only increases from one release to the next, and 3 or more
-       means that both features are present.
+     - REVISION never decreases from one release to the next, 3 or more
+       means that both features are present, and 1 and 2 are not used.
      - Text; the bench checks 3.
+   * - J1
+     - A fix that drops the read handshake, so that the field loads on
+       every cycle with address 0, passes the bench: the bench never
+       changes the read address or offers a read while read data waits.
+     - medium
+     - The bench drives random read addresses, 0 among them, while no read
+       is offered and while read data waits, and the port rules hold read
+       data stable while ``s_axil_rvalid`` is high. The specification gives
+       each tapped net's function.
+     - The bench; the reviewer's mutant now fails. ``equiv`` against the
+       synthesized 1.3 RTL.
+   * - J2
+     - Routes of the scratch copy are not confined to the region whose
+       1.2 wiring is held, so a detour could overlap 1.2 wires.
+     - medium
+     - Obstructions on Metal1 to Metal4 cover the die outside the region in
+       the scratch copy.
+     - The route stage; the final stage's DRC of the spliced layout. The
+       routes came out the same.
+   * - J3
+     - Opens are not checked before sign-off, and the scratch route's own
+       DRC report holds false shorts where a tapped net's held shapes meet.
+     - medium
+     - The final stage also counts opens and dead ends of the spliced
+       layout and fails on any.
+     - The final stage, seen to fail (13 faults) with one segment of a new
+       net removed; ``routing`` and ``lvs``.
+   * - J4
+     - "REVISION only increases" does not fit releases 1.0 to 1.2 all
+       reading 0, leaves 1 and 2 undefined, and the claim that re-valuing
+       the field needs new gates is wrong for a value of 4.
+     - medium
+     - REVISION never decreases and rises in a release that adds a visible
+       feature; 1 and 2 are unused. The specification says how the gates
+       can be moved to re-value the field.
+     - Text only.
+   * - J5
+     - A core that loads a commit taken at the end of a core reset one
+       cycle late passes the bench.
+     - low
+     - The core-reset run offers samples right after the reset, with a
+       committed set that changes the soft bits.
+     - The bench; the reviewer's mutant now fails.
+   * - J6
+     - The overflow count reads 0 when the congestion report is missing,
+       and the DRC count was never seen to fail.
+     - low
+     - Global routing runs without allowed congestion, so it stops with an
+       error where overflow remains. The final stage's DRC count failed
+       the first splice (3 violations at a tap beside its 1.2 via).
+     - The route stage; the run record.
+   * - J7
+     - ``layers`` leaves out TopVia2 and TopMetal2, the nets goal is a
+       maximum only, and the netlist is not frozen.
+     - low
+     - ``layers`` adds both; the goal is exactly 11. The netlist stays
+       unfrozen with its reason: the fix rewires spares and two register
+       inputs, which ``equiv`` checks.
+     - ``frozen``; ``goals``.
+   * - J8
+     - Timing before routing sees the changed nets with no wire, which is
+       optimistic for setup, slew and capacitance, and 1.2 paths through
+       the tapped nets are only reported.
+     - low
+     - Kept: hold is pessimistic there, setup has over 4 ns to spare on
+       the new paths, and the routed layout is timed at sign-off. The stage
+       now also fails on a fanout, slew or capacitance violation.
+     - ``slack`` and ``electrical`` on 1.3.
+   * - J9
+     - The splice takes only the NETS section, not vias that the scratch
+       copy may define.
+     - low
+     - The splice accepts only the technology's Via1 to Via3 cuts, so a
+       generated via stops it.
+     - The splice's layer and via check.
+   * - J10
+     - The connect stage does not check that a register input is on the
+       net the plan expects before it moves.
+     - low
+     - The plan names the net each register input leaves, and the stage
+       fails on another.
+     - The connect stage, seen to fail with the nets of bits 4 and 5
+       swapped.
+   * - J11
+     - The reach rule protects only functions already over 150 um.
+     - low
+     - Not changed: a function under 150 um on 1.2 that goes over it is
+       worse than its baseline and fails too.
+     - ``make revision-report``.
+   * - J12
+     - ``check-revision-cases`` writes under the project with an absolute
+       build folder and reports a false stale case.
+     - low
+     - The target takes the folder's absolute path.
+     - ``make check-revision-cases`` in CI.

@@ -125,8 +125,10 @@ does not.
 REVISION reads 3 in release 1.3. A value of 0 means any of releases 1.0 to
 1.2, where you cannot assume that ``STREAM_END`` exists or that the status
 clear acts in one ``core_clk`` cycle. A value of 3 or more means that both
-are present. REVISION only increases from one release to the next, so a
-driver written for release 1.3 accepts later releases. Bits 7:4 were
+are present. REVISION never decreases from one release to the next and
+rises only in a release that adds a feature you can see, so a driver
+written for release 1.3 accepts later releases. Values 1 and 2 are not
+used. Bits 7:4 were
 reserved and read 0 before release 1.3, so your driver must compare only
 the defined fields of CAPABILITY (LANES, REVISION and the version), never
 the whole word.

@@ -518,9 +518,10 @@ bits 7:4 and the register file version, 1, in bits 15:8, and reads
 0x0000_0134 in release 1.3. REVISION reads 3 in release 1.3. It reads 0 in
 releases 1.0 to 1.2, where ``STREAM_END`` and the one-cycle status clear
 cannot be assumed, and a value of 3 or more means that both are present.
-REVISION only increases from one release to the next. Software must compare
-only the defined fields, never the whole word, because bits 7:4 were
-reserved and read 0 before release 1.3.
+REVISION never decreases from one release to the next, and it rises in a
+release that adds a feature software can see; values 1 and 2 are not used.
+Software must compare only the defined fields, never the whole word,
+because bits 7:4 were reserved and read 0 before release 1.3.
 
 Resets
 ------
@@ -795,9 +796,11 @@ NOR and an inverter serve as the OR because using both of the cluster's
 multiplexers would take the reach to a multiplexer from 161 um to 192 um.
 The cluster keeps its other two inverters (``spare_c084_inv_2`` and
 ``spare_c084_inv_3``) free, as the only delay that a hold miss on the new
-paths could be mended with. A later change that re-values the field in metal
-needs a second set of gates, from c084's remaining NOR gate and NAND gates
-or from another cluster; none is promised.
+paths could be mended with. A later change can re-value the field in metal
+by moving these gates to other bits of the read-data register (a value of 4
+needs bit 6 alone) and reconnecting the bits they leave; a value with more
+bits set than 3 needs more gates, from c084's remaining NOR gate and NAND
+gates or from another cluster. No spare is promised for it.
 
 The two nets that the fix reads keep their 1.2 wiring and gain a branch from
 their driver's pin, which the branch reaches on Metal1. The two data inputs
