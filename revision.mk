@@ -53,7 +53,8 @@ check-revision-cases: $(REVISION_SRC)/design.json
 
 # Bench, coverage and mutants of the patched copy
 revision-bench: $(REVISION_SRC)/design.json
-	$(SIGNOFF) run $(REVISION_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(REVISION)/checks/function
+	$(SIGNOFF) run $(REVISION_CONFIG) -D revision=$(REVISION) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(REVISION)/checks/function
 
 # Layout of 1.3
 
@@ -192,7 +193,7 @@ REVISION_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_revision
 
 revision-signoff: revision-synth revision-views revision-check-floorplan revision-scan-shift revision-xcheck revision-units \
   revision-port-timing revision-pin-edges check-spare-reach-baseline revision-report check-revision-report revision-layers
-	$(SIGNOFF) run $(REVISION_CONFIG) -j $(THREADS) --out $(REVISION_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(REVISION_CONFIG) -D revision=$(REVISION) -j $(THREADS) --out $(REVISION_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Picture of the 1.3 layout with the spares in use marked
 runs/spume_msd_revision_layout.png: $(REVISION)/final/$(DESIGN).odb flow/picture.tcl flow/picture.py
