@@ -113,7 +113,7 @@ $(REVISION)/route/scratch.def: $(REVISION)/connect/$(DESIGN).odb $(REVISION_TIME
 
 $(REVISION)/route/$(DESIGN).def: $(REVISION)/route/scratch.def scripts/splice_routes.py
 	python3 scripts/splice_routes.py --layout $(REVISION)/connect/$(DESIGN).def --routes $< \
-	  --changed $(REVISION)/connect/reports/changed_nets.tsv --out $@.tmp
+	  --changed $(REVISION)/connect/reports/changed_nets.tsv --region $(REVISION)/route/reports/region.txt --out $@.tmp
 	@mv $@.tmp $@
 
 # Final database, its checks and its extraction

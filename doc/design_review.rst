@@ -792,10 +792,12 @@ are those of ``signoff/spume_msd_revision.toml``.
      - Routes of the scratch copy are not confined to the region whose
        1.2 wiring is held, so a detour could overlap 1.2 wires.
      - medium
-     - Obstructions on Metal1 to Metal4 cover the die outside the region in
-       the scratch copy.
-     - The route stage; the final stage's DRC of the spliced layout. The
-       routes came out the same.
+     - The route stage writes the region, and the splice fails on a route
+       point outside it. Obstructions round the region were tried first,
+       and dropped: they overlap held wires and pins and filled the
+       scratch copy's report with false shorts.
+     - The splice, seen to fail with a smaller region; the final stage's
+       DRC of the spliced layout.
    * - J3
      - Opens are not checked before sign-off, and the scratch route's own
        DRC report holds false shorts where a tapped net's held shapes meet.

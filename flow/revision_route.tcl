@@ -64,6 +64,12 @@ set region [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mat
     [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 puts $log [format "region: %.1f %.1f %.1f %.1f um" {*}[lmap value $region {expr {$value / double($dbu)}}]]
 
+# Write the region for the splice, which fails on a route outside it
+# Outside it this scratch copy has no wires, so a route there could overlap 1.2 wires in the layout.
+set out [open $reports/region.txt w]
+puts $out $region
+close $out
+
 # Hold every unchanged net
 # Nets that cross the region keep their shapes as obstructions. The rest lose their wires in this
 # scratch copy, since only the changed nets' routes are taken from it.
@@ -136,24 +142,6 @@ dict for {name entry} $changed {
         }
     }
     puts $log "branch: $name from $tap to [join $gained {, }]"
-}
-
-# Keep the routes inside the region, where the 1.2 wiring is held
-# Outside it this scratch copy has no wires, so a detour there would overlap them in the layout.
-set die [$block getDieArea]
-lassign $region region_x0 region_y0 region_x1 region_y1
-foreach layer {Metal1 Metal2 Metal3 Metal4} {
-    set tech_layer [$tech findLayer $layer]
-    foreach box [list \
-            [list [$die xMin] [$die yMin] [$die xMax] $region_y0] \
-            [list [$die xMin] $region_y1 [$die xMax] [$die yMax]] \
-            [list [$die xMin] $region_y0 $region_x0 $region_y1] \
-            [list $region_x1 $region_y0 [$die xMax] $region_y1]] {
-        lassign $box x0 y0 x1 y1
-        if {$x1 > $x0 && $y1 > $y0} {
-            odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1
-        }
-    }
 }
 
 # Route the changed nets on Metal1 to Metal4

@@ -56,6 +56,19 @@ def routing(statement, path, name):
     return head, routes
 
 
+def check_region(routes, name, region):
+    """Keep every point of a route inside the region whose 1.2 wiring the router saw"""
+    x0, y0, x1, y1 = region
+    x = y = None
+    for point in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", routes):
+        x = int(point[0]) if point[0] != "*" else x
+        y = int(point[1]) if point[1] != "*" else y
+        if x is None or y is None:
+            fail(f"net {name} has a route point that cannot be read")
+        if not (x0 <= x <= x1 and y0 <= y <= y1):
+            fail(f"net {name} is routed at ({x}, {y}), outside the region {region}")
+
+
 def check_layers(routes, name):
     """Allow only Metal1 to Metal4 and the vias between them"""
     for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", routes):
@@ -73,8 +86,16 @@ def main():
     parser.add_argument("--layout", required=True, help="DEF with the fix's connections")
     parser.add_argument("--routes", required=True, help="scratch DEF with the changed nets routed")
     parser.add_argument("--changed", required=True, help="changed nets, as the connect stage lists them")
+    parser.add_argument("--region", required=True, help="file with the region's corners in DEF units")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    try:
+        region = [int(value) for value in open(args.region).read().split()]
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the region from {args.region}: {error}")
+    if len(region) != 4:
+        fail(f"{args.region} does not hold four corners")
 
     changed = {}
     with open(args.changed) as source:
@@ -102,6 +123,7 @@ def main():
         if not new:
             fail(f"net {name} has no route in {args.routes}")
         check_layers(new, name)
+        check_region(new, name, region)
         if kind == "branch":
             if not old:
                 fail(f"branch net {name} has lost its wiring in {args.layout}")
