@@ -12,6 +12,9 @@ added by a functional ECO; its figures, where they differ, come from run 14
 and are given in its own paragraphs. Release 1.2 (commit ec828d0, with the design of ac5ccac, runs 19 to 21) adds the fixed
 status clear and spare cells by a second ECO on the 1.1 database; its
 figures come from run 19 and are given in paragraphs of their own.
+Release 1.3 (runs 22 to 24) adds the REVISION field to CAPABILITY as a
+metal-only fix of the 1.2 layout, made of five of its spares; its figures
+come from run 24 and are given in paragraphs of their own.
 
 Hand-off views
 --------------
@@ -59,6 +62,18 @@ placement of every 1.1 cell are those of 1.1, as the 1.2 configuration's
 ``[frozen]`` check showed in run 19, and ``make spares-pin-edges`` lists
 the same pins on the same edges. The Liberty, netlist and SPEF change
 with the 1,425 added cells (1,391 spares, the clear's 34 cells).
+
+Release 1.3. ``make revision-views`` builds the same set under
+``build/spume_msd_revision/``. Every cell of 1.2 keeps its master and
+place, fill and ties included, and the 1.3 configuration's ``[frozen]``
+check shows the ports, pins, pin order, outline, placement, base layers,
+clock tree and the layers from Via4 up unchanged. The 1.3 LEF has the same
+pins, shapes, antenna figures and obstructions as 1.2's (a pin-by-pin
+comparison of the two files); only the order of the supply pins in the
+file differs. The Liberty, netlist and SPEF change with the 11 rewired
+nets. A chip built with 1.2 takes 1.3 by swapping the views, and a chip
+already taped out with 1.2 needs new masks for Metal1, Via1, Metal2, Via2,
+Metal3, Via3 and Metal4 only.
 
 The timing views are written from constraints without a driving cell on the
 clock ports, so that the clock port's driver is not counted into every arc.
@@ -131,6 +146,23 @@ soft bits       fast        0.656  0.267  0.354           1.547       0.923     
 configuration   fast        0.655  0.485  0.429           1.104       1.141      7.076      -0.227       0.449       7.076
 ==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
 
+In release 1.3 (run 24) every interface stays within its budget at both
+corners, within 0.003 ns of 1.2. The fix lies on the configuration
+interface's read path, whose slowest input is ``s_axil_araddr[6]`` in both
+releases:
+
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
+Interface       Corner  Insertion  Setup  Hold   Clock to        Setup need  Setup      Hold need   Output      Output
+                                                 output                      budget                 need        budget
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
+samples         slow        1.580  0.860  0.981           4.490       2.440      4.433      -0.599       2.910       4.433
+soft bits       slow        1.580  0.747  0.869           3.934       2.327      3.333      -0.711       2.354       3.333
+configuration   slow        1.598  1.255  1.075           2.809       2.853      7.076      -0.523       1.211       7.076
+samples         fast        0.656  0.204  0.420           1.716       0.859      4.433      -0.236       1.060       4.433
+soft bits       fast        0.656  0.267  0.354           1.547       0.923      3.333      -0.302       0.891       3.333
+configuration   fast        0.655  0.485  0.429           1.103       1.140      7.076      -0.227       0.447       7.076
+==============  ======  =========  =====  =====  ==============  ==========  =========  ==========  ==========  ==========
+
 Outline and pins
 ----------------
 
@@ -171,7 +203,8 @@ are 1.520 and 1.524 ns at the slow corner and 0.623 and 0.651 ns at the
 fast corner; the 15 new registers hang on existing leaves of the trees.
 In release 1.2 they are 1.521 and 1.525 ns, and 0.623 and 0.651 ns; the
 clear's four registers hang on ``core_clk`` leaves within 45 um of their
-buffers, and the spare flip-flops' clocks are tied low.
+buffers, and the spare flip-flops' clocks are tied low. Release 1.3 keeps
+1.2's trees (1.521 and 1.525 ns, 0.623 and 0.651 ns).
 
 Resets
 ------
@@ -204,7 +237,8 @@ feed points (``signoff/spume_msd_power.toml``, written by
 The block's own static drop at the workload's power is 0.077% (VDD) and 0.073% (VSS) of the
 supply, against its limit of 3% for each rail (release 1.1: 0.077% and
 0.074%, at 46.0 mW against 45.8 mW; release 1.2: 0.077% and 0.075%, at
-46.0 mW). Give the chip's TopMetal2
+46.0 mW; release 1.3: 0.077% and 0.074%, at 45.7 mW on its own bench's
+workload). Give the chip's TopMetal2
 grid and package the rest of the chip's drop budget, since the two drops
 add.
 
@@ -287,6 +321,29 @@ configuration's ``[frozen]`` table, and lists under ``layers`` only the
 layers that must stay untouched; a layer that the fix rewires must not be
 listed there.
 
+Release 1.3 is the first metal-only fix with these spares. It uses five of
+them, all in cluster c084 beside the register file's read-data register:
+``spare_c084_nor2_0``, ``spare_c084_nor2_1`` and ``spare_c084_nor2_2``
+(NOR gates) and ``spare_c084_inv_0`` and ``spare_c084_inv_1`` (inverters).
+They keep their names. 1,386 spares are left: 107 flip-flops, 214 NAND
+gates, 211 NOR gates, 212 inverters, 107 multiplexers, 107 XNOR gates, 107
+AND-OR gates and 321 tie cells. No spare flip-flop has been used in a fix
+yet, so the steps above for one are untried. The masks that 1.3 changes
+against 1.2 are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, from a
+comparison of the two GDS files (``make revision-layers``); every other
+layer, Via4 and Metal5 included, is unchanged.
+
+``make revision-report`` gives each function's reach: the farthest standard
+cell from the nearest unused spare of that function. It fails where a
+function's reach is over 150 um and worse than on 1.2, whose figures are
+committed in ``eco/revision/spare_reach_1.2.tsv``. On 1.2, and unchanged on
+1.3, three functions are over 150 um: the flip-flop (184.4 um), the
+multiplexer (161.2 um) and the inverter (158.5 um). This is a weakness of
+1.2's spare plan, which measured reach to cluster centres only (139.5 um):
+a fix far from a cluster may need its flip-flop, multiplexer or inverter
+from a second cluster, with a longer route. The others are within 150 um:
+NAND 140.0, NOR 143.9, XNOR 145.1, AND-OR 141.4 and tie 146.6 um.
+
 Streams
 -------
 
@@ -346,8 +403,14 @@ In releases 1.0 and 1.1 a status clear         A sticky bit set by an event in t
 pulse acts in two core cycles                  them is cleared in the second, so a clear
                                                written as an event occurs may lose it;
                                                fixed in 1.2
-CAPABILITY reads the same in all releases      Software tells 1.2 from 1.1 only by its
-                                               release notes, not by a register
+CAPABILITY reads the same in releases 1.0      Software tells 1.2 from 1.1 only by its
+to 1.2                                         release notes; from 1.3 on, REVISION
+                                               (bits 7:4) tells the releases apart
+1.2's spare plan leaves the flip-flop,         A metal-only fix far from a cluster may
+multiplexer and inverter more than 150 um      need one of these from a second cluster,
+from some cells (184, 161 and 159 um)          with a longer route and more delay
+No spare flip-flop has been used in a fix      The steps for one (clock leaf, reset,
+                                               scan stitching) are untried
 Valid outputs stay high for the two            A neighbour that leaves reset earlier can
 synchronizer cycles after a reset pin falls    take one more word or request
 A fabric reset alone before any core reset     STATUS and commit responses are unknown until

@@ -59,7 +59,24 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
                 clone, make -j3
                 signoff, then
                 --release
+22    5ced328   working build, 1.3     +0.447     0         +0.062     0         0      942,272     ``12_revision_eco.rst``
+                sign-off failed
+                electrical (fanout 9
+                of 8), stopped
+23    82ec04a   working build, 1.3     +0.447     0         +0.062     0         0      942,272     ``12_revision_eco.rst``
+                sign-off with
+                --record
+24    b0ac96a   working build, 1.3     +0.447     0         +0.062     0         0      942,272     ``12_revision_eco.rst``
+                sign-off with
+                --record, new bench
+                figures
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+
+Rows 22 to 24 give the 1.3 layout's figures. Run 22 stopped after its
+fanout failure. Run 23 passed and recorded its figures, and run 24 recorded
+them again after two bench checks had moved the bench's figures by up to
+3.3%; the README's 1.3 figures come from run 24. Overflow is that of the
+global route of the 11 changed nets.
 
 Rows 17 to 20 give the 1.2 layout's figures; 1.0 and 1.1 in run 19 gave
 those of runs 10 and 14. Run 19 is the clean rebuild from which the

@@ -36,6 +36,26 @@ spume_msd_flush,setup_slack_ns,0.448294
 spume_msd_flush,synth_cells,52305
 spume_msd_flush,timed_endpoints,25962
 spume_msd_flush,wire_length_um,3.56087e+06
+spume_msd_revision,bench_cycles_per_symbol,12
+spume_msd_revision,bench_end_last_word_cycles,14640
+spume_msd_revision,bench_end_single_word_cycles,94
+spume_msd_revision,bench_short_cycles_per_symbol,8
+spume_msd_revision,bench_steady_end_ns,88213.6
+spume_msd_revision,bench_steady_start_ns,13299.9
+spume_msd_revision,bench_word_latency_cycles,97
+spume_msd_revision,cell_area_um2,942272
+spume_msd_revision,core_area_um2,2.42218e+06
+spume_msd_revision,die_area_um2,2.49155e+06
+spume_msd_revision,excepted_endpoints,4
+spume_msd_revision,exceptions,8
+spume_msd_revision,hold_slack_ns,0.061656
+spume_msd_revision,max_delays_ns,7.1428
+spume_msd_revision,period_ns,7.1428
+spume_msd_revision,power_mw,45.7395
+spume_msd_revision,setup_slack_ns,0.447434
+spume_msd_revision,synth_cells,52195
+spume_msd_revision,timed_endpoints,25978
+spume_msd_revision,wire_length_um,3.58588e+06
 spume_msd_spares,bench_cycles_per_symbol,12
 spume_msd_spares,bench_end_last_word_cycles,14640
 spume_msd_spares,bench_end_single_word_cycles,94

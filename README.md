@@ -25,33 +25,36 @@ Release 1.0 figures come from the clean `make signoff` of commit 156ce4c
 `make signoff` of a fresh clone of commit 63f81b4 (run 14), which rebuilt
 1.0 and then the ECO, and release 1.2 figures from the clean `make signoff`
 of a fresh clone of commit ac5ccac (run 19), which rebuilt 1.0, 1.1 and
-then the 1.2 ECO. Each ended with **SIGNOFF PASS** with nothing pending.
-The 1.0 RTL is frozen at commit e1bb77b (the RTL of 4d04c4d); 1.1 is that
-RTL with the patch in `eco/stream_flush/`, and 1.2 adds the patch in
-`eco/status_clear/`.
+then the 1.2 ECO, and release 1.3 figures from the recorded sign-off of
+the working build of commit b0ac96a (run 24). Each ended with **SIGNOFF
+PASS** with nothing pending. The 1.0 RTL is frozen at commit e1bb77b (the
+RTL of 4d04c4d); 1.1 is that RTL with the patch in `eco/stream_flush/`,
+1.2 adds the patch in `eco/status_clear/`, and 1.3 the patch in
+`eco/revision/`.
 
-| Target | Requirement | Release 1.0 (run 10) | Release 1.1 (run 14) | Release 1.2 (run 19) |
-|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 210 ps setup uncertainty | 140 MHz | met, setup slack +0.450 ns | met, +0.448 ns | met, +0.447 ns |
-| Hold, fast and slow corners, 50 ps uncertainty | met in both modes | +0.093 ns functional and +0.061 ns shift at the fast corner; +0.234 ns at the slow corner | +0.093 ns and +0.061 ns at the fast corner; +0.236 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.237 ns at the slow corner |
-| Fabric clock | 70 MHz, edge-aligned | met; mean clock arrival 1.518 ns against 1.520 ns for core_clk at the slow corner | met; 1.520 ns against 1.524 ns | met; 1.521 ns against 1.525 ns |
-| Scan shift mode | 25 MHz, 8 chains | met; chains of 785 and 786 flops, shift simulation passes | met; chains of 786 to 788 flops, shift simulation passes | met; chains of 786 to 788 flops, 107 spare flops on none, shift simulation passes |
-| Throughput | one symbol per 48/4 = 12 cycles at four lanes | 12.00 cycles a symbol on the sustained workload; 8.000 with 8-cycle symbols | the same | the same |
-| End of a stream | every accepted sample's word sent, within 7 + 12 W + 94 cycles | none (the last odd word waits) | met; bench runs bit-exact, single held word out in 94 cycles | the same as 1.1 |
-| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met at every corner; port register skew 0.081 ns (limit 0.5) | met at every corner; 0.083 ns | met at every corner; 0.083 ns |
-| Size | about 31,000 cells (estimate), 62,000 ceiling | 52,449 synthesized cells; 51,263 without buffers and ties | 52,305 synthesized cells of the patched RTL; the layout is 1.0's with 181 cells added and 52 removed | 52,715 synthesized cells of the patched RTL; the layout is 1.1's with 1,425 cells added (1,391 spares) and 10 removed |
-| Outline | 3:2 at 56% starting utilization, fixed outline of 2,491,547 um^2 (locked goal) | 1,932.96 x 1,288.98 um, 2.492 mm^2; 56.08% at the start, 58.3% placed, 59.3% final | the same outline (frozen) | the same outline (frozen) |
-| Static IR drop | 3% per rail | 0.077% (VDD), 0.073% (VSS) | 0.077% (VDD), 0.074% (VSS) | 0.077% (VDD), 0.075% (VSS) |
-| Power on the workload | none given | 45.8 mW (typical corner) | 46.0 mW | 46.0 mW |
-| Bit slices | no register out of its slice | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 |
-| Global route | no overflow before detailed routing | 0 tracks | 0 tracks (functional stage) | 0 tracks (ECO stage) |
-| DRC, LVS, antennas | clean | clean (kit deck with its extra rules) | clean (the same) | clean (the same) |
-| Coverage | 90% of lines and branches | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
-| ECO: cells added, removed, moved; nets rerouted | within the configuration's goals | - | 181, 52, 0 (0 resized); 495, against goals of 250, 73, 0 and 600 | 1,425, 10, 0 (0 resized); 727, against goals of 1,460, 10, 0 and 800 (nets first 600) |
-| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for listed exceptions | - | pass | pass |
-| Status clear | acts in one core cycle; an event in either cycle keeps its bit | two cycles (F8) | two cycles (F8) | met; 224 checks of `pilot_faults` pass, 8 fail on the 1.1 RTL |
-| Spare cells | every standard cell within 150 um of a cluster holding the mix | none | none | 1,391 in 92 clusters (2.3%); farthest cell 139.5 um |
+| Target | Requirement | Release 1.0 (run 10) | Release 1.1 (run 14) | Release 1.2 (run 19) | Release 1.3 (run 24) |
+|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 210 ps setup uncertainty | 140 MHz | met, setup slack +0.450 ns | met, +0.448 ns | met, +0.447 ns | met, +0.447 ns |
+| Hold, fast and slow corners, 50 ps uncertainty | met in both modes | +0.093 ns functional and +0.061 ns shift at the fast corner; +0.234 ns at the slow corner | +0.093 ns and +0.061 ns at the fast corner; +0.236 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.237 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.236 ns at the slow corner |
+| Fabric clock | 70 MHz, edge-aligned | met; mean clock arrival 1.518 ns against 1.520 ns for core_clk at the slow corner | met; 1.520 ns against 1.524 ns | met; 1.521 ns against 1.525 ns | met; 1.521 ns against 1.525 ns |
+| Scan shift mode | 25 MHz, 8 chains | met; chains of 785 and 786 flops, shift simulation passes | met; chains of 786 to 788 flops, shift simulation passes | met; chains of 786 to 788 flops, 107 spare flops on none, shift simulation passes | met; the chains of 1.2, unchanged; shift simulation passes |
+| Throughput | one symbol per 48/4 = 12 cycles at four lanes | 12.00 cycles a symbol on the sustained workload; 8.000 with 8-cycle symbols | the same | the same | the same |
+| End of a stream | every accepted sample's word sent, within 7 + 12 W + 94 cycles | none (the last odd word waits) | met; bench runs bit-exact, single held word out in 94 cycles | the same as 1.1 | the same as 1.1 |
+| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met at every corner; port register skew 0.081 ns (limit 0.5) | met at every corner; 0.083 ns | met at every corner; 0.083 ns | met at every corner; 0.083 ns |
+| Size | about 31,000 cells (estimate), 62,000 ceiling | 52,449 synthesized cells; 51,263 without buffers and ties | 52,305 synthesized cells of the patched RTL; the layout is 1.0's with 181 cells added and 52 removed | 52,715 synthesized cells of the patched RTL; the layout is 1.1's with 1,425 cells added (1,391 spares) and 10 removed | 52,195 synthesized cells of the patched RTL, for the equivalence check; the layout is 1.2's with no cell added, removed, moved or resized |
+| Outline | 3:2 at 56% starting utilization, fixed outline of 2,491,547 um^2 (locked goal) | 1,932.96 x 1,288.98 um, 2.492 mm^2; 56.08% at the start, 58.3% placed, 59.3% final | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) |
+| Static IR drop | 3% per rail | 0.077% (VDD), 0.073% (VSS) | 0.077% (VDD), 0.074% (VSS) | 0.077% (VDD), 0.075% (VSS) | 0.077% (VDD), 0.074% (VSS) |
+| Power on the workload | none given | 45.8 mW (typical corner) | 46.0 mW | 46.0 mW | 45.7 mW (the 1.3 bench's workload) |
+| Bit slices | no register out of its slice | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 |
+| Global route | no overflow before detailed routing | 0 tracks | 0 tracks (functional stage) | 0 tracks (ECO stage) | 0 tracks (the 11 changed nets) |
+| DRC, LVS, antennas | clean | clean (kit deck with its extra rules) | clean (the same) | clean (the same) | clean (the same); no opens |
+| Coverage | 90% of lines and branches | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
+| ECO: cells added, removed, moved; nets rerouted | within the configuration's goals | - | 181, 52, 0 (0 resized); 495, against goals of 250, 73, 0 and 600 | 1,425, 10, 0 (0 resized); 727, against goals of 1,460, 10, 0 and 800 (nets first 600) | 0, 0, 0 (0 resized); 11, against goals of 0, 0, 0 and exactly 11 |
+| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for listed exceptions | - | pass | pass | pass, with base layers and the layers from Via4 up |
+| Status clear | acts in one core cycle; an event in either cycle keeps its bit | two cycles (F8) | two cycles (F8) | met; 224 checks of `pilot_faults` pass, 8 fail on the 1.1 RTL | the same as 1.2 |
+| CAPABILITY | tells software the release | 0x0000_0104 | 0x0000_0104 | 0x0000_0104 | 0x0000_0134, REVISION 3; the bench reads the word and each field in every run, and fails on the 1.2 RTL |
+| Spare cells | every standard cell within 150 um of a cluster holding the mix | none | none | 1,391 in 92 clusters (2.3%); farthest cell 139.5 um from a cluster centre; by function 184.4 um for the flip-flop, 161.2 for the multiplexer and 158.5 for the inverter | 5 used, 1,386 left; reach by function from its nearest unused spare 140.0 to 146.6 um for five functions, over 150 um for the flip-flop (184.4), multiplexer (161.2) and inverter (158.5), as on 1.2 |
 
 ## What is closed and what is open
 
@@ -66,24 +69,49 @@ freeze and the fixed outline; global route at zero overflow; a clean
 1.1: the end of a stream as a functional ECO on the 1.0 database, its
 review rows E1 to E5 and F1 to F7, and its sign-off. Release 1.2: the
 status clear fixed (review row F8) and 1,391 spare cells added, as an ECO
-on the 1.1 database, its review rows G1 to G17, and its sign-off (below).
+on the 1.1 database, its review rows G1 to G17, and its sign-off. Release
+1.3: the REVISION field (review row G8) as a metal-only fix made of five
+of 1.2's spares, its review rows H1 to H6 and J1 to J12, the spare report
+by function against 1.2's reach, a test that kills the first-block flag
+survivor of another mutant draw, and its sign-off (below).
 
 Open: nothing is pending in any configuration. Known weaknesses, each with
-its effect at the ports in `doc/integration.rst`: three control mutants
-survive, because no port sequence reaches the state they change
-(`runs/04_verification.rst`); a fabric reset alone before any core reset
-leaves the commit state unknown, so both resets are needed at power-up;
-the design is 1.7 times the planned 31,000 cells. In releases 1.0 and 1.1
-a status clear can undo an event of its first core cycle; release 1.2
-fixes that. CAPABILITY reads the same in all three releases (G8). The 1.2
-goal for nets rerouted was raised from 600 to 800 after the first sign-off
-measured 1,032; the record gives the cause and the fix. A mutant draw with
-another seed than the sign-off's left a survivor in the input stage's
-first-block flag, outside the change, which no test was written for; and
-the status-clear checks would not see a clear that acted one whole fabric
-cycle late in a single core cycle, since the port cannot tell
-(`runs/11_spares_eco.rst`). No metal-only fix with the spares has been
-tried.
+its effect at the ports in `doc/integration.rst`: three control mutants of
+the sign-off's draw survive, because no port sequence reaches the state
+they change (`runs/04_verification.rst`); a fabric reset alone before any
+core reset leaves the commit state unknown, so both resets are needed at
+power-up; the design is 1.7 times the planned 31,000 cells. In releases
+1.0 and 1.1 a status clear can undo an event of its first core cycle;
+release 1.2 fixes that. CAPABILITY reads the same in releases 1.0 to 1.2;
+1.3 adds REVISION. The 1.2 goal for nets rerouted was raised from 600 to
+800 after the first sign-off measured 1,032; the record gives the cause
+and the fix.
+
+Weaknesses found in release 1.3's work (`runs/12_revision_eco.rst`):
+
+- Measured from each function's nearest spare, 1.2's spare plan leaves the
+  flip-flop (184.4 um, 408 cells beyond 150 um), the multiplexer (161.2
+  um) and the inverter (158.5 um) over the 150 um that it was planned for;
+  its own report measured only to cluster centres (139.5 um). 1.3 makes
+  none of them worse. No spare flip-flop has been used in a fix yet.
+- Draws of mutants with seeds 2 and 3 left survivors besides the
+  first-block flag, which the 1.3 bench now kills. Two more were caught
+  by new checks (a read offered while read data waits, and resets that
+  end apart). Six are shown, by reading the RTL and not by a proof, to
+  change nothing at the ports: two co-beam index bits that the list store
+  never keeps, three derotator reset terms that a reset of legal length
+  cannot show, and the elastic buffer's pad flag. One list-store mutant
+  is reachable by a sequence that no test gives yet, and one phase-tracker
+  bit was not analysed to the end.
+- The 1.3 bench would pass a core that also loads the committed set in the
+  second cycle after a core reset, since no commit comes one cycle after
+  the reset ends.
+- The scratch copy's route report holds false shorts where a tapped net's
+  own shapes meet its held ones, so the layout is checked only after the
+  splice; timing before routing sees the new nets with no wire.
+- As before: the release runs' DRC leaves out the kit's extra rules (the
+  `make signoff` runs run them clean), no run checks metal density, and no
+  spare is an antenna diode.
 
 ## Release 1.0
 
@@ -207,14 +235,68 @@ off the memories and the two blockages east of the list insertion.
 `build/spume_msd_spares/`, named as those of 1.0; `doc/integration.rst`
 says what changed for the chip and how a later fix uses the spares.
 
+## Release 1.3
+
+Release 1.3 adds REVISION to CAPABILITY: bits 7:4 read 3, so the register
+reads 0x0000_0134, and a driver can tell that `STREAM_END` and the
+one-cycle status clear are present (interface, Register map). Software
+compares only the defined fields, since bits 7:4 read 0 before 1.3. It is
+the block's first metal-only revision: every cell of 1.2 keeps its master
+and place, fill and ties included, the new logic is five of 1.2's spares,
+and nothing on Via4 or above changes (specification, Revision field in
+metal). The RTL and test changes are patches in `eco/revision/`, applied
+after those of 1.1 and 1.2 by `make revision-src`. The fix reads 1.2's
+own address-0 decode and read handshake, so it needs three NOR gates and
+two inverters of cluster c084, beside the read-data register, listed with
+their connections in `eco/revision/metal_fix.tsv`. The stages
+`flow/revision_connect.tcl`, `revision_time.tcl`, `revision_route.tcl` and
+`revision_final.tcl` connect the spares on 1.2's final database, time them
+on 1.2's parasitics at both corners in both modes before routing, route
+the 11 changed nets on Metal1 to Metal4 in a scratch copy in which every
+other net's wires are held, and splice the routes into the layout
+(`scripts/splice_routes.py`). The two 1.2 nets that the fix reads keep
+their wiring and gain a branch from their driver. `signoff/spume_msd_revision.toml`
+is the sign-off configuration, with the same locked limits, a `[frozen]`
+table started from the 1.2 final database that keeps the base layers and
+the layers from Via4 up, and goals of no cell changed and exactly 11 nets
+rerouted, set from the plan before the stage first routed.
+
+From the working build of commit b0ac96a (run 24), `make
+revision-signoff SIGNOFF_FLAGS=--record` ended with **SIGNOFF PASS**, 31
+checks passed (frozen, goals and the fault included), after the project's
+own checks on the 1.3 layout: floorplan and scan targets, scan shift
+through all eight chains, the four-state reset check, slices, port timing
+of the 1.3 Liberty, pins by edge, the spare report against 1.2's reach
+and the GDS layer comparison. `[frozen]` shows no cell added, removed,
+moved or resized and nothing changed on Via4 or above; 11 nets were
+rerouted, as planned, and worst setup and hold equal 1.2's in every mode
+and corner (`runs/12_revision_timing.rst`). The first sign-off of the
+working build (run 22) failed the kit's fanout limit on the handshake net
+that the first plan tapped; the record gives the fix. The sign-off of all
+four configurations from a fresh clone and the 1.3 release run have not
+been run at this commit.
+
+![Layout of release 1.3, with the five spares in use marked](runs/spume_msd_revision_layout.png)
+
+The picture is the 1.3 layout drawn as the one above, with the five spares
+that the fix uses marked as white squares framed in red
+(`make revision-picture`), in cluster c084 beside the register file
+(lavender, top).
+
+`make revision-views` builds the hand-off views of 1.3 under
+`build/spume_msd_revision/`, named as those of 1.0. The LEF has the same
+pins as 1.2's, and a chip taped out with 1.2 needs new masks for Metal1 to
+Metal4 and Via1 to Via3 only (`make revision-layers` compares the two
+GDS files); `doc/integration.rst` gives the spares used and left.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: feed-point check, bench, coverage and mutants of the three releases, the 1.1 and 1.2 case checks; flow through placement; constraint, floorplan and equivalence checks; early sign-off |
+| `make ci` | the test command: feed-point check, bench, coverage and mutants of the four releases, the 1.1, 1.2 and 1.3 case checks; flow through placement; constraint, floorplan and equivalence checks; early sign-off |
 | `make place` | synthesis, floorplan, power grid, scan, bit slices, placement and scan stitching |
 | `make final gds views` | clock trees, routing, ECO, fill, the GDS and the hand-off views |
-| `make signoff` | everything above from a clean checkout, the project's own checks (floorplan, scan shift, four-state reset, unit benches, port timing, pins), then the full sign-off run, for release 1.0 and then for the ECOs of 1.1 and 1.2 |
+| `make signoff` | everything above from a clean checkout, the project's own checks (floorplan, scan shift, four-state reset, unit benches, port timing, pins), then the full sign-off run, for release 1.0, the ECOs of 1.1 and 1.2 and the metal-only fix of 1.3 |
 | `make flush-final flush-views` | the patched copy, its synthesis, the functional ECO on the 1.0 database, fill, GDS and views of 1.1 |
 | `make flush-signoff` | the project's own checks on the 1.1 layout, then the sign-off run of `signoff/spume_msd_flush.toml` |
 | `make flush-picture` | the 1.1 layout picture with the added cells marked |
@@ -223,6 +305,11 @@ says what changed for the chip and how a later fix uses the spares.
 | `make spares-signoff` | the project's own checks on the 1.2 layout, the spare report among them, then the sign-off run of `signoff/spume_msd_spares.toml` |
 | `make spares-picture` | the 1.2 layout picture with the spares and the clear's cells marked |
 | `make spares-timing` | the table of worst setup and hold of 1.1 and 1.2 by mode and corner, from the two sign-off runs |
+| `make revision-final revision-views` | the 1.3 patched copy and its synthesis, the spare connections on the 1.2 database, their timing before routing, the routes of the changed nets, the final checks, GDS and views of 1.3 |
+| `make revision-signoff` | the project's own checks on the 1.3 layout (the spare report against 1.2's reach and the GDS layer comparison among them), then the sign-off run of `signoff/spume_msd_revision.toml` |
+| `make revision-picture` | the 1.3 layout picture with the spares in use marked |
+| `make revision-timing` | the table of worst setup and hold of 1.2 and 1.3 by mode and corner, from the two sign-off runs |
+| `make spare-reach-baseline` | rewrites the committed reach of 1.2's spares by function from the 1.2 layout |
 | `make outline` | the outline that a netlist gives, used once at RTL freeze |
 | `make feed-points` | writes the static-drop feed points from the outline |
 | `make units` | the unit benches |
