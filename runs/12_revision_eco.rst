@@ -4,9 +4,9 @@ Revision field of release 1.3, a metal-only fix
 This record covers release 1.3 from its plan to a signed-off layout on the
 final database of release 1.2: the choice of spares, the working builds
 and their first sign-off, which failed the fanout limit (run 22), the
-change's review, and the recorded sign-offs of the working build (runs 23
-and 24). The sign-off of all four configurations from a fresh clone and
-the release run follow in the section Release.
+change's review, the recorded sign-offs of the working build (runs 23
+and 24), and the sign-off of all four configurations from a fresh clone
+with the release run of 1.3 (runs 25 and 26).
 
 Plan
 ----
@@ -221,6 +221,27 @@ Worst slack before and after by mode and corner is in
 The picture, drawn by ``make revision-picture`` from the working build's
 database, marks the five spares in use. They lie at the top edge,
 in cluster c084 beside the register file.
+
+Release
+-------
+
+A fresh clone of a8dc477 ran ``make -j4 signoff`` (run 25, 40 minutes).
+It rebuilt 1.0, 1.1, 1.2 and 1.3 and passed the project's own checks on
+each layout. The sign-off ended::
+
+  SIGNOFF PASS spume_msd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS spume_msd_flush: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_revision: 32 passed; not applicable: rebuilt, levels
+
+The 1.2 run was ended by the kernel when the four sign-off runs at once
+used up the machine's 47 GB; ``make spares-signoff`` in the same clone then
+ended with ``SIGNOFF PASS spume_msd_spares: 32 passed``. The record checks
+compared every run's figures with ``runs/signoff.csv`` and passed. In the
+same clone, ``signoff run signoff/spume_msd_revision.toml --release`` ended
+with ``SIGNOFF PASS spume_msd_revision: 32 passed`` and nothing open (run
+26, 13 minutes); its DRC leaves out the kit's extra rules, which the
+``make signoff`` run ran clean. The 1.2 and 1.3 final DEF files are
+bit-identical with those of the working build.
 
 Weaknesses and what was not checked
 -----------------------------------

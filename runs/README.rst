@@ -70,13 +70,25 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
                 sign-off with
                 --record, new bench
                 figures
+25    a8dc477   fresh clone, make -j4  +0.447     0         +0.062     0         0      942,272     ``12_revision_eco.rst``
+                signoff of 1.0 to
+                1.3; 1.2 run again
+                after it ran out of
+                memory
+26    a8dc477   release 1.3:           +0.447     0         +0.062     0         0      942,272     ``12_revision_eco.rst``
+                --release of the 1.3
+                configuration
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
 
 Rows 22 to 24 give the 1.3 layout's figures. Run 22 stopped after its
 fanout failure. Run 23 passed and recorded its figures, and run 24 recorded
 them again after two bench checks had moved the bench's figures by up to
-3.3%; the README's 1.3 figures come from run 24. Overflow is that of the
-global route of the 11 changed nets.
+3.3%. Run 25 is the clean rebuild from which the README's 1.3 figures
+come: ``make -j4 signoff`` in a fresh clone passed 1.0, 1.1 and 1.3, and
+the 1.2 run, ended when four sign-off runs at once used up the memory,
+passed when run again in the same clone. Run 26 is the release run of the
+1.3 configuration in that clone. Overflow is that of the global route of
+the 11 changed nets.
 
 Rows 17 to 20 give the 1.2 layout's figures; 1.0 and 1.1 in run 19 gave
 those of runs 10 and 14. Run 19 is the clean rebuild from which the

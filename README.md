@@ -25,14 +25,14 @@ Release 1.0 figures come from the clean `make signoff` of commit 156ce4c
 `make signoff` of a fresh clone of commit 63f81b4 (run 14), which rebuilt
 1.0 and then the ECO, and release 1.2 figures from the clean `make signoff`
 of a fresh clone of commit ac5ccac (run 19), which rebuilt 1.0, 1.1 and
-then the 1.2 ECO, and release 1.3 figures from the recorded sign-off of
-the working build of commit b0ac96a (run 24). Each ended with **SIGNOFF
-PASS** with nothing pending. The 1.0 RTL is frozen at commit e1bb77b (the
+then the 1.2 ECO, and release 1.3 figures from the clean `make signoff`
+of a fresh clone of commit a8dc477 (run 25), which rebuilt all four. Each
+ended with **SIGNOFF PASS** with nothing pending. The 1.0 RTL is frozen at commit e1bb77b (the
 RTL of 4d04c4d); 1.1 is that RTL with the patch in `eco/stream_flush/`,
 1.2 adds the patch in `eco/status_clear/`, and 1.3 the patch in
 `eco/revision/`.
 
-| Target | Requirement | Release 1.0 (run 10) | Release 1.1 (run 14) | Release 1.2 (run 19) | Release 1.3 (run 24) |
+| Target | Requirement | Release 1.0 (run 10) | Release 1.1 (run 14) | Release 1.2 (run 19) | Release 1.3 (run 25) |
 |---|---|---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C), 5% OCV, 210 ps setup uncertainty | 140 MHz | met, setup slack +0.450 ns | met, +0.448 ns | met, +0.447 ns | met, +0.447 ns |
 | Hold, fast and slow corners, 50 ps uncertainty | met in both modes | +0.093 ns functional and +0.061 ns shift at the fast corner; +0.234 ns at the slow corner | +0.093 ns and +0.061 ns at the fast corner; +0.236 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.237 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.236 ns at the slow corner |
@@ -261,20 +261,31 @@ table started from the 1.2 final database that keeps the base layers and
 the layers from Via4 up, and goals of no cell changed and exactly 11 nets
 rerouted, set from the plan before the stage first routed.
 
-From the working build of commit b0ac96a (run 24), `make
-revision-signoff SIGNOFF_FLAGS=--record` ended with **SIGNOFF PASS**, 31
-checks passed (frozen, goals and the fault included), after the project's
-own checks on the 1.3 layout: floorplan and scan targets, scan shift
-through all eight chains, the four-state reset check, slices, port timing
-of the 1.3 Liberty, pins by edge, the spare report against 1.2's reach
-and the GDS layer comparison. `[frozen]` shows no cell added, removed,
-moved or resized and nothing changed on Via4 or above; 11 nets were
-rerouted, as planned, and worst setup and hold equal 1.2's in every mode
-and corner (`runs/12_revision_timing.rst`). The first sign-off of the
-working build (run 22) failed the kit's fanout limit on the handshake net
-that the first plan tapped; the record gives the fix. The sign-off of all
-four configurations from a fresh clone and the 1.3 release run have not
-been run at this commit.
+From a fresh clone of commit a8dc477 (run 25), `make -j4 signoff` rebuilt
+1.0, 1.1, 1.2 and 1.3 and ended with **SIGNOFF PASS** for
+`signoff/spume_msd.toml` (30 checks passed), `signoff/spume_msd_flush.toml`
+(32) and `signoff/spume_msd_revision.toml` (32, frozen, goals, the fault
+and the record comparison included), after the project's own checks on
+each layout. The machine ran out of memory with four sign-off runs at
+once and ended the 1.2 run, so `make spares-signoff` was run again in the
+same clone: SIGNOFF PASS, 32 passed. Run `make signoff` with `-j3` at most.
+Then, in the same clone, `signoff run signoff/spume_msd_revision.toml
+--release` ended with SIGNOFF PASS, 32 passed and nothing open (run 26).
+The 1.3 final DEF is bit-identical with that of the working build's
+recorded sign-off (run 24).
+
+The project's own checks on the 1.3 layout are floorplan and scan
+targets, scan shift through all eight chains, the four-state reset check,
+slices, port timing of the 1.3 Liberty, pins by edge, the spare report
+against 1.2's reach and the GDS layer comparison. `[frozen]` shows no cell
+added, removed, moved or resized and nothing changed on Via4 or above; 11
+nets were rerouted, as planned, and worst setup and hold equal 1.2's in
+every mode and corner within 0.001 ns (`runs/12_revision_timing.rst`).
+The first sign-off of the working build (run 22) failed the kit's fanout
+limit on the handshake net that the first plan tapped; the record gives
+the fix. As before, the release run's DRC leaves out the kit's extra
+rules, which the `make signoff` run ran clean, and no run checks metal
+density.
 
 ![Layout of release 1.3, with the five spares in use marked](runs/spume_msd_revision_layout.png)
 
@@ -296,7 +307,7 @@ GDS files); `doc/integration.rst` gives the spares used and left.
 | `make ci` | the test command: feed-point check, bench, coverage and mutants of the four releases, the 1.1, 1.2 and 1.3 case checks; flow through placement; constraint, floorplan and equivalence checks; early sign-off |
 | `make place` | synthesis, floorplan, power grid, scan, bit slices, placement and scan stitching |
 | `make final gds views` | clock trees, routing, ECO, fill, the GDS and the hand-off views |
-| `make signoff` | everything above from a clean checkout, the project's own checks (floorplan, scan shift, four-state reset, unit benches, port timing, pins), then the full sign-off run, for release 1.0, the ECOs of 1.1 and 1.2 and the metal-only fix of 1.3 |
+| `make signoff` | everything above from a clean checkout, the project's own checks (floorplan, scan shift, four-state reset, unit benches, port timing, pins), then the full sign-off run, for release 1.0, the ECOs of 1.1 and 1.2 and the metal-only fix of 1.3; with `-j3` at most, since four sign-off runs at once used up 47 GB |
 | `make flush-final flush-views` | the patched copy, its synthesis, the functional ECO on the 1.0 database, fill, GDS and views of 1.1 |
 | `make flush-signoff` | the project's own checks on the 1.1 layout, then the sign-off run of `signoff/spume_msd_flush.toml` |
 | `make flush-picture` | the 1.1 layout picture with the added cells marked |
