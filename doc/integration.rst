@@ -12,7 +12,7 @@ added by a functional ECO; its figures, where they differ, come from run 14
 and are given in its own paragraphs. Release 1.2 (commit ec828d0, with the design of ac5ccac, runs 19 to 21) adds the fixed
 status clear and spare cells by a second ECO on the 1.1 database; its
 figures come from run 19 and are given in paragraphs of their own.
-Release 1.3 (runs 22 to 26) adds the REVISION field to CAPABILITY as a
+Release 1.3 (commit 783854b, with the design of a8dc477, runs 22 to 27) adds the REVISION field to CAPABILITY as a
 metal-only fix of the 1.2 layout, made of five of its spares; its figures
 come from runs 24 and 25, which agree, and are given in paragraphs of
 their own.

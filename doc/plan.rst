@@ -799,7 +799,7 @@ The cluster keeps its other two inverters (``spare_c084_inv_2`` and
 paths could be mended with. A later change can re-value the field in metal
 by moving these gates to other bits of the read-data register (a value of 4
 needs bit 6 alone) and reconnecting the bits they leave; a value with more
-bits set than 3 needs more gates, from c084's remaining NOR gate and NAND
+than two bits set needs more gates, from c084's remaining NOR gate and NAND
 gates or from another cluster. No spare is promised for it.
 
 The two nets that the fix reads keep their 1.2 wiring and gain a branch from

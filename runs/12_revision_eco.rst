@@ -243,6 +243,13 @@ with ``SIGNOFF PASS spume_msd_revision: 32 passed`` and nothing open (run
 ``make signoff`` run ran clean. The 1.2 and 1.3 final DEF files are
 bit-identical with those of the working build.
 
+Release 1.3 is commit 783854b, which adds the records of runs 25 and 26 to
+the design of a8dc477. A fresh clone of it ran ``make -j3 signoff`` and
+then the 1.3 release run (run 27): SIGNOFF PASS for all four
+configurations (30, 32, 32 and 32 checks passed) and for the release run
+(32 passed, nothing open), with the record checks passing and the 1.3
+final DEF bit-identical with run 25's.
+
 Weaknesses and what was not checked
 -----------------------------------
 

@@ -78,6 +78,10 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 26    a8dc477   release 1.3:           +0.447     0         +0.062     0         0      942,272     ``12_revision_eco.rst``
                 --release of the 1.3
                 configuration
+27    783854b   release 1.3: fresh     +0.447     0         +0.062     0         0      942,272     ``12_revision_eco.rst``
+                clone, make -j3
+                signoff, then
+                --release
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
 
 Rows 22 to 24 give the 1.3 layout's figures. Run 22 stopped after its
@@ -87,7 +91,10 @@ them again after two bench checks had moved the bench's figures by up to
 come: ``make -j4 signoff`` in a fresh clone passed 1.0, 1.1 and 1.3, and
 the 1.2 run, ended when four sign-off runs at once used up the memory,
 passed when run again in the same clone. Run 26 is the release run of the
-1.3 configuration in that clone. Overflow is that of the global route of
+1.3 configuration in that clone. Run 27 is release 1.3: a fresh clone of
+783854b, ``make -j3 signoff`` and then the sign-off command with
+``--release`` on the 1.3 configuration, all SIGNOFF PASS with the same
+figures and the record checks passing. Overflow is that of the global route of
 the 11 changed nets.
 
 Rows 17 to 20 give the 1.2 layout's figures; 1.0 and 1.1 in run 19 gave

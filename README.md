@@ -261,6 +261,14 @@ table started from the 1.2 final database that keeps the base layers and
 the layers from Via4 up, and goals of no cell changed and exactly 11 nets
 rerouted, set from the plan before the stage first routed.
 
+Release 1.3 is commit 783854b. From a fresh clone of it (run 27),
+`make -j3 signoff` rebuilt 1.0, 1.1, 1.2 and 1.3 and ended with **SIGNOFF
+PASS** for all four configurations (30, 32, 32 and 32 checks passed, the
+record checks included), and `signoff run signoff/spume_msd_revision.toml
+--release` then ended with SIGNOFF PASS, 32 passed and nothing open. Its
+design is that of commit a8dc477, the later commit adding only records and
+documents.
+
 From a fresh clone of commit a8dc477 (run 25), `make -j4 signoff` rebuilt
 1.0, 1.1, 1.2 and 1.3 and ended with **SIGNOFF PASS** for
 `signoff/spume_msd.toml` (30 checks passed), `signoff/spume_msd_flush.toml`
