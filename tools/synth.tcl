@@ -1,6 +1,6 @@
 # Synthesis of spume_msd
 
-lassign $argv file_list lanes kept netlist report threads
+lassign $argv file_list lanes kept netlist report threads grade_sdc effort
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $threads
@@ -38,9 +38,18 @@ foreach line [split [read $list_file] "\n"] {
 }
 close $list_file
 read_rtl -top spume_msd -parameter LANES=$lanes {*}$sources
+# A speed grade's clock file sets ::core_period, which the functional constraints then see.
+if {$grade_sdc ne ""} {
+    source $grade_sdc
+}
 read_sdc -read_dir /opt/signoff constraints/spume_msd_func.sdc
 
-synthesize
+# A speed grade may map with more effort than the default
+if {$effort ne ""} {
+    synthesize -effort $effort
+} else {
+    synthesize
+}
 report_results
 
 if {$netlist ne "-"} {
