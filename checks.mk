@@ -131,7 +131,7 @@ picture: doc/spume_msd_layout.png
 # Port timing of the hand-off Liberty against the port budgets, and the pins by edge: views, folder
 define port_timing
 	@mkdir -p $(2)
-	@python3 scripts/port_timing.py slow=$(1)/$(DESIGN)_slow.lib fast=$(1)/$(DESIGN)_fast.lib \
+	@python3 scripts/port_timing.py slow=$(1)/$(DESIGN)_slow.lib fast=$(1)/$(DESIGN)_fast.lib $(3) \
 	  > $(2)/port_timing.rpt; status=$$?; cat $(2)/port_timing.rpt; exit $$status
 endef
 

@@ -4,8 +4,10 @@ source /opt/signoff/sdc.tcl
 
 # Clocks
 # fabric_clk rises on every other core_clk edge, so the two are one synchronous pair.
-create_clock -name core_clk -period 7.1428 [get_ports core_clk]
-create_clock -name fabric_clk -period 14.2856 [get_ports fabric_clk]
+# The core period is 7.1428 ns, unless a speed grade's constraints set ::core_period before these.
+set core_period [expr {[info exists ::core_period] ? $::core_period : 7.1428}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name fabric_clk -period [expr {2 * $core_period}] [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -57,10 +59,10 @@ set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
 # Each reset pin is asynchronous and reaches only the first stage of its own synchronizer.
 # Bound that wire to one core period, and drop its hold check, which an asynchronous input lacks.
-set_max_delay -ignore_clock_latency 7.1428 -from [get_ports core_rst_n] -to [get_pins u_core_reset.stage1*/D]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_pins u_core_reset.stage1*/D]
 set_false_path -hold -from [get_ports core_rst_n]
 # Same for the fabric reset.
-set_max_delay -ignore_clock_latency 7.1428 -from [get_ports fabric_rst_n] -to [get_pins u_fabric_reset.stage1*/D]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports fabric_rst_n] -to [get_pins u_fabric_reset.stage1*/D]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # On-chip variation

@@ -10,7 +10,7 @@ foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
 read_db $::env(STAGE_IN)
-read_sdc constraints/spume_msd_func.sdc
+read_mode_sdc func
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -51,7 +51,7 @@ foreach inst $held {
 
 # Count port budgets from the built tree
 set ::clock_tree_built 1
-read_sdc constraints/spume_msd_func.sdc
+read_mode_sdc func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

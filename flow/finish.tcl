@@ -11,7 +11,7 @@ foreach lib $fast_libs {
 }
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc constraints/spume_msd_func.sdc
+read_mode_sdc func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set block [ord::get_db_block]

@@ -13,7 +13,7 @@ foreach lib $slow_libs {
 }
 read_verilog $::env(NETLIST)
 link_design spume_msd
-read_sdc constraints/spume_msd_func.sdc
+read_mode_sdc func
 source $platform/setRC.tcl
 
 set db [ord::get_db]

@@ -6,7 +6,7 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 read_db $::env(STAGE_IN)
-read_sdc constraints/spume_msd_func.sdc
+read_mode_sdc func
 source $platform/setRC.tcl
 set reports $::env(REPORTS)
 

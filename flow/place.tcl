@@ -6,7 +6,7 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 read_db $::env(STAGE_IN)
-read_sdc constraints/spume_msd_func.sdc
+read_mode_sdc func
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn*}
 

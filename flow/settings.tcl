@@ -20,6 +20,18 @@ set site CoreSite
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
+# Constraints of each mode
+# A speed grade puts its clock file ahead of the functional constraints.
+set mode_sdc {
+    func {constraints/spume_msd_func.sdc}
+    shift {constraints/spume_msd_shift.sdc}
+}
+proc read_mode_sdc {mode} {
+    foreach file [dict get $::mode_sdc $mode] {
+        read_sdc $file
+    }
+}
+
 # Outline
 # The die and core are fixed at RTL freeze from what make outline derives for the frozen
 # netlist: 56% starting utilization with every flop counted as its scan twin, 3:2, and the
@@ -101,3 +113,8 @@ set eco_rounds 3
 # Finish
 # Decap cells break the kit's Metal1 spacing rule next to some cells, so the rows get plain fill only.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# A speed grade's own settings, which override those above
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}

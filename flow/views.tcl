@@ -16,15 +16,17 @@ read_db $::env(STAGE_IN)
 # Read the constraints without input drivers
 # The timing model would count the clock port's driving cell into every arc, so its
 # constraints are the functional ones less set_driving_cell.
-set source [open constraints/spume_msd_func.sdc]
 set model_sdc $views/spume_msd_${corner}_model.sdc
 set target [open $model_sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* [string trim $line]]} {
-        puts $target $line
+foreach file [dict get $mode_sdc func] {
+    set source [open $file]
+    foreach line [split [read $source] \n] {
+        if {![string match set_driving_cell* [string trim $line]]} {
+            puts $target $line
+        }
     }
+    close $source
 }
-close $source
 close $target
 set ::clock_tree_built 1
 read_sdc $model_sdc

@@ -10,7 +10,7 @@ read_db $::env(STAGE_IN)
 # Read the constraints of one mode
 set mode $::env(MODE)
 puts "check_constraints: mode $mode on $::env(STAGE_IN)"
-read_sdc constraints/spume_msd_$mode.sdc
+read_mode_sdc $mode
 
 # List every gap and fail on any
 set report $::env(REPORT)

@@ -7,7 +7,8 @@ import re
 import sys
 import tomllib
 
-PERIOD = {"core_clk": 7.1428, "fabric_clk": 14.2856}
+# fabric_clk runs at half the core clock
+CORE_PERIOD = 7.1428
 
 # Interface, clock, input and output delay outside the block (ns), load (pF)
 INTERFACES = [
@@ -132,7 +133,9 @@ def main():
     parser.add_argument("libs", nargs="+", metavar="CORNER=LIB", help="for example slow=build/.../spume_msd_slow.lib")
     parser.add_argument("--config", default="signoff/spume_msd.toml",
                         help="sign-off configuration whose unread inputs and constant outputs need no arcs")
+    parser.add_argument("--core-period", type=float, default=CORE_PERIOD, help="ns, of a speed grade")
     args = parser.parse_args()
+    period = {"core_clk": args.core_period, "fabric_clk": 2 * args.core_period}
 
     # Reserved and constant bits have no arcs by design
     # The allowances may stand in a file that the configuration includes.
@@ -177,9 +180,9 @@ def main():
             # The budgets count from the mean clock arrival at the registers,
             # which lies one insertion delay after the clock pin
             input_need = setup[0] + insertion[0]
-            input_budget = PERIOD[clock] - input_delay - SETUP_UNCERTAINTY
+            input_budget = period[clock] - input_delay - SETUP_UNCERTAINTY
             output_need = output[0] - insertion[0]
-            output_budget = PERIOD[clock] - output_delay - SETUP_UNCERTAINTY
+            output_budget = period[clock] - output_delay - SETUP_UNCERTAINTY
             # The neighbours may change an input at the clock edge itself
             hold_need = hold[0] - insertion[0]
             hold_budget = -HOLD_UNCERTAINTY

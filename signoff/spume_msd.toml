@@ -1,6 +1,7 @@
 # Spume-MSD sign-off
 
-include = ["signoff/spume_msd.limits.toml", "signoff/spume_msd_power.toml", "signoff/spume_msd_common.toml"]
+include = ["signoff/spume_msd.limits.toml", "signoff/spume_msd_power.toml", "signoff/spume_msd_common.toml",
+  "signoff/spume_msd_modes.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "fabric_clk"]]
 patience = 3

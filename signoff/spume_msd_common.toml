@@ -1,12 +1,4 @@
-# Spume-MSD sign-off settings that both releases share
-
-[[mode]]
-name = "func"
-sdc = ["constraints/spume_msd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/spume_msd_shift.sdc"]
+# Spume-MSD sign-off settings that every release and both speed grades share
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

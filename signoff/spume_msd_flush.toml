@@ -1,6 +1,7 @@
 # Spume-MSD release 1.1 sign-off: the stream-end ECO on the routed database of release 1.0
 
-include = ["signoff/spume_msd.limits.toml", "signoff/spume_msd_power.toml", "signoff/spume_msd_common.toml"]
+include = ["signoff/spume_msd.limits.toml", "signoff/spume_msd_power.toml", "signoff/spume_msd_common.toml",
+  "signoff/spume_msd_modes.toml"]
 name = "spume_msd_flush"
 design = "build/spume_msd_flush/src/design.json"
 related_clocks = [["core_clk", "fabric_clk"]]

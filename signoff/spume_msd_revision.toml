@@ -1,6 +1,7 @@
 # Spume-MSD release 1.3 sign-off: the revision field, a metal-only fix on the routed database of release 1.2
 
-include = ["signoff/spume_msd.limits.toml", "signoff/spume_msd_power.toml", "signoff/spume_msd_common.toml"]
+include = ["signoff/spume_msd.limits.toml", "signoff/spume_msd_power.toml", "signoff/spume_msd_common.toml",
+  "signoff/spume_msd_modes.toml"]
 name = "spume_msd_revision"
 design = "$revision/src/design.json"
 related_clocks = [["core_clk", "fabric_clk"]]

@@ -1,6 +1,7 @@
 # Spume-MSD release 1.2 sign-off: the status clear and the spare cells, an ECO on the routed database of release 1.1
 
-include = ["signoff/spume_msd.limits.toml", "signoff/spume_msd_power.toml", "signoff/spume_msd_common.toml"]
+include = ["signoff/spume_msd.limits.toml", "signoff/spume_msd_power.toml", "signoff/spume_msd_common.toml",
+  "signoff/spume_msd_modes.toml"]
 name = "spume_msd_spares"
 design = "$spares/src/design.json"
 related_clocks = [["core_clk", "fabric_clk"]]
