@@ -63,14 +63,16 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha $(BUILD)/synth/$
 	  $(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
 
 # Later stages each start from the database of the one before
+# Arguments: stage, stage before, more inputs, and for a speed grade its build folder, its
+# common inputs and the environment that names its settings
 define layout_stage
-$(BUILD)/$(1)/inputs.sha: FORCE
-	$$(call stamp,$(BUILD)/$(2)/$(DESIGN).odb flow/$(1).tcl $(LAYOUT_COMMON) $(3))
+$(or $(4),$(BUILD))/$(1)/inputs.sha: FORCE
+	$$(call stamp,$(or $(4),$(BUILD))/$(2)/$(DESIGN).odb flow/$(1).tcl $(or $(5),$(LAYOUT_COMMON)) $(3))
 
-$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha $(BUILD)/$(2)/$(DESIGN).odb
+$(or $(4),$(BUILD))/$(1)/$(DESIGN).odb: $(or $(4),$(BUILD))/$(1)/inputs.sha $(or $(4),$(BUILD))/$(2)/$(DESIGN).odb
 	@mkdir -p $$(@D)/reports
-	@echo "Stage $(1)"
-	STAGE_IN=$(BUILD)/$(2)/$(DESIGN).odb STAGE_OUT=$$@ REPORTS=$$(@D)/reports \
+	@echo "Stage $(1)$(if $(4), of $(4))"
+	$(6) STAGE_IN=$(or $(4),$(BUILD))/$(2)/$(DESIGN).odb STAGE_OUT=$$@ REPORTS=$$(@D)/reports \
 	  $$(call run_layout,flow/$(1).tcl,$$(@D)/$(1).log)
 endef
 
@@ -152,7 +154,7 @@ SIGNOFF_FLAGS ?=
 signoff-base: views check-floorplan scan-shift xcheck units port-timing pin-edges
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-signoff: signoff-base flush-signoff spares-signoff revision-signoff
+signoff: signoff-base flush-signoff spares-signoff revision-signoff grade-signoff
 
 clean:
 	rm -rf $(BUILD)
@@ -163,3 +165,4 @@ include checks.mk
 include eco.mk
 include spares.mk
 include revision.mk
+include grade.mk
