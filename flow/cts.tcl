@@ -55,6 +55,13 @@ read_mode_sdc func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A speed grade with little room on the memory reads clocks their capture registers after the memories
+if {[info exists memory_read_margin]} {
+    source flow/memory_clock.tcl
+    delay_capture_clocks $reports/memory_clock.rpt $memory_read_margin $clock_delay_buffer 2
+    puts [read [open $reports/memory_clock.rpt]]
+}
+
 # Delay fabric_clk to core_clk
 # Paths between the two clocks are timed as synchronous, and the small fabric_clk tree
 # arrives far earlier, so buffers are chained ahead of its root. The chain stops before it

@@ -1,0 +1,224 @@
+# Spume-MSD release 1.4: the 160 MHz speed grade, a new layout of the 1.3 RTL in the 1.3 outline and pins
+
+GRADE ?= build/$(DESIGN)_160
+GRADE_SRC := $(GRADE)/src
+GRADE_CONFIG := signoff/$(DESIGN)_160.toml
+GRADE_CLOCKS := constraints/$(DESIGN)_160_clocks.sdc
+GRADE_SETTINGS := flow/settings_160.tcl
+GRADE_ENV := GRADE_SETTINGS=$(GRADE_SETTINGS)
+GRADE_COMMON := $(LAYOUT_COMMON) $(GRADE_SETTINGS) $(GRADE_CLOCKS)
+GRADE_VIEWS := $(GRADE)/views
+GRADE_PERIOD := 6.25
+# Synthesis aims at its own clock file with its own effort (see the file for why)
+GRADE_SYNTH_CLOCKS ?= constraints/$(DESIGN)_160_synth.sdc
+GRADE_EFFORT ?= high
+
+.PHONY: grade-src check-grade-description check-grade-description-fails grade-synth grade-floorplan grade-place \
+  grade-cts grade-route grade-final grade-views grade-signoff grade-bench grade-check-floorplan grade-equiv \
+  grade-early grade-scan-shift grade-xcheck grade-units grade-port-timing grade-pin-edges grade-spare-report \
+  check-grade-spare-report grade-picture grade-timing
+
+# Design description of 1.4: that of the 1.3 copy, with the two clocks' periods and targets changed
+$(GRADE)/src.sha: FORCE
+	$(call stamp,$(REVISION)/src.sha scripts/grade_description.py,period=$(GRADE_PERIOD))
+
+$(GRADE_SRC)/design.json: $(GRADE)/src.sha $(REVISION_SRC)/design.json
+	@mkdir -p $(@D)
+	python3 scripts/grade_description.py write --start $(REVISION_SRC)/design.json --core-period $(GRADE_PERIOD) --out $@.tmp
+	@mv $@.tmp $@
+
+grade-src: $(GRADE_SRC)/design.json
+
+# Fail on any difference from the 1.3 copy's description but the clocks, and see it fail once
+check-grade-description: $(GRADE_SRC)/design.json
+	python3 scripts/grade_description.py check --start $(REVISION_SRC)/design.json --core-period $(GRADE_PERIOD) $<
+
+check-grade-description-fails: $(GRADE_SRC)/design.json
+	@mkdir -p $(GRADE)/checks
+	@python3 scripts/grade_description.py drop-plusargs --index 0 $< --out $(GRADE)/checks/design_bad.json
+	@if python3 scripts/grade_description.py check --start $(REVISION_SRC)/design.json --core-period $(GRADE_PERIOD) \
+	    $(GRADE)/checks/design_bad.json; then \
+	  echo "check-grade-description-fails: FAIL, the check passed a description with a plusargs entry removed"; exit 1; \
+	else \
+	  echo "check-grade-description-fails: PASS, the check fails on a description with a plusargs entry removed"; \
+	fi
+
+# Bench, coverage and mutants of 1.4, which are those of the 1.3 copy
+grade-bench: $(GRADE_SRC)/design.json
+	$(SIGNOFF) run $(GRADE_CONFIG) -D grade=$(GRADE) -D revision=$(REVISION) --only lock,design,bench,coverage,mutants \
+	  -j $(THREADS) --out $(GRADE)/checks/function
+
+# Synthesis of the 1.3 RTL
+$(GRADE)/synth/inputs.sha: $(REVISION_SRC)/design.json FORCE
+	$(call stamp,$(REVISION_RTL_LIST) $(REVISION_RTL_FILES) tools/synth.tcl constraints/$(DESIGN)_func.sdc \
+	  $(GRADE_SYNTH_CLOCKS),LANES=$(LANES) effort=$(GRADE_EFFORT))
+
+$(GRADE)/synth/$(DESIGN).v: $(GRADE)/synth/inputs.sha
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@echo "Synthesis of the 1.3 RTL for the 160 MHz grade at LANES = $(LANES)"
+	$(call synthesize,$(REVISION_RTL_LIST),$(LANES),0,$@.tmp,$(@D)/reports/flat_$(LANES).rpt,$(@D)/logs/synth.log,$(GRADE_SYNTH_CLOCKS),$(GRADE_EFFORT))
+	@mv $@.tmp $@
+	@cat $(@D)/reports/flat_$(LANES).rpt
+
+grade-synth: $(GRADE)/synth/$(DESIGN).v
+
+# Floorplan of 1.3: outline, pins, memories and power grid
+$(GRADE)/floorplan/inputs.sha: FORCE
+	$(call stamp,$(GRADE)/synth/$(DESIGN).v flow/floorplan.tcl $(GRADE_COMMON))
+
+$(GRADE)/floorplan/$(DESIGN).odb: $(GRADE)/floorplan/inputs.sha $(GRADE)/synth/$(DESIGN).v
+	@mkdir -p $(@D)/reports
+	$(GRADE_ENV) NETLIST=$(GRADE)/synth/$(DESIGN).v STAGE_OUT=$@ REPORTS=$(@D)/reports \
+	  $(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+$(eval $(call layout_stage,pdn,floorplan,,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
+$(eval $(call layout_stage,scan_swap,pdn,,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
+$(eval $(call layout_stage,slices,scan_swap,,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
+$(eval $(call layout_stage,place,slices,flow/scan_stitch.tcl flow/timing.tcl,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
+
+$(GRADE)/slices/reports/slices.tsv: $(GRADE)/slices/$(DESIGN).odb
+	@test -f $@
+
+grade-floorplan: $(GRADE)/pdn/$(DESIGN).odb
+grade-place: $(GRADE)/place/$(DESIGN).odb
+
+# Spare clusters on the free sites of the placement, before the clock tree
+# Each cluster holds the 1.2 mix and an antenna diode. The staggered grid reaches every point
+# within one pitch; the pitch leaves room for a cluster's spread under the 150 um reach.
+GRADE_SPARE_MIX := $(SPARE_MIX),sg13g2_antennanp:1
+GRADE_SPARE_FUNCTIONS := $(SPARE_FUNCTIONS),antennanp
+GRADE_SPARE_PITCH := 100
+GRADE_SPARE_DISTANCE := 120
+
+$(GRADE)/spare_plan/inputs.sha: FORCE
+	$(call stamp,$(GRADE)/place/$(DESIGN).def scripts/spare_plan.py,$(GRADE_SPARE_MIX) $(SPARE_DOUBLED) $(GRADE_SPARE_PITCH) $(GRADE_SPARE_DISTANCE))
+
+$(GRADE)/spare_plan/spares.tcl: $(GRADE)/spare_plan/inputs.sha $(GRADE)/place/$(DESIGN).odb
+	@mkdir -p $(@D)
+	python3 scripts/spare_plan.py --def $(GRADE)/place/$(DESIGN).def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+	  --mix $(GRADE_SPARE_MIX) --tie sg13g2_tielo:L_LO --tie-fanout 8 --pitch $(GRADE_SPARE_PITCH) \
+	  --max-distance $(GRADE_SPARE_DISTANCE) --double $(SPARE_DOUBLED) --tcl $@.tmp --report $(@D)/spare_plan.rpt
+	@mv $@.tmp $@
+
+$(GRADE)/spares/inputs.sha: FORCE
+	$(call stamp,$(GRADE)/place/$(DESIGN).odb $(GRADE)/spare_plan/spares.tcl flow/spares.tcl flow/timing.tcl $(GRADE_COMMON))
+
+$(GRADE)/spares/$(DESIGN).odb: $(GRADE)/spares/inputs.sha $(GRADE)/place/$(DESIGN).odb $(GRADE)/spare_plan/spares.tcl
+	@mkdir -p $(@D)/reports
+	@echo "Stage spares of $(GRADE)"
+	$(GRADE_ENV) SPARE_PLAN=$(GRADE)/spare_plan/spares.tcl STAGE_IN=$(GRADE)/place/$(DESIGN).odb STAGE_OUT=$@ \
+	  REPORTS=$(@D)/reports $(call run_layout,flow/spares.tcl,$(@D)/spares.log)
+
+$(eval $(call layout_stage,cts,spares,tools/layout_hooks.tcl,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
+$(eval $(call layout_stage,route,cts,,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
+$(eval $(call layout_stage,eco,route,flow/spef.tcl,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
+
+grade-cts: $(GRADE)/cts/$(DESIGN).odb
+grade-route: $(GRADE)/route/$(DESIGN).odb
+
+# Fill, final checks and the final database
+$(GRADE)/final/inputs.sha: FORCE
+	$(call stamp,$(GRADE)/eco/$(DESIGN).odb $(GRADE)/slices/reports/slices.tsv flow/finish.tcl flow/spef.tcl $(GRADE_COMMON))
+
+$(GRADE)/final/$(DESIGN).odb: $(GRADE)/final/inputs.sha $(GRADE)/eco/$(DESIGN).odb
+	@mkdir -p $(@D)/reports
+	@echo "Stage final of $(GRADE)"
+	$(GRADE_ENV) STAGE_IN=$(GRADE)/eco/$(DESIGN).odb STAGE_OUT=$@ REPORTS=$(@D)/reports \
+	  SLICE_MAP=$(GRADE)/slices/reports/slices.tsv $(call run_layout,flow/finish.tcl,$(@D)/final.log)
+
+$(GRADE)/final/$(DESIGN).gds: $(GRADE)/final/$(DESIGN).odb flow/stream_gds.py
+	@echo "Stream the GDS of $(GRADE)"
+	$(call stream_gds,$(GRADE)/final/$(DESIGN).def,$(LAYOUT_LEFS),$(LAYOUT_GDS),$(LAYER_MAP),$@.tmp,$(GRADE)/final/gds.log)
+	@mv $@.tmp $@
+
+grade-final: $(GRADE)/final/$(DESIGN).gds
+
+# Hand-off views, a corner or a mode a session
+$(GRADE_VIEWS)/$(DESIGN)_%.lib: $(GRADE)/final/$(DESIGN).odb flow/views.tcl flow/spef.tcl $(GRADE_COMMON)
+	@mkdir -p $(@D)
+	@echo "Views of $(GRADE) at the $* corner"
+	$(GRADE_ENV) STAGE_IN=$< VIEWS=$(@D) VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
+
+$(GRADE_VIEWS)/$(DESIGN)_%.sdc: $(GRADE)/final/$(DESIGN).odb flow/mode_sdc.tcl constraints/$(DESIGN)_%.sdc $(GRADE_COMMON)
+	@mkdir -p $(@D)
+	$(GRADE_ENV) STAGE_IN=$< VIEWS=$(@D) VIEW_MODE=$* $(call run_layout,flow/mode_sdc.tcl,$(@D)/sdc_$*.log)
+
+grade-views: $(GRADE_VIEWS)/$(DESIGN)_slow.lib $(GRADE_VIEWS)/$(DESIGN)_fast.lib \
+  $(GRADE_VIEWS)/$(DESIGN)_func.sdc $(GRADE_VIEWS)/$(DESIGN)_shift.sdc $(GRADE)/final/$(DESIGN).gds
+
+# The project's own checks on the 1.4 layout
+grade-check-floorplan: $(GRADE)/place/$(DESIGN).odb
+	$(GRADE_ENV) FLOORPLAN_DB=$(GRADE)/floorplan/$(DESIGN).odb STAGE_IN=$< SLICE_MAP=$(GRADE)/slices/reports/slices.tsv \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(GRADE)/check_floorplan.log)
+
+grade-check-constraints: $(GRADE)/place/$(DESIGN).odb
+	@mkdir -p $(GRADE)/checks
+	@for mode in func shift; do \
+	  $(GRADE_ENV) STAGE_IN=$< MODE=$$mode REPORT=$(GRADE)/checks/check_setup_$$mode.rpt \
+	    $(call run_layout,scripts/check_constraints.tcl,$(GRADE)/checks/constraints_$$mode.log) || exit 1; \
+	  if grep -E '$(UNMATCHED_CONSTRAINT)' $(GRADE)/checks/constraints_$$mode.log; then \
+	    echo "check_constraints: FAIL, a constraint of mode $$mode matches nothing"; exit 1; \
+	  fi; \
+	done
+
+grade-equiv: $(GRADE)/place/$(DESIGN).odb
+	$(call prove_equal,$(REVISION_RTL_LIST),$(GRADE)/place/$(DESIGN).v,$(GRADE)/checks/equiv)
+
+grade-early: $(GRADE)/place/$(DESIGN).odb $(GRADE_SRC)/design.json
+	$(SIGNOFF) run $(GRADE_CONFIG) -D grade=$(GRADE) -D revision=$(REVISION) --early $(GRADE)/place/$(DESIGN).def \
+	  -j $(THREADS) --out $(GRADE)/checks/early
+
+grade-scan-shift: $(GRADE)/final/$(DESIGN).odb
+	$(call scan_shift,$(GRADE)/final/$(DESIGN).v,$(GRADE)/place/reports/scan_chains.rpt,$(REVISION_SRC)/tests/scan/$(DESIGN)_scan_tb.sv,$(GRADE)/checks)
+
+grade-xcheck: $(REVISION_SRC)/design.json
+	$(call xcheck_run,$(REVISION_RTL_FILES),$(REVISION_SRC)/tests/xcheck/$(DESIGN)_xcheck_tb.sv,$(GRADE)/checks)
+
+grade-units: $(REVISION_SRC)/design.json
+	$(call unit_benches,$(REVISION_RTL_FILES),$(REVISION_SRC)/tests/units,$(GRADE)/checks/units)
+
+grade-port-timing: $(GRADE_VIEWS)/$(DESIGN)_slow.lib $(GRADE_VIEWS)/$(DESIGN)_fast.lib scripts/port_timing.py
+	$(call port_timing,$(GRADE_VIEWS),$(GRADE)/checks,--core-period $(GRADE_PERIOD))
+
+grade-pin-edges: $(GRADE_VIEWS)/$(DESIGN)_slow.lib scripts/pin_edges.py
+	$(call pin_edges,$(GRADE_VIEWS),$(GRADE)/checks)
+
+# Spare reach by function: every function within 150 um of every standard cell
+GRADE_SPARE_REPORT = python3 scripts/spare_report.py --def $(GRADE)/final/$(DESIGN).def \
+  $(foreach lef,$(SPARE_LEFS),--lef $(lef)) --mix $(GRADE_SPARE_FUNCTIONS) --max-distance 150
+
+grade-spare-report: $(GRADE)/final/$(DESIGN).odb scripts/spare_report.py
+	@mkdir -p $(GRADE)/checks
+	$(GRADE_SPARE_REPORT) --report $(GRADE)/checks/spare_report.rpt
+
+# The report must fail on the layout with the flip-flop spares of a region taken away
+check-grade-spare-report: $(GRADE)/final/$(DESIGN).odb scripts/spare_report.py
+	@mkdir -p $(GRADE)/checks
+	@if $(GRADE_SPARE_REPORT) --mark-used-near 'u_regs*' --function sdfrbpq --radius 150 \
+	    --report $(GRADE)/checks/spare_report_bad.rpt > /dev/null; then \
+	  echo "check-grade-spare-report: FAIL, the report passed with the flip-flop spares near the register file taken"; exit 1; \
+	else \
+	  echo "check-grade-spare-report: PASS, the report fails with the flip-flop spares near the register file taken"; \
+	fi
+
+# Full sign-off of 1.4, after the project's own checks
+GRADE_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_160
+
+grade-signoff: grade-views check-grade-description check-grade-description-fails grade-check-floorplan grade-scan-shift \
+  grade-xcheck grade-units grade-port-timing grade-pin-edges grade-spare-report check-grade-spare-report
+	$(SIGNOFF) run $(GRADE_CONFIG) -D grade=$(GRADE) -D revision=$(REVISION) -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Picture of the 1.4 layout with the spare clusters marked
+runs/spume_msd_160_layout.png: $(GRADE)/final/$(DESIGN).odb flow/picture.tcl flow/picture.py
+	grep -o 'spare_c[0-9]*_[a-z0-9]*_[0-9]*' $(GRADE)/spare_plan/spares.tcl | sort -u > $(GRADE)/final/spare_cells.txt
+	LAYOUT_DEF=$(GRADE)/final/$(DESIGN).def IMAGE=$(GRADE)/final/picture \
+	  $(call draw_layout,flow/picture.tcl,$(GRADE)/final/picture.log)
+	$(PYTHON_EXE) flow/picture.py --width 900 --mark $(GRADE)/final/spare_cells.txt $(GRADE)/final/picture.tsv $@
+
+grade-picture: runs/spume_msd_160_layout.png
+
+# Worst setup and hold of 1.3 and 1.4 by mode and corner, from the two sign-off runs of make signoff
+grade-timing:
+	python3 scripts/timing_compare.py --before $(REVISION_SIGNOFF_OUT) --after $(GRADE_SIGNOFF_OUT) \
+	  --title "Worst slack of release 1.3 (before) and 1.4 (after) by mode and corner" \
+	  --source "$(ECO_TIMING_SOURCE)" --out runs/13_grade_timing.rst
