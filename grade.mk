@@ -83,11 +83,14 @@ grade-floorplan: $(GRADE)/pdn/$(DESIGN).odb
 grade-place: $(GRADE)/place/$(DESIGN).odb
 
 # Spare clusters on the free sites of the placement, before the clock tree
-# Each cluster holds the 1.2 mix and an antenna diode. The staggered grid reaches every point
-# within one pitch; the pitch leaves room for a cluster's spread under the 150 um reach.
+# Each cluster holds the 1.2 mix and an antenna diode. A cluster takes the sites round its grid
+# point, and legalization moves the logic cells aside, since the free sites of a dense region
+# lay a flip-flop up to 115 um off. Clusters are added until every placed cell lies within the
+# plan's distance of a spare of each function; the rest of the 150 um reach is left for the
+# clock tree, the repairs and the port buffers that come after.
 GRADE_SPARE_MIX := $(SPARE_MIX),sg13g2_antennanp:1
 GRADE_SPARE_FUNCTIONS := $(SPARE_FUNCTIONS),antennanp
-GRADE_SPARE_PITCH := 100
+GRADE_SPARE_PITCH := 110
 GRADE_SPARE_DISTANCE := 120
 
 $(GRADE)/spare_plan/inputs.sha: FORCE
@@ -97,7 +100,7 @@ $(GRADE)/spare_plan/spares.tcl: $(GRADE)/spare_plan/inputs.sha $(GRADE)/place/$(
 	@mkdir -p $(@D)
 	python3 scripts/spare_plan.py --def $(GRADE)/place/$(DESIGN).def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
 	  --mix $(GRADE_SPARE_MIX) --tie sg13g2_tielo:L_LO --tie-fanout 8 --pitch $(GRADE_SPARE_PITCH) \
-	  --max-distance $(GRADE_SPARE_DISTANCE) --double $(SPARE_DOUBLED) --tcl $@.tmp --report $(@D)/spare_plan.rpt
+	  --max-distance $(GRADE_SPARE_DISTANCE) --over-placed --by-function --max-added 40 --double $(SPARE_DOUBLED) --tcl $@.tmp --report $(@D)/spare_plan.rpt
 	@mv $@.tmp $@
 
 $(GRADE)/spares/inputs.sha: FORCE

@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 source $::env(SPARE_PLAN)
 
-# Put the cells on the free sites that the plan chose
+# Put the cells on the sites that the plan chose, over movable logic cells
+# The spares stay FIRM, so that legalization moves the logic aside and no later stage moves them.
 set orients {N R0 FS MX S R180 FN MY}
 set spares {}
 foreach cell $spare_cells {
@@ -21,7 +22,7 @@ foreach cell $spare_cells {
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     $inst setOrient [dict get $orients $orient]
     $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     lappend spares $inst
 }
 

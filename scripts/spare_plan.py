@@ -63,11 +63,11 @@ def read_def(path):
         entry = " ".join(entry.split())
         if not entry:
             continue
-        match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
         if not match:
             fail(f"unparsed component: {entry[:100]}")
-        name, master, x, y, orient = match.groups()
-        components.append((name, master, int(x), int(y), orient))
+        name, master, status, x, y, orient = match.groups()
+        components.append((name, master, int(x), int(y), orient, status))
     if len(components) != int(section.group(1)):
         fail(f"{len(components)} components read, the section says {section.group(1)}")
     blockages = []
@@ -112,6 +112,11 @@ def main():
     parser.add_argument("--max-added", type=int, default=10, help="clusters that may be added off the grid")
     parser.add_argument("--double", default="", help="units whose clusters hold the mix twice")
     parser.add_argument("--double-share", type=float, default=0.1)
+    parser.add_argument("--over-placed", action="store_true",
+                        help="take sites that movable cells hold, for a placement that legalizes round the spares")
+    parser.add_argument("--by-function", action="store_true",
+                        help="add clusters until every cell lies within --max-distance of a spare of each function, "
+                             "not only of a cluster centre")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -134,12 +139,13 @@ def main():
     used = [np.zeros(row[3], dtype=bool) for row in rows]
     cells = []
     unit_points = {}
-    for name, master, x, y, orient in components:
+    for name, master, x, y, orient, status in components:
         if master not in sizes:
             fail(f"{master} of {name} is not in the LEF")
         if master.startswith("sg13g2_fill"):
             continue
         width, height = sizes[master]
+        movable = args.over_placed and status == "PLACED" and not master.startswith("RM_")
         if orient in ("R90", "R270", "MXR90", "MYR90"):
             width, height = height, width
         x1 = x + round(width * dbu)
@@ -148,7 +154,7 @@ def main():
             row_x, _, _, count, step = rows[index]
             first = max(0, (x - row_x) // step)
             last = min(count, -(-(x1 - row_x) // step))
-            if last > first:
+            if last > first and not movable:
                 used[index][first:last] = True
         if master.startswith("RM_"):
             continue
@@ -277,10 +283,24 @@ def main():
         copies[counts >= args.double_share * len(points)] = 2
     for (cx, cy), count in zip(centres, copies):
         place_cluster(cx, cy, count)
+    def nearest(positions):
+        return np.min(np.abs(cells[:, None, 0] - positions[None, :, 0])
+                      + np.abs(cells[:, None, 1] - positions[None, :, 1]), axis=1)
+
+    def reach():
+        if not args.by_function:
+            return nearest(np.array([cluster["centre"] for cluster in plan]))
+        # The farthest of each cell's distances to the nearest spare of every function, centre to centre
+        worst = np.zeros(len(cells))
+        for master in [master for master, _ in mix] + [tie_master]:
+            width, height = sizes[master]
+            points = np.array([[member[2] / dbu + width / 2, member[3] / dbu + height / 2]
+                               for cluster in plan for member in cluster["members"] if member[1] == master])
+            worst = np.maximum(worst, nearest(points))
+        return worst
+
     for added in range(args.max_added + 1):
-        positions = np.array([cluster["centre"] for cluster in plan])
-        distance = np.min(np.abs(cells[:, None, 0] - positions[None, :, 0])
-                          + np.abs(cells[:, None, 1] - positions[None, :, 1]), axis=1)
+        distance = reach()
         farthest = int(np.argmax(distance))
         if distance[farthest] <= args.max_distance:
             break
@@ -309,7 +329,8 @@ def main():
         handle.write(f"clusters: {len(plan)}, of which {sum(c['copies'] == 2 for c in plan)} hold the mix twice "
                      f"({', '.join(doubled_units)})\n")
         handle.write(f"spare cells: {total}, {100 * total / len(cells):.2f}% of the layout's {len(cells)} standard cells\n")
-        handle.write(f"farthest standard cell from a cluster centre: {distance[farthest]:.1f} um\n")
+        handle.write(f"farthest standard cell from {'a spare of some function' if args.by_function else 'a cluster centre'}: "
+                     f"{distance[farthest]:.1f} um\n")
         handle.write(f"{'cluster':8} {'x':>8} {'y':>8} {'cells':>6} {'copies':>6} {'shift':>7}\n")
         for number, cluster in enumerate(plan):
             cx, cy = cluster["target"]
