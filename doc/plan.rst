@@ -589,6 +589,10 @@ its synchronizer.
 
 In the scan shift mode ``shift`` both clocks run at 25 MHz (40 ns).
 
+The 160 MHz speed grade (release 1.4) runs ``core_clk`` at 6.25 ns and
+``fabric_clk`` at 12.5 ns, with everything else in this section unchanged
+(see 160 MHz speed grade).
+
 Every register group with a load enable is clocked through a clock gate
 (``msd_clock_gate``, built on ``sg13g2_slgcp_1``) whose test enable is
 ``scan_en``. Every register resets synchronously, so a gate whose registers
@@ -815,6 +819,77 @@ paths rests on their own delay: the shortest of them, from
 ``s_axil_arvalid`` through the handshake's NAND gate and two inverters and
 the three new gates, leaves 0.167 ns at the fast corner in both modes
 before routing.
+
+160 MHz speed grade (release 1.4)
+---------------------------------
+
+Release 1.4 is a second product of the 1.3 design: ``core_clk`` at
+160 MHz (6.25 ns) and ``fabric_clk`` at 80 MHz (12.5 ns), edge-aligned
+2:1 as before, with the shift mode at 25 MHz. At four lanes the worst case
+is then 13.3 Msym/s. The RTL, the ports, the registers and every latency
+and rate of this specification are those of 1.3; CAPABILITY reads
+0x0000_0134 in both grades. It is a new layout from synthesis, in the 1.3
+outline: the die, the core, every pin (name, layer, position and size), the
+TopMetal1 straps and the feed points are 1.3's, so the chip can place the
+160 MHz macro where 1.3 sits. Placement, the clock trees and the wiring up
+to Metal5 are new. The 140 MHz databases of 1.0 to 1.3 are not touched.
+
+Margins at 6.25 ns. Of the cycle, the setup uncertainty takes 0.21 ns and
+5% on-chip variation about 0.28 ns on a full-length path, which leaves
+about 5.75 ns of logic and wire a stage against about 6.6 ns at 140 MHz,
+13% less. The 1.3 layout's worst path takes about 6.70 ns (+0.447 ns of
+slack at 7.14 ns), so the 140 MHz netlist itself cannot close; the grade is
+synthesized and laid out anew for the shorter cycle.
+
+Three fixed paths have less room than the logic:
+
+- Memory reads. The kit's slow view gives 5.26 to 5.45 ns from a memory's
+  clock to ``A_DOUT``, 5.72 ns with the late derate. With the capture
+  flip-flop's setup (a scan flop's, about 0.32 ns) and the uncertainty,
+  a read fits only if its capture register sits at the memory's data pins
+  and is clocked no earlier than the memory. The early derate on the
+  registers' branch and the late one on the memory's take some 0.15 ns
+  more, so in 1.4 the capture registers of a memory whose reads keep less
+  than 0.1 ns get their clock through a buffer of their own on each leaf,
+  one or two stages, after the tree is built and before timing repair.
+- Soft-bit port. The outputs keep 6.25 - 3.6 - 0.21 = 2.44 ns from the
+  mean clock arrival to the pin, where 1.3 needs 2.21 ns for the output
+  and 2.32 ns for ``m_axis_tready``, so the port registers stay at the
+  east pins.
+- Samples and AXI4-Lite. The sample inputs keep 6.25 - 2.5 - 0.21 =
+  3.54 ns and the AXI4-Lite inputs 12.5 - 7.0 - 0.21 = 5.29 ns. Paths
+  between the two clocks get one core cycle, since every fabric edge is a
+  core edge.
+
+Area. The outline and the floorplan check's 56% +- 0.5 points of
+starting utilization fix the area of the synthesized netlist, with every
+flip-flop counted as its scan twin: between 0.555 x 2,422,179 - 514,422 =
+829,887 um^2 and 0.565 x 2,422,179 - 514,422 = 854,109 um^2, at most
+10,152 um^2 above 1.3's 843,957 um^2. Synthesis at 6.25 ns maps for delay
+far beyond that (875,553 um^2, 57.4%), so 1.4 is synthesized with high
+effort for a 6.8 ns clock, which gives 840,007 um^2 (55.9%), and sizing,
+buffering and the clock tree close 6.25 ns in layout. Those count against
+the placed utilization, which may rise 12 points above the start.
+
+Spares. 1.4 places spare cells with the netlist, after placement and
+before the clock tree: each cluster holds the 1.2 mix and one antenna diode
+(``sg13g2_antennanp``), its inputs tied low. The clusters stand on a
+staggered grid of 110 um pitch (rows 110 um apart, centres 220 um apart in
+a row, every other row shifted by 110 um) and take the sites round their
+grid point, over logic cells, which legalization then moves aside; the
+spares stay fixed from then on. Clusters are added at the farthest cell
+until every placed cell lies within 120 um (Manhattan, centre to centre)
+of a spare of each function, which leaves 30 um of the 150 um reach for
+the cells that the tree, the repairs and the port buffers add. Every
+standard cell of the final layout must lie within 150 um of an unused
+spare of each function of the mix.
+
+Latencies. No cycle is added anywhere: the two insertions and the radius
+update stay in one cycle, the phase path keeps its 11 cycles from the last
+pilot, and a data pair's soft-bit word still leaves 94 cycles after it
+enters an empty buffer, as the stream end requires. A path that no layout
+step could close would be mended in the RTL by moving logic between
+existing stages; 1.4 needed none.
 
 Sizes and margins
 -----------------
