@@ -6,14 +6,15 @@ GRADE_CONFIG := signoff/$(DESIGN)_160.toml
 GRADE_CLOCKS := constraints/$(DESIGN)_160_clocks.sdc
 GRADE_SETTINGS := flow/settings_160.tcl
 GRADE_ENV := GRADE_SETTINGS=$(GRADE_SETTINGS)
-GRADE_COMMON := $(LAYOUT_COMMON) $(GRADE_SETTINGS) $(GRADE_CLOCKS)
+GRADE_PINS := flow/$(DESIGN)_160_pins.tcl
+GRADE_COMMON := $(LAYOUT_COMMON) $(GRADE_SETTINGS) $(GRADE_CLOCKS) $(GRADE_PINS)
 GRADE_VIEWS := $(GRADE)/views
 GRADE_PERIOD := 6.25
 # Synthesis aims at its own clock file with its own effort (see the file for why)
 GRADE_SYNTH_CLOCKS ?= constraints/$(DESIGN)_160_synth.sdc
 GRADE_EFFORT ?= high
 
-.PHONY: grade-src check-grade-description check-grade-description-fails grade-synth grade-floorplan grade-place \
+.PHONY: grade-src grade-pins check-grade-pins check-grade-description check-grade-description-fails grade-synth grade-floorplan grade-place \
   grade-cts grade-route grade-final grade-views grade-signoff grade-bench grade-check-floorplan grade-equiv \
   grade-early grade-scan-shift grade-xcheck grade-units grade-port-timing grade-pin-edges grade-spare-report \
   check-grade-spare-report grade-picture grade-timing
@@ -47,6 +48,21 @@ check-grade-description-fails: $(GRADE_SRC)/design.json
 grade-bench: $(GRADE_SRC)/design.json
 	$(SIGNOFF) run $(GRADE_CONFIG) -D grade=$(GRADE) -D revision=$(REVISION) --only lock,design,bench,coverage,mutants \
 	  -j $(THREADS) --out $(GRADE)/checks/function
+
+# The 1.3 pins as place_pin commands, committed so that CI lays out 1.4 without building 1.3
+grade-pins: $(REVISION)/final/$(DESIGN).odb scripts/pins_from_def.py
+	python3 scripts/pins_from_def.py $(REVISION)/final/$(DESIGN).def --tcl $(GRADE_PINS)
+
+check-grade-pins: $(REVISION)/final/$(DESIGN).odb scripts/pins_from_def.py
+	@mkdir -p $(GRADE)/checks
+	@python3 scripts/pins_from_def.py $(REVISION)/final/$(DESIGN).def --tcl $(GRADE)/checks/pins.tcl > /dev/null
+	@tail -n +2 $(GRADE_PINS) > $(GRADE)/checks/pins_committed.txt
+	@tail -n +2 $(GRADE)/checks/pins.tcl > $(GRADE)/checks/pins_layout.txt
+	@if cmp -s $(GRADE)/checks/pins_committed.txt $(GRADE)/checks/pins_layout.txt; then \
+	  echo "check-grade-pins: PASS, $(GRADE_PINS) holds the 188 signal pins of the 1.3 layout"; \
+	else \
+	  echo "check-grade-pins: FAIL, $(GRADE_PINS) differs from the pins of the 1.3 layout; run make grade-pins"; exit 1; \
+	fi
 
 # Synthesis of the 1.3 RTL
 $(GRADE)/synth/inputs.sha: $(REVISION_SRC)/design.json FORCE
@@ -207,7 +223,7 @@ check-grade-spare-report: $(GRADE)/final/$(DESIGN).odb scripts/spare_report.py
 # Full sign-off of 1.4, after the project's own checks
 GRADE_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_160
 
-grade-signoff: grade-views check-grade-description check-grade-description-fails grade-check-floorplan grade-scan-shift \
+grade-signoff: grade-views check-grade-pins check-grade-description check-grade-description-fails grade-check-floorplan grade-scan-shift \
   grade-xcheck grade-units grade-port-timing grade-pin-edges grade-spare-report check-grade-spare-report
 	$(SIGNOFF) run $(GRADE_CONFIG) -D grade=$(GRADE) -D revision=$(REVISION) -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 

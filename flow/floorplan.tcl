@@ -176,7 +176,12 @@ set_io_pin_constraint -pin_names $north_pins -region top:[expr {$gap_left + 8}]-
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$gap_middle - 60}]-[expr {$gap_middle + 60}]
 set_io_pin_constraint -pin_names $south_pins -group -order
 lassign $pin_layers horizontal_pin_layer vertical_pin_layer
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 2 -min_distance_in_tracks
+# A speed grade keeps the pins of the release whose outline it shares
+if {[info exists pin_plan]} {
+    source $pin_plan
+} else {
+    place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 2 -min_distance_in_tracks
+}
 
 report_design_area
 write_db $::env(STAGE_OUT)
