@@ -9,6 +9,9 @@ RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
 
 include tools/tools.mk
 
+# A speed grade's settings reach only its own stages, which name them in their recipes
+unexport GRADE_SETTINGS
+
 .PHONY: synth outline floorplan place groute cts route eco final gds views signoff check-floorplan clean FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/reports/cells.rpt
@@ -154,7 +157,7 @@ SIGNOFF_FLAGS ?=
 signoff-base: views check-floorplan scan-shift xcheck units port-timing pin-edges
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-signoff: signoff-base flush-signoff spares-signoff revision-signoff grade-signoff
+signoff: signoff-base flush-signoff spares-signoff revision-signoff grade-signoff check-release-defs
 
 clean:
 	rm -rf $(BUILD)

@@ -115,7 +115,7 @@ units:
 
 # Everything CI runs, in order of cost
 CI_CHECKS := check-feed-points bench-signoff check-flush-cases flush-bench check-spares-cases spares-bench check-revision-cases revision-bench place check-constraints check-floorplan equiv early \
-  check-grade-description check-grade-description-fails grade-place grade-check-constraints grade-check-floorplan grade-equiv grade-early
+  check-grade-description check-grade-description-fails grade-bench grade-place grade-check-constraints grade-check-floorplan grade-equiv grade-early
 
 # Make stops at the first check that fails, so reaching the end means all passed
 ci: $(CI_CHECKS)

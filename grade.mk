@@ -14,7 +14,7 @@ GRADE_PERIOD := 6.25
 GRADE_SYNTH_CLOCKS ?= constraints/$(DESIGN)_160_synth.sdc
 GRADE_EFFORT ?= high
 
-.PHONY: grade-src grade-pins check-grade-pins check-grade-description check-grade-description-fails grade-synth grade-floorplan grade-place \
+.PHONY: grade-check-floorplan-final check-release-defs release-defs grade-src grade-pins check-grade-pins check-grade-description check-grade-description-fails grade-synth grade-floorplan grade-place \
   grade-cts grade-route grade-final grade-views grade-signoff grade-bench grade-check-floorplan grade-equiv \
   grade-early grade-scan-shift grade-xcheck grade-units grade-port-timing grade-pin-edges grade-spare-report \
   check-grade-spare-report grade-picture grade-timing
@@ -30,19 +30,24 @@ $(GRADE_SRC)/design.json: $(GRADE)/src.sha $(REVISION_SRC)/design.json
 
 grade-src: $(GRADE_SRC)/design.json
 
-# Fail on any difference from the 1.3 copy's description but the clocks, and see it fail once
+# Fail on any difference from the 1.3 copy's description but the clocks' periods and targets,
+# which must be the locked limits', and see it fail on three damaged copies
+GRADE_DESCRIPTION_CHECK = python3 scripts/grade_description.py check --start $(REVISION_SRC)/design.json \
+  --limits signoff/$(DESIGN)_160.limits.toml
+
 check-grade-description: $(GRADE_SRC)/design.json
-	python3 scripts/grade_description.py check --start $(REVISION_SRC)/design.json --core-period $(GRADE_PERIOD) $<
+	$(GRADE_DESCRIPTION_CHECK) $<
 
 check-grade-description-fails: $(GRADE_SRC)/design.json
 	@mkdir -p $(GRADE)/checks
-	@python3 scripts/grade_description.py drop-plusargs --index 0 $< --out $(GRADE)/checks/design_bad.json
-	@if python3 scripts/grade_description.py check --start $(REVISION_SRC)/design.json --core-period $(GRADE_PERIOD) \
-	    $(GRADE)/checks/design_bad.json; then \
-	  echo "check-grade-description-fails: FAIL, the check passed a description with a plusargs entry removed"; exit 1; \
-	else \
-	  echo "check-grade-description-fails: PASS, the check fails on a description with a plusargs entry removed"; \
-	fi
+	@for kind in plusargs seconds period; do \
+	  python3 scripts/grade_description.py bad --kind $$kind $< --out $(GRADE)/checks/design_bad_$$kind.json; \
+	  if $(GRADE_DESCRIPTION_CHECK) $(GRADE)/checks/design_bad_$$kind.json > $(GRADE)/checks/design_bad_$$kind.log; then \
+	    echo "check-grade-description-fails: FAIL, the check passed the copy damaged by $$kind"; exit 1; \
+	  fi; \
+	  tail -n 1 $(GRADE)/checks/design_bad_$$kind.log; \
+	done; \
+	echo "check-grade-description-fails: PASS, the check fails on all three damaged copies"
 
 # Bench, coverage and mutants of 1.4, which are those of the 1.3 copy
 grade-bench: $(GRADE_SRC)/design.json
@@ -67,7 +72,7 @@ check-grade-pins: $(REVISION)/final/$(DESIGN).odb scripts/pins_from_def.py
 # Synthesis of the 1.3 RTL
 $(GRADE)/synth/inputs.sha: $(REVISION_SRC)/design.json FORCE
 	$(call stamp,$(REVISION_RTL_LIST) $(REVISION_RTL_FILES) tools/synth.tcl constraints/$(DESIGN)_func.sdc \
-	  $(GRADE_SYNTH_CLOCKS),LANES=$(LANES) effort=$(GRADE_EFFORT))
+	  $(GRADE_SYNTH_CLOCKS),LANES=$(LANES) effort=$(GRADE_EFFORT) threads=$(THREADS))
 
 $(GRADE)/synth/$(DESIGN).v: $(GRADE)/synth/inputs.sha
 	@mkdir -p $(@D)/reports $(@D)/logs
@@ -90,7 +95,7 @@ $(GRADE)/floorplan/$(DESIGN).odb: $(GRADE)/floorplan/inputs.sha $(GRADE)/synth/$
 $(eval $(call layout_stage,pdn,floorplan,,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
 $(eval $(call layout_stage,scan_swap,pdn,,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
 $(eval $(call layout_stage,slices,scan_swap,,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
-$(eval $(call layout_stage,place,slices,flow/scan_stitch.tcl flow/timing.tcl,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
+$(eval $(call layout_stage,place,slices,flow/scan_stitch.tcl flow/timing.tcl flow/timing_ends.tcl,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
 
 $(GRADE)/slices/reports/slices.tsv: $(GRADE)/slices/$(DESIGN).odb
 	@test -f $@
@@ -109,18 +114,20 @@ GRADE_SPARE_FUNCTIONS := $(SPARE_FUNCTIONS),antennanp
 GRADE_SPARE_PITCH := 110
 GRADE_SPARE_DISTANCE := 120
 
+GRADE_SPARE_OPTIONS = --mix $(GRADE_SPARE_MIX) --tie sg13g2_tielo:L_LO --tie-fanout 8 --pitch $(GRADE_SPARE_PITCH) \
+  --max-distance $(GRADE_SPARE_DISTANCE) --over-placed --by-function --max-added 40 --double $(SPARE_DOUBLED)
+
 $(GRADE)/spare_plan/inputs.sha: FORCE
-	$(call stamp,$(GRADE)/place/$(DESIGN).def scripts/spare_plan.py,$(GRADE_SPARE_MIX) $(SPARE_DOUBLED) $(GRADE_SPARE_PITCH) $(GRADE_SPARE_DISTANCE))
+	$(call stamp,$(GRADE)/place/$(DESIGN).def scripts/spare_plan.py $(SPARE_LEFS),$(GRADE_SPARE_OPTIONS))
 
 $(GRADE)/spare_plan/spares.tcl: $(GRADE)/spare_plan/inputs.sha $(GRADE)/place/$(DESIGN).odb
 	@mkdir -p $(@D)
 	python3 scripts/spare_plan.py --def $(GRADE)/place/$(DESIGN).def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
-	  --mix $(GRADE_SPARE_MIX) --tie sg13g2_tielo:L_LO --tie-fanout 8 --pitch $(GRADE_SPARE_PITCH) \
-	  --max-distance $(GRADE_SPARE_DISTANCE) --over-placed --by-function --max-added 40 --double $(SPARE_DOUBLED) --tcl $@.tmp --report $(@D)/spare_plan.rpt
+	  $(GRADE_SPARE_OPTIONS) --tcl $@.tmp --report $(@D)/spare_plan.rpt
 	@mv $@.tmp $@
 
 $(GRADE)/spares/inputs.sha: FORCE
-	$(call stamp,$(GRADE)/place/$(DESIGN).odb $(GRADE)/spare_plan/spares.tcl flow/spares.tcl flow/timing.tcl $(GRADE_COMMON))
+	$(call stamp,$(GRADE)/place/$(DESIGN).odb $(GRADE)/spare_plan/spares.tcl flow/spares.tcl flow/timing.tcl flow/timing_ends.tcl $(GRADE_COMMON))
 
 $(GRADE)/spares/$(DESIGN).odb: $(GRADE)/spares/inputs.sha $(GRADE)/place/$(DESIGN).odb $(GRADE)/spare_plan/spares.tcl
 	@mkdir -p $(@D)/reports
@@ -128,7 +135,7 @@ $(GRADE)/spares/$(DESIGN).odb: $(GRADE)/spares/inputs.sha $(GRADE)/place/$(DESIG
 	$(GRADE_ENV) SPARE_PLAN=$(GRADE)/spare_plan/spares.tcl STAGE_IN=$(GRADE)/place/$(DESIGN).odb STAGE_OUT=$@ \
 	  REPORTS=$(@D)/reports $(call run_layout,flow/spares.tcl,$(@D)/spares.log)
 
-$(eval $(call layout_stage,cts,spares,tools/layout_hooks.tcl,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
+$(eval $(call layout_stage,cts,spares,tools/layout_hooks.tcl flow/memory_clock.tcl,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
 $(eval $(call layout_stage,route,cts,,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
 $(eval $(call layout_stage,eco,route,flow/spef.tcl,$(GRADE),$(GRADE_COMMON),$(GRADE_ENV)))
 
@@ -169,6 +176,11 @@ grade-views: $(GRADE_VIEWS)/$(DESIGN)_slow.lib $(GRADE_VIEWS)/$(DESIGN)_fast.lib
 grade-check-floorplan: $(GRADE)/place/$(DESIGN).odb
 	$(GRADE_ENV) FLOORPLAN_DB=$(GRADE)/floorplan/$(DESIGN).odb STAGE_IN=$< SLICE_MAP=$(GRADE)/slices/reports/slices.tsv \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(GRADE)/check_floorplan.log)
+
+# The placed utilization again on the finished layout, where the tree, repairs and spares count
+grade-check-floorplan-final: $(GRADE)/final/$(DESIGN).odb
+	$(GRADE_ENV) FLOORPLAN_DB=$(GRADE)/floorplan/$(DESIGN).odb STAGE_IN=$< SLICE_MAP=$(GRADE)/slices/reports/slices.tsv \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(GRADE)/check_floorplan_final.log)
 
 grade-check-constraints: $(GRADE)/place/$(DESIGN).odb
 	@mkdir -p $(GRADE)/checks
@@ -223,7 +235,8 @@ check-grade-spare-report: $(GRADE)/final/$(DESIGN).odb scripts/spare_report.py
 # Full sign-off of 1.4, after the project's own checks
 GRADE_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_160
 
-grade-signoff: grade-views check-grade-pins check-grade-description check-grade-description-fails grade-check-floorplan grade-scan-shift \
+grade-signoff: grade-views check-grade-pins check-grade-description check-grade-description-fails grade-check-floorplan \
+  grade-check-floorplan-final grade-scan-shift \
   grade-xcheck grade-units grade-port-timing grade-pin-edges grade-spare-report check-grade-spare-report
 	$(SIGNOFF) run $(GRADE_CONFIG) -D grade=$(GRADE) -D revision=$(REVISION) -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
@@ -241,3 +254,19 @@ grade-timing:
 	python3 scripts/timing_compare.py --before $(REVISION_SIGNOFF_OUT) --after $(GRADE_SIGNOFF_OUT) \
 	  --title "Worst slack of release 1.3 (before) and 1.4 (after) by mode and corner" \
 	  --source "$(ECO_TIMING_SOURCE)" --out runs/13_grade_timing.rst
+
+# The 1.0 to 1.3 final DEFs must stay those of release 1.3 (commit 783854b)
+RELEASE_DEFS := runs/release_1.3_defs.sha256
+RELEASE_DEF_FILES := $(BUILD)/final/$(DESIGN).def $(FLUSH)/final/$(DESIGN).def $(SPARES)/final/$(DESIGN).def \
+  $(REVISION)/final/$(DESIGN).def
+
+release-defs: $(BUILD)/final/$(DESIGN).odb $(FLUSH)/final/$(DESIGN).odb $(SPARES)/final/$(DESIGN).odb $(REVISION)/final/$(DESIGN).odb
+	{ echo "# Generated by make release-defs: sha256 of the final DEFs of 1.0 to 1.3 built from 783854b"; \
+	  sha256sum $(RELEASE_DEF_FILES); } > $(RELEASE_DEFS)
+
+check-release-defs: $(BUILD)/final/$(DESIGN).odb $(FLUSH)/final/$(DESIGN).odb $(SPARES)/final/$(DESIGN).odb $(REVISION)/final/$(DESIGN).odb
+	@if grep -v '^#' $(RELEASE_DEFS) | sha256sum --quiet -c -; then \
+	  echo "check-release-defs: PASS, the final DEFs of 1.0 to 1.3 are those of release 1.3"; \
+	else \
+	  echo "check-release-defs: FAIL, a final DEF of 1.0 to 1.3 differs from release 1.3"; exit 1; \
+	fi

@@ -44,13 +44,23 @@ proc read_slack {name} {
 proc launch_slack {registers} {
     set pins [lmap inst $registers {get_pins [$inst getName]/CLK}]
     set paths [find_timing_paths -from $pins -path_delay max -group_path_count 1]
-    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    if {![llength $paths]} {
+        error "memory_clock: no timed path from the capture registers"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc capture_hold {registers} {
+    set cells [lmap inst $registers {get_cells [$inst getName]}]
+    set paths [find_timing_paths -to $cells -path_delay min -group_path_count 1]
+    return [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
 }
 
 proc delay_capture_clocks {report margin buffer stages} {
     set block [ord::get_db_block]
     set out [open $report w]
-    puts $out "# memory, buffers a leaf, read slack before and after, worst slack launched by its capture registers before and after (ns, margin $margin)"
+    puts $out "# memory, buffers a leaf, read slack before and after, worst slack launched by its capture registers before and after, worst hold into them after (ns, margin $margin)"
+    set short {}
     set count 0
     foreach memory [$block getInsts] {
         if {![[$memory getMaster] isBlock]} continue
@@ -79,8 +89,14 @@ proc delay_capture_clocks {report margin buffer stages} {
             incr added
         }
         set after [read_slack $name]
-        puts $out [format "%-28s %d %7.3f %7.3f %7s %7s  %d capture registers%s" $name $added $before $after \
-            $launch_before [launch_slack $captures] [llength $captures] [expr {$after < $margin ? ", under the margin" : ""}]]
+        puts $out [format "%-28s %d %7.3f %7.3f %7.3f %7.3f %7s  %d capture registers%s" $name $added $before $after \
+            $launch_before [launch_slack $captures] [capture_hold $captures] [llength $captures] \
+            [expr {$after < $margin ? ", under the margin" : ""}]]
+        if {$after < 0} { lappend short $name }
     }
     close $out
+    # A read that still misses after the last stage stops the flow
+    if {[llength $short]} {
+        error "memory_clock: reads of [join $short {, }] still miss after $stages stages (see $report)"
+    }
 }

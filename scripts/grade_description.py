@@ -8,7 +8,9 @@ and nothing else: the same RTL, bench entry, bench files, cases and model.
 import argparse
 import copy
 import json
+import re
 import sys
+import tomllib
 
 CLOCKS = {"core_clk": 1, "fabric_clk": 2}
 
@@ -50,6 +52,19 @@ def differences(wanted, found, path=""):
     return []
 
 
+def limit_periods(path):
+    """Period of each functional clock in a limits file"""
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    periods = {}
+    for clock in limits.get("timing", {}).get("clock", []):
+        if clock.get("name") in CLOCKS and "func" in clock.get("modes", ["func"]):
+            periods.setdefault(clock["name"], float(clock["period_ns"]))
+    if sorted(periods) != sorted(CLOCKS):
+        sys.exit(f"grade_description: FAIL, {path} gives periods for {sorted(periods)}, not {sorted(CLOCKS)}")
+    return periods
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -57,50 +72,70 @@ def main():
     write.add_argument("--start", required=True, help="design description of the 1.3 copy")
     write.add_argument("--core-period", type=float, required=True)
     write.add_argument("--out", required=True)
-    check = commands.add_parser("check", help="fail on any difference but the clocks")
+    check = commands.add_parser("check", help="fail on any difference from the start but the clocks' periods and "
+                                              "targets, and on periods other than the limits'")
     check.add_argument("--start", required=True)
-    check.add_argument("--core-period", type=float, required=True)
+    check.add_argument("--limits", required=True, help="the grade's limits file, which gives the periods")
     check.add_argument("description")
-    drop = commands.add_parser("drop-plusargs", help="write a copy without one bench plusargs entry, to see the check fail")
-    drop.add_argument("--index", type=int, default=0)
-    drop.add_argument("--out", required=True)
-    drop.add_argument("description")
+    bad = commands.add_parser("bad", help="write a damaged copy, to see the check fail")
+    bad.add_argument("--kind", choices=["plusargs", "seconds", "period"], required=True)
+    bad.add_argument("--out", required=True)
+    bad.add_argument("description")
     args = parser.parse_args()
 
-    if args.command == "drop-plusargs":
+    if args.command == "bad":
         with open(args.description) as handle:
             design = json.load(handle)
-        removed = design["bench"]["plusargs"].pop(args.index)
+        if args.kind == "plusargs":
+            what = f"without the plusargs entry {design['bench']['plusargs'].pop(0)!r}"
+        elif args.kind == "seconds":
+            design["bench"]["seconds"] += 1
+            what = f"with the bench's seconds at {design['bench']['seconds']}"
+        else:
+            design["clocks"][1]["period_ns"] = design["clocks"][1]["target_ns"] = 12.0
+            what = f"with {design['clocks'][1]['port']} at 12 ns"
         with open(args.out, "w") as handle:
             json.dump(design, handle, indent=2)
             handle.write("\n")
-        print(f"grade_description: wrote {args.out} without the plusargs entry {removed!r}")
+        print(f"grade_description: wrote {args.out} {what}")
         return 0
 
     with open(args.start) as handle:
-        wanted = graded(json.load(handle), args.core_period)
+        start = json.load(handle)
     if args.command == "write":
         with open(args.out, "w") as handle:
-            json.dump(wanted, handle, indent=2)
+            json.dump(graded(start, args.core_period), handle, indent=2)
             handle.write("\n")
         print(f"grade_description: wrote {args.out} from {args.start} with core_clk at {args.core_period:g} ns")
         return 0
 
+    periods = limit_periods(args.limits)
     try:
         with open(args.description) as handle:
             found = json.load(handle)
     except (OSError, ValueError) as error:
         print(f"grade_description: FAIL, {args.description} unreadable: {error}")
         return 1
-    problems = differences(wanted, found)
+    # Every difference from the 1.3 copy's description must be a clock's period or target
+    problems = []
+    for problem in differences(start, found):
+        if not re.match(r"/clocks\[\d+\]/(period_ns|target_ns): ", problem):
+            problems.append(problem)
+    # and those must be the grade's limits
+    for index, clock in enumerate(found.get("clocks", [])):
+        wanted = periods.get(clock.get("port"))
+        for key in ("period_ns", "target_ns"):
+            if wanted is None or clock.get(key) != wanted:
+                problems.append(f"/clocks[{index}]/{key}: {clock.get(key)!r}, the limits give {wanted!r}")
     for problem in problems:
         print(f"  {problem}")
     if problems:
-        print(f"grade_description: FAIL, {args.description} differs from {args.start} beyond the clocks "
-              f"in {len(problems)} places")
+        print(f"grade_description: FAIL, {args.description} differs from {args.start} beyond the clocks' periods "
+              f"and targets, or from the periods of {args.limits}, in {len(problems)} places")
         return 1
-    print(f"grade_description: PASS, {args.description} is {args.start} with core_clk at {args.core_period:g} ns "
-          f"and fabric_clk at {2 * args.core_period:g} ns, bench entry and files unchanged")
+    print(f"grade_description: PASS, {args.description} is {args.start} with "
+          + ", ".join(f"{port} at {period:g} ns" for port, period in sorted(periods.items()))
+          + f" as {args.limits} gives; RTL, bench entry, bench files, cases and model named as in the 1.3 copy")
     return 0
 
 
