@@ -240,9 +240,9 @@ grade-signoff: grade-views check-grade-pins check-grade-description check-grade-
   grade-xcheck grade-units grade-port-timing grade-pin-edges grade-spare-report check-grade-spare-report
 	$(SIGNOFF) run $(GRADE_CONFIG) -D grade=$(GRADE) -D revision=$(REVISION) -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# Picture of the 1.4 layout with the spare clusters marked
+# Picture of the 1.4 layout with the spare clusters marked (the picture draws no antenna diodes)
 runs/spume_msd_160_layout.png: $(GRADE)/final/$(DESIGN).odb flow/picture.tcl flow/picture.py
-	grep -o 'spare_c[0-9]*_[a-z0-9]*_[0-9]*' $(GRADE)/spare_plan/spares.tcl | sort -u > $(GRADE)/final/spare_cells.txt
+	grep -o 'spare_c[0-9]*_[a-z0-9]*_[0-9]*' $(GRADE)/spare_plan/spares.tcl | grep -v antennanp | sort -u > $(GRADE)/final/spare_cells.txt
 	LAYOUT_DEF=$(GRADE)/final/$(DESIGN).def IMAGE=$(GRADE)/final/picture \
 	  $(call draw_layout,flow/picture.tcl,$(GRADE)/final/picture.log)
 	$(PYTHON_EXE) flow/picture.py --width 900 --mark $(GRADE)/final/spare_cells.txt $(GRADE)/final/picture.tsv $@

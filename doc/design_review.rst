@@ -874,3 +874,129 @@ are those of ``signoff/spume_msd_revision.toml``.
      - low
      - The target takes the folder's absolute path.
      - ``make check-revision-cases`` in CI.
+
+Release 1.4
+-----------
+
+Rows K1 to K5 are the findings of the reading of the plan's section on
+the 160 MHz speed grade, which one reviewer made with the requirements,
+the proposed limits and the 1.3 project before the grade was built. Rows
+L1 to L9 come from one reviewer who had only the requirements, the
+specification and the 1.4 change (the commits after c3092ae and the
+built layout's reports); nothing was run by that reviewer. Sign-off
+checks named below are those of ``signoff/spume_msd_160.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A register added inside the pre-stage makes the stream-end latency
+       98 cycles, where the bench allows 97 and 1.3 measures 97.
+     - high
+     - No RTL change: 1.4 is the 1.3 RTL, closed by synthesis and layout
+       alone, so no cycle is added between the ports.
+     - ``bench`` (stream-end run, word latency 97 on 1.4); ``equiv``
+       against the 1.3 RTL; ``make grade-equiv`` in CI.
+   * - K2
+     - The lock does not hold the 1.4 design description's bench entry,
+       so one that drops a run still passes ``lock``.
+     - medium
+     - The 1.4 description is written from the 1.3 copy's by changing the
+       two clocks' periods and targets only.
+     - ``make check-grade-description`` in ``make signoff`` and CI; it
+       fails on copies with a plusargs entry removed, the bench's seconds
+       changed and ``fabric_clk`` at 12 ns (``check-grade-description-fails``).
+   * - K3
+     - The fixed outline leaves the netlist 1.2% more area than 1.3's, and
+       mapping for delay spends more.
+     - medium
+     - Synthesis aims at 6.8 ns with high effort, within the range;
+       layout closes 6.25 ns.
+     - The floorplan check on 1.4 (55.92% at the start); the trial record
+       (``runs/13_grade.rst``) with the area of every synthesis tried.
+   * - K4
+     - A LEF comparison script would copy a sign-off check.
+     - low
+     - ``[frozen]`` from the 1.3 final DEF keeps ports, pins, pin order,
+       outline and the TopMetal1, TopVia2 and TopMetal2 layers. No LEF
+       script.
+     - ``frozen``. Its first run failed pins and pin order, since the pin
+       placer followed the new netlist; the grade now places 1.3's pins
+       (``check-grade-pins``).
+   * - K5
+     - The memory reads and the soft-bit port have about 0.2 ns at
+       6.25 ns.
+     - medium
+     - Capture registers sit at the memory pins, and those of a memory
+       whose reads keep under 0.1 ns get a clock buffer of their own on
+       each leaf, so that the memory's clock is ahead of theirs after the
+       derates. The soft-bit registers stay at the east pins.
+     - ``slack``; ``make grade-port-timing``; the trial record's SRAM and
+       port groups; ``cts/reports/memory_clock.rpt``.
+   * - L1
+     - The description check rebuilt its expectation with the writer's own
+       function, so a fault in the writer passed both, and the periods came
+       from the makefile, not the locked limits.
+     - medium
+     - The check compares the 1.4 description with the 1.3 copy's
+       directly, allows only the clocks' periods and targets to differ,
+       and takes those from the locked limits.
+     - ``check-grade-description-fails``, three damaged copies.
+   * - L2
+     - Nothing checked that the 1.0 to 1.3 final DEFs stay those of 1.3.
+     - medium
+     - ``runs/release_1.3_defs.sha256`` holds their hashes from 783854b,
+       and ``check-release-defs`` compares them in ``make signoff``.
+     - ``make check-release-defs``, seen to fail with one hash changed.
+   * - L3
+     - A ``GRADE_SETTINGS`` variable in the caller's environment would have
+       built 1.0 to 1.3 with the grade's settings.
+     - medium
+     - The makefile unexports it; only the grade's recipes set it.
+     - The 1.0 to 1.3 DEFs of ``check-release-defs``.
+   * - L4
+     - The clock-tree stamp of 1.4 lacked the capture-clock script, and
+       other stamps some options and report scripts.
+     - medium
+     - The stamps name them, the spare plan's full options and the
+       synthesis thread count.
+     - ``make -n`` after a change of each.
+   * - L5
+     - CI ran no bench of the 1.4 description.
+     - medium
+     - ``make grade-bench`` is in CI.
+     - CI.
+   * - L6
+     - The capture-clock stage went on where a read missed after its last
+       stage, and reported no hold into the delayed registers.
+     - low
+     - The stage stops on a read that still misses and reports hold into
+       the capture registers.
+     - ``cts/reports/memory_clock.rpt``; ``slack`` on the final layout.
+   * - L7
+     - The placed utilization was checked only at placement, before the
+       tree, repairs and spares.
+     - low
+     - ``make grade-check-floorplan-final`` checks it on the final layout.
+     - ``make grade-signoff``.
+   * - L8
+     - The spare reach is measured over logic cells, without ties and
+       antenna diodes, where the plan said every standard cell.
+     - low
+     - The specification and README say logic cells.
+     - ``make grade-spare-report``.
+   * - L9
+     - The specification did not say that the reset inputs' delay bound
+       follows the period (6.25 ns in 1.4), nor what the read budget of
+       the latency table becomes; the README and integration notes had
+       nothing on 1.4 yet.
+     - low
+     - Written in the specification's section on the grade, the README and
+       the integration notes.
+     - Reading.

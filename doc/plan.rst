@@ -627,8 +627,8 @@ search                                        P to C     no gap between
                                               symbol     rate
 pre-stage, symbol from the buffer to its      P = 8      13 cycles, a new
 order                                         cycles     symbol every 8
-SRAM read                                     7.14 ns    A_DOUT into a
-                                                         capture register
+SRAM read                                     one core   A_DOUT into a
+                                              cycle      capture register
 elastic buffer accesses                       1 a cycle  0.5 + 1/8
 list store, one pair                          1 a cycle  8 of 16 cycles at
                                                          eight-cycle
@@ -860,6 +860,13 @@ Three fixed paths have less room than the logic:
   3.54 ns and the AXI4-Lite inputs 12.5 - 7.0 - 0.21 = 5.29 ns. Paths
   between the two clocks get one core cycle, since every fabric edge is a
   core edge.
+- Resets. The wire from each reset pin to the first stage of its
+  synchronizer stays bounded by one core period, 6.25 ns in 1.4.
+
+The grade's clock file sets the core period, and the functional
+constraints of 1.3 take every other figure from it or keep their own, so
+the two grades' constraints differ only in the two clocks and the two
+reset bounds.
 
 Area. The outline and the floorplan check's 56% +- 0.5 points of
 starting utilization fix the area of the synthesized netlist, with every
@@ -881,8 +888,8 @@ spares stay fixed from then on. Clusters are added at the farthest cell
 until every placed cell lies within 120 um (Manhattan, centre to centre)
 of a spare of each function, which leaves 30 um of the 150 um reach for
 the cells that the tree, the repairs and the port buffers add. Every
-standard cell of the final layout must lie within 150 um of an unused
-spare of each function of the mix.
+logic cell of the final layout (tie cells and antenna diodes aside) must
+lie within 150 um of an unused spare of each function of the mix.
 
 Latencies. No cycle is added anywhere: the two insertions and the radius
 update stay in one cycle, the phase path keeps its 11 cycles from the last
