@@ -16,6 +16,26 @@ spume_msd,setup_slack_ns,0.449937
 spume_msd,synth_cells,52449
 spume_msd,timed_endpoints,25902
 spume_msd,wire_length_um,3.52055e+06
+spume_msd_160,bench_cycles_per_symbol,12
+spume_msd_160,bench_end_last_word_cycles,14640
+spume_msd_160,bench_end_single_word_cycles,94
+spume_msd_160,bench_short_cycles_per_symbol,8
+spume_msd_160,bench_steady_end_ns,77187.5
+spume_msd_160,bench_steady_start_ns,11637.5
+spume_msd_160,bench_word_latency_cycles,97
+spume_msd_160,cell_area_um2,987825
+spume_msd_160,core_area_um2,2.42218e+06
+spume_msd_160,die_area_um2,2.49155e+06
+spume_msd_160,excepted_endpoints,4
+spume_msd_160,exceptions,8
+spume_msd_160,hold_slack_ns,0.075303
+spume_msd_160,max_delays_ns,6.25
+spume_msd_160,period_ns,6.25
+spume_msd_160,power_mw,53.3497
+spume_msd_160,setup_slack_ns,0.114212
+spume_msd_160,synth_cells,51677
+spume_msd_160,timed_endpoints,25978
+spume_msd_160,wire_length_um,3.52721e+06
 spume_msd_flush,bench_cycles_per_symbol,12
 spume_msd_flush,bench_end_last_word_cycles,14640
 spume_msd_flush,bench_end_single_word_cycles,94
