@@ -16,6 +16,9 @@ Release 1.3 (commit 783854b, with the design of a8dc477, runs 22 to 27) adds the
 metal-only fix of the 1.2 layout, made of five of its spares; its figures
 come from runs 24 and 25, which agree, and are given in paragraphs of
 their own.
+Release 1.4 is the 160 MHz speed grade of the 1.3 design, a new layout in
+the 1.3 outline and pins; its notes are in the section 160 MHz speed grade
+(release 1.4) below, with figures from run 31.
 
 Hand-off views
 --------------
@@ -393,6 +396,60 @@ Test
 both clocks run at up to 25 MHz, ``test_mode`` bypasses the reset
 synchronizers, and the eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``. The memories are disabled while ``scan_en`` is high.
+
+160 MHz speed grade (release 1.4)
+---------------------------------
+
+``make grade-views`` builds the same set of views for the 160 MHz grade
+under ``build/spume_msd_160/``, with the same file names. The macro keeps
+the name ``spume_msd``, the 1.3 outline, every pin (name, layer,
+position, size, order) and the TopMetal1 supply straps, as the 1.4
+configuration's ``[frozen]`` check against the 1.3 final DEF showed in
+run 31, so the chip places it where 1.3 sits and feeds it at the same
+points. What changes for the chip is the clock frequencies and nothing
+else: ``core_clk`` at 160 MHz (6.25 ns) and ``fabric_clk`` at 80 MHz
+(12.5 ns), edge-aligned 2:1 from one source as before, and the shift mode
+at 25 MHz. The port budgets are those of 1.3 in ns; the registers, the
+CAPABILITY value (0x0000_0134) and every latency in cycles are 1.3's. The
+Liberty, netlist, SPEF and GDS are new.
+
+Port timing of both grades, from ``make revision-port-timing`` and ``make
+grade-port-timing`` (ns; "need" as in Port timing above, budgets at each
+grade's period):
+
+==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+Interface       Corner  1.3 setup   1.4 setup   1.3 output  1.4 output  1.3        1.4
+                        need        need        need        need        budgets    budgets
+==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+samples         slow         2.440       2.366       2.910       2.028       4.433       3.540
+soft bits       slow         2.327       2.242       2.354       1.283       3.333       2.440
+configuration   slow         2.853       2.329       1.211       1.590       7.076       5.290
+samples         fast         0.859       0.904       1.060       0.754       4.433       3.540
+soft bits       fast         0.923       0.910       0.891       0.487       3.333       2.440
+configuration   fast         1.140       0.962       0.447       0.616       7.076       5.290
+==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+
+Hold need is -0.221 ns or less in both grades at every corner (budget
+-0.05 ns). The Liberty's clock insertion is 1.681 ns (slow) and 0.703 ns
+(fast) for ``core_clk`` in 1.4, against 1.580 and 0.656 ns in 1.3, and
+1.433 and 0.608 ns for ``fabric_clk``; give both clock pins the same
+insertion from the chip's source, as for 1.3. Inside the block the mean
+arrival at the registers is 1.458 ns for ``core_clk`` and 1.369 ns for
+``fabric_clk`` at the slow corner (0.618 and 0.552 ns fast), and the
+core_clk port registers spread by up to 0.256 ns round their mean, since
+the list store's capture registers are clocked late on purpose (see the
+specification's section on the grade).
+
+Power on the bench's workload, at the typical corner: 45.7 mW for 1.3 at
+140 MHz (run 25) and 53.3 mW for 1.4 at 160 MHz (run 31), of which 8.6 mW
+is the clock trees and 10.7 mW the memories. The static drop of 1.4 at
+that power is 0.088% (VDD) and 0.074% (VSS), on the feed points of 1.3.
+
+The spares of 1.4 are its own: 1,960 cells in 132 clusters, the 1.2 mix
+and one antenna diode (``sg13g2_antennanp``) each, inputs tied low, placed
+before the clock tree and fixed. Every logic cell lies within 120 um of an
+unused spare of each function (112.4 to 119.9 um by function, ``make
+grade-spare-report``). No spare of 1.4 is in use.
 
 Known weaknesses
 ----------------

@@ -82,7 +82,33 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
                 clone, make -j3
                 signoff, then
                 --release
+28    95d175e   1.4 trial: 6.25 ns     -0.151     -1.49     -          -         -      783,866     ``13_grade.rst``
+                synthesis, placement
+29    95d175e   1.4 attempt: 6.8 ns    +0.052     0         +0.089     0         0      987,553     ``13_grade.rst``
+                aim, capture clocks,
+                routed; spare reach
+                155.8 um
+30    657224e   1.4 working build,     +0.058     0         +0.084     0         0      993,092     ``13_grade.rst``
+                sign-off failed
+                frozen (pins),
+                stopped
+31    6b3d804   1.4 working build,     +0.114     0         +0.075     0         0      987,825     ``13_grade.rst``
+                1.3 pins, sign-off
+                with --record
+32    e6f0cc5   fresh clone, make -j3  RUN32
+                signoff of 1.0 to 1.4
+33    e6f0cc5   release 1.4:           RUN33
+                --release of the 1.4
+                configuration
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+
+Rows 28 to 31 give the 1.4 layout's figures, at 6.25 ns. Run 28 is the
+trial, which met nearly but spent more area than the outline allows; run
+29 the first attempt, whose flow figures are given (it met timing, and its
+spare plan left the flip-flops short); run 30 the first sign-off, on the layout with the spares
+over movable cells, stopped after ``frozen`` failed on the pins; runs 29
+and 30 give the final stage's own figures, since no recorded sign-off
+read them. Run 31 is the recorded sign-off. Overflow is that of the grade's global route.
 
 Rows 22 to 24 give the 1.3 layout's figures. Run 22 stopped after its
 fanout failure. Run 23 passed and recorded its figures, and run 24 recorded

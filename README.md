@@ -6,7 +6,8 @@ pilot-aided loop, estimates the 2x1 channel of the own beam and the strongest
 co-beam from orthogonal pilot blocks, runs a list sphere search over the 256
 symbol pairs with four node-evaluation lanes, and sends four 6-bit max-log
 soft bits per own symbol to the LDPC decoder. It is hardened as one flat IHP
-SG13G2 macro, `spume_msd`, at 140 MHz, with six SRAMs.
+SG13G2 macro, `spume_msd`, at 140 MHz, with six SRAMs, and as a second
+product at 160 MHz (release 1.4), in the same outline and pins.
 
 ![Layout of spume_msd, coloured by unit](doc/spume_msd_layout.png)
 
@@ -26,35 +27,39 @@ Release 1.0 figures come from the clean `make signoff` of commit 156ce4c
 1.0 and then the ECO, and release 1.2 figures from the clean `make signoff`
 of a fresh clone of commit ac5ccac (run 19), which rebuilt 1.0, 1.1 and
 then the 1.2 ECO, and release 1.3 figures from the clean `make signoff`
-of a fresh clone of commit a8dc477 (run 25), which rebuilt all four. Each
-ended with **SIGNOFF PASS** with nothing pending. The 1.0 RTL is frozen at commit e1bb77b (the
+of a fresh clone of commit a8dc477 (run 25), which rebuilt all four.
+Release 1.4 figures come from the recorded `make grade-signoff` of the
+working build of commit 6b3d804 (run 31, rows in `runs/signoff.csv`); the
+fresh clone of e6f0cc5 (run 32) rebuilt all five configurations and gave
+the same. Each ended with **SIGNOFF PASS** with nothing pending. The 1.0 RTL is frozen at commit e1bb77b (the
 RTL of 4d04c4d); 1.1 is that RTL with the patch in `eco/stream_flush/`,
 1.2 adds the patch in `eco/status_clear/`, and 1.3 the patch in
-`eco/revision/`.
+`eco/revision/`. Release 1.4 is the 1.3 RTL, unchanged, laid out anew for
+160 MHz.
 
-| Target | Requirement | Release 1.0 (run 10) | Release 1.1 (run 14) | Release 1.2 (run 19) | Release 1.3 (run 25) |
-|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 210 ps setup uncertainty | 140 MHz | met, setup slack +0.450 ns | met, +0.448 ns | met, +0.447 ns | met, +0.447 ns |
-| Hold, fast and slow corners, 50 ps uncertainty | met in both modes | +0.093 ns functional and +0.061 ns shift at the fast corner; +0.234 ns at the slow corner | +0.093 ns and +0.061 ns at the fast corner; +0.236 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.237 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.236 ns at the slow corner |
-| Fabric clock | 70 MHz, edge-aligned | met; mean clock arrival 1.518 ns against 1.520 ns for core_clk at the slow corner | met; 1.520 ns against 1.524 ns | met; 1.521 ns against 1.525 ns | met; 1.521 ns against 1.525 ns |
-| Scan shift mode | 25 MHz, 8 chains | met; chains of 785 and 786 flops, shift simulation passes | met; chains of 786 to 788 flops, shift simulation passes | met; chains of 786 to 788 flops, 107 spare flops on none, shift simulation passes | met; the chains of 1.2, unchanged; shift simulation passes |
-| Throughput | one symbol per 48/4 = 12 cycles at four lanes | 12.00 cycles a symbol on the sustained workload; 8.000 with 8-cycle symbols | the same | the same | the same |
-| End of a stream | every accepted sample's word sent, within 7 + 12 W + 94 cycles | none (the last odd word waits) | met; bench runs bit-exact, single held word out in 94 cycles | the same as 1.1 | the same as 1.1 |
-| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met at every corner; port register skew 0.081 ns (limit 0.5) | met at every corner; 0.083 ns | met at every corner; 0.083 ns | met at every corner; 0.083 ns |
-| Size | about 31,000 cells (estimate), 62,000 ceiling | 52,449 synthesized cells; 51,263 without buffers and ties | 52,305 synthesized cells of the patched RTL; the layout is 1.0's with 181 cells added and 52 removed | 52,715 synthesized cells of the patched RTL; the layout is 1.1's with 1,425 cells added (1,391 spares) and 10 removed | 52,195 synthesized cells of the patched RTL, for the equivalence check; the layout is 1.2's with no cell added, removed, moved or resized |
-| Outline | 3:2 at 56% starting utilization, fixed outline of 2,491,547 um^2 (locked goal) | 1,932.96 x 1,288.98 um, 2.492 mm^2; 56.08% at the start, 58.3% placed, 59.3% final | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) |
-| Static IR drop | 3% per rail | 0.077% (VDD), 0.073% (VSS) | 0.077% (VDD), 0.074% (VSS) | 0.077% (VDD), 0.075% (VSS) | 0.077% (VDD), 0.074% (VSS) |
-| Power on the workload | none given | 45.8 mW (typical corner) | 46.0 mW | 46.0 mW | 45.7 mW (the 1.3 bench's workload) |
-| Bit slices | no register out of its slice | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 |
-| Global route | no overflow before detailed routing | 0 tracks | 0 tracks (functional stage) | 0 tracks (ECO stage) | 0 tracks (the 11 changed nets) |
-| DRC, LVS, antennas | clean | clean (kit deck with its extra rules) | clean (the same) | clean (the same) | clean (the same); no opens |
-| Coverage | 90% of lines and branches | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
-| ECO: cells added, removed, moved; nets rerouted | within the configuration's goals | - | 181, 52, 0 (0 resized); 495, against goals of 250, 73, 0 and 600 | 1,425, 10, 0 (0 resized); 727, against goals of 1,460, 10, 0 and 800 (nets first 600) | 0, 0, 0 (0 resized); 11, against goals of 0, 0, 0 and exactly 11 |
-| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for listed exceptions | - | pass | pass | pass, with base layers and the layers from Via4 up |
-| Status clear | acts in one core cycle; an event in either cycle keeps its bit | two cycles (F8) | two cycles (F8) | met; 224 checks of `pilot_faults` pass, 8 fail on the 1.1 RTL | the same as 1.2 |
-| CAPABILITY | tells software the release | 0x0000_0104 | 0x0000_0104 | 0x0000_0104 | 0x0000_0134, REVISION 3; the bench reads the word and each field in every run, and fails on the 1.2 RTL |
-| Spare cells | every standard cell within 150 um of a cluster holding the mix | none | none | 1,391 in 92 clusters (2.3%); farthest cell 139.5 um from a cluster centre; by function 184.4 um for the flip-flop, 161.2 for the multiplexer and 158.5 for the inverter | 5 used, 1,386 left; reach by function from its nearest unused spare 140.0 to 146.6 um for five functions, over 150 um for the flip-flop (184.4), multiplexer (161.2) and inverter (158.5), as on 1.2 |
+| Target | Requirement | Release 1.0 (run 10) | Release 1.1 (run 14) | Release 1.2 (run 19) | Release 1.3 (run 25) | Release 1.4, 160 MHz (run 31) |
+|---|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 210 ps setup uncertainty | 140 MHz; 160 MHz for the 1.4 grade | met, setup slack +0.450 ns | met, +0.448 ns | met, +0.447 ns | met, +0.447 ns | met at 160 MHz (6.25 ns), setup slack +0.114 ns: the worst path closes at 6.14 ns, 163 MHz |
+| Hold, fast and slow corners, 50 ps uncertainty | met in both modes | +0.093 ns functional and +0.061 ns shift at the fast corner; +0.234 ns at the slow corner | +0.093 ns and +0.061 ns at the fast corner; +0.236 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.237 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.236 ns at the slow corner | +0.101 ns functional and +0.075 ns shift at the fast corner; +0.283 ns at the slow corner |
+| Fabric clock | 70 MHz (1.4: 80 MHz), edge-aligned | met; mean clock arrival 1.518 ns against 1.520 ns for core_clk at the slow corner | met; 1.520 ns against 1.524 ns | met; 1.521 ns against 1.525 ns | met; 1.521 ns against 1.525 ns | met at 80 MHz; mean clock arrival 1.369 ns against 1.458 ns for core_clk at the slow corner |
+| Scan shift mode | 25 MHz, 8 chains | met; chains of 785 and 786 flops, shift simulation passes | met; chains of 786 to 788 flops, shift simulation passes | met; chains of 786 to 788 flops, 107 spare flops on none, shift simulation passes | met; the chains of 1.2, unchanged; shift simulation passes | met; chains of 787 and 788 flops, 140 spare flops on none, shift simulation passes |
+| Throughput | one symbol per 48/4 = 12 cycles at four lanes | 12.00 cycles a symbol on the sustained workload; 8.000 with 8-cycle symbols | the same | the same | the same | the same (12.00 and 8.000), now 13.3 Msym/s |
+| End of a stream | every accepted sample's word sent, within 7 + 12 W + 94 cycles | none (the last odd word waits) | met; bench runs bit-exact, single held word out in 94 cycles | the same as 1.1 | the same as 1.1 | the same as 1.1; word latency 97 cycles, as in 1.3 |
+| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met at every corner; port register skew 0.081 ns (limit 0.5) | met at every corner; 0.083 ns | met at every corner; 0.083 ns | met at every corner; 0.083 ns | met at every corner at 6.25 ns; port register skew 0.256 ns (limit 0.5) |
+| Size | about 31,000 cells (estimate), 62,000 ceiling | 52,449 synthesized cells; 51,263 without buffers and ties | 52,305 synthesized cells of the patched RTL; the layout is 1.0's with 181 cells added and 52 removed | 52,715 synthesized cells of the patched RTL; the layout is 1.1's with 1,425 cells added (1,391 spares) and 10 removed | 52,195 synthesized cells of the patched RTL, for the equivalence check; the layout is 1.2's with no cell added, removed, moved or resized | 51,677 synthesized cells of the 1.3 RTL (6.8 ns aim, high effort); 65,852 placed cells, 1,960 of them spares |
+| Outline | 3:2 at 56% starting utilization, fixed outline of 2,491,547 um^2 (locked goal) | 1,932.96 x 1,288.98 um, 2.492 mm^2; 56.08% at the start, 58.3% placed, 59.3% final | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | the 1.3 outline and pins (frozen against 1.3); 55.92% at the start, 58.6% placed, 62.0% final |
+| Static IR drop | 3% per rail | 0.077% (VDD), 0.073% (VSS) | 0.077% (VDD), 0.074% (VSS) | 0.077% (VDD), 0.075% (VSS) | 0.077% (VDD), 0.074% (VSS) | 0.088% (VDD), 0.074% (VSS) |
+| Power on the workload | none given | 45.8 mW (typical corner) | 46.0 mW | 46.0 mW | 45.7 mW (the 1.3 bench's workload) | 53.3 mW (the 1.3 bench's workload at 160 MHz) |
+| Bit slices | no register out of its slice | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 |
+| Global route | no overflow before detailed routing | 0 tracks | 0 tracks (functional stage) | 0 tracks (ECO stage) | 0 tracks (the 11 changed nets) | 0 tracks |
+| DRC, LVS, antennas | clean | clean (kit deck with its extra rules) | clean (the same) | clean (the same) | clean (the same); no opens | clean (kit deck with its extra rules) |
+| Coverage | 90% of lines and branches | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
+| ECO: cells added, removed, moved; nets rerouted | within the configuration's goals | - | 181, 52, 0 (0 resized); 495, against goals of 250, 73, 0 and 600 | 1,425, 10, 0 (0 resized); 727, against goals of 1,460, 10, 0 and 800 (nets first 600) | 0, 0, 0 (0 resized); 11, against goals of 0, 0, 0 and exactly 11 | - (a new layout) |
+| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for listed exceptions | - | pass | pass | pass, with base layers and the layers from Via4 up | pass against 1.3: ports, pins, pin order, outline, TopMetal1, TopVia2 and TopMetal2 |
+| Status clear | acts in one core cycle; an event in either cycle keeps its bit | two cycles (F8) | two cycles (F8) | met; 224 checks of `pilot_faults` pass, 8 fail on the 1.1 RTL | the same as 1.2 | the same as 1.2 |
+| CAPABILITY | tells software the release | 0x0000_0104 | 0x0000_0104 | 0x0000_0104 | 0x0000_0134, REVISION 3; the bench reads the word and each field in every run, and fails on the 1.2 RTL | 0x0000_0134, as 1.3 |
+| Spare cells | every standard cell within 150 um of a cluster holding the mix | none | none | 1,391 in 92 clusters (2.3%); farthest cell 139.5 um from a cluster centre; by function 184.4 um for the flip-flop, 161.2 for the multiplexer and 158.5 for the inverter | 5 used, 1,386 left; reach by function from its nearest unused spare 140.0 to 146.6 um for five functions, over 150 um for the flip-flop (184.4), multiplexer (161.2) and inverter (158.5), as on 1.2 | 1,960 in 132 clusters (3.3%), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 119.9 um, none over 150 um |
 
 ## What is closed and what is open
 
@@ -73,9 +78,13 @@ on the 1.1 database, its review rows G1 to G17, and its sign-off. Release
 1.3: the REVISION field (review row G8) as a metal-only fix made of five
 of 1.2's spares, its review rows H1 to H6 and J1 to J12, the spare report
 by function against 1.2's reach, a test that kills the first-block flag
-survivor of another mutant draw, and its sign-off (below).
+survivor of another mutant draw, and its sign-off (below). Release 1.4: the
+160 MHz speed grade as a new layout of the 1.3 RTL in the 1.3 outline and
+pins, its review rows K1 to K5 and L1 to L9, spares placed with the
+netlist that reach every logic cell within 150 um for each function, and
+its sign-off (below).
 
-Open: nothing is pending in any configuration. Known weaknesses, each with
+Open: nothing is pending in any of the five configurations. Known weaknesses, each with
 its effect at the ports in `doc/integration.rst`: three control mutants of
 the sign-off's draw survive, because no port sequence reaches the state
 they change (`runs/04_verification.rst`); a fabric reset alone before any
@@ -111,7 +120,23 @@ Weaknesses found in release 1.3's work (`runs/12_revision_eco.rst`):
   splice; timing before routing sees the new nets with no wire.
 - As before: the release runs' DRC leaves out the kit's extra rules (the
   `make signoff` runs run them clean), no run checks metal density, and no
-  spare is an antenna diode.
+  spare of 1.2 or 1.3 is an antenna diode (1.4 has one in each cluster).
+
+Weaknesses found in release 1.4's work (`runs/13_grade.rst`):
+
+- The grade's synthesis aims at 6.8 ns, not 6.25 ns, because mapping at
+  6.25 ns spends 4% more area than the outline leaves; layout sizing and
+  buffering close the rest, so 1.4's margin (+0.114 ns) is a quarter of
+  1.3's (+0.447 ns at 140 MHz).
+- The memory reads close only because the capture registers of five of
+  the six memories are clocked one or two buffers late. This moves the
+  core_clk port register skew to 0.256 ns (limit 0.5 ns, 1.3: 0.083 ns),
+  and the registers that the list store's captures launch lose up to
+  0.26 ns, which timing repair wins back.
+- The spare reach is measured over logic cells; tie cells and antenna
+  diodes are left out, as in 1.2 and 1.3.
+- The test weaknesses of 1.3 above stay: 1.4 runs the locked 1.3 bench
+  unchanged.
 
 ## Release 1.0
 
@@ -308,14 +333,85 @@ pins as 1.2's, and a chip taped out with 1.2 needs new masks for Metal1 to
 Metal4 and Via1 to Via3 only (`make revision-layers` compares the two
 GDS files); `doc/integration.rst` gives the spares used and left.
 
+## Release 1.4
+
+Release 1.4 is a second product of the 1.3 design: Spume-MSD at 160 MHz
+core and 80 MHz fabric (13.3 Msym/s at four lanes), in the 1.3 outline
+and pins, so that the chip can place it where 1.3 sits (specification, 160
+MHz speed grade). It is a new layout from synthesis of the unchanged 1.3
+RTL, in `build/spume_msd_160/` (`grade.mk`); 1.0 to 1.3 stay as they are,
+and `make check-release-defs` holds their final DEFs to those of 783854b
+(`runs/release_1.3_defs.sha256`). The grade's clock file
+(`constraints/spume_msd_160_clocks.sdc`) sets the core period that the
+1.3 functional constraints read, so the two grades' constraints differ only
+in the clocks and the reset bounds; `flow/settings_160.tcl` holds what else
+differs: the 1.3 pins (`flow/spume_msd_160_pins.tcl`, written from the 1.3
+final DEF by `make grade-pins`), and the margin of the memory reads.
+
+What changed in the flow for 6.25 ns, each with its path before and after
+in `runs/13_grade.rst`:
+
+- Synthesis at 6.25 ns met timing at placement nearly (-0.151 ns) but
+  spent 875,553 um^2, over the 854,109 um^2 that the outline leaves at 56%
+  starting utilization (K3). It aims at 6.8 ns with high effort instead
+  (`constraints/spume_msd_160_synth.sdc`): 840,007 um^2, 55.92%.
+- After the clock tree the only misses were memory reads (-0.041 ns, K5):
+  the late derate on a memory's branch against the early one on its capture
+  registers'. The capture registers of a memory whose reads keep under
+  0.1 ns get a clock buffer of their own on each leaf, one or two stages,
+  before timing repair (`flow/memory_clock.tcl`).
+- Spares go in at placement, before the clock tree: the 1.2 mix and an
+  antenna diode in each of 132 clusters, over movable cells that
+  legalization moves aside, until every placed cell is within 120 um of a
+  spare of each function (`flow/spares.tcl`, `scripts/spare_plan.py`).
+  On the final layout the report by function gives 112.4 to 119.9 um, and
+  it fails with the flip-flops near the register file taken
+  (`make check-grade-spare-report`).
+- The floorplan places 1.3's pins in place of the pin placer, which had
+  followed the new netlist and failed `[frozen]` on 171 pins (run 30).
+
+`signoff/spume_msd_160.toml` includes the locked 160 MHz limits, names the
+grade's clock file in the functional mode, and has a `[frozen]` table that
+starts from the 1.3 final DEF and keeps ports, pins, pin order, outline and
+the TopMetal1, TopVia2 and TopMetal2 layers (K4). Its design description is
+written from the 1.3 copy's with the clocks' periods and targets changed,
+and `make check-grade-description` fails on any other difference and on
+periods other than the locked limits' (K2; seen to fail on three damaged
+copies). The bench is the locked 1.3 bench: word latency 97 cycles, as in
+1.3 (K1), with no RTL change.
+
+The recorded sign-off of the working build (run 31, commit 6b3d804) ended
+with **SIGNOFF PASS**, 30 checks passed: setup +0.114 ns at the slow corner
+(the worst path would close at 163 MHz), hold +0.101 ns functional and
++0.075 ns shift at the fast corner, 53.3 mW on the workload at 160 MHz,
+IR drop 0.088% and 0.074%. `runs/13_grade_timing.rst` compares the worst
+slack with 1.3's by mode and corner (`make grade-timing`). The project's
+own checks on the layout are the pins and description checks, floorplan
+and scan targets at placement and on the final layout, scan shift
+through all eight chains, the four-state reset check, the unit benches,
+port timing of the 1.4 Liberty at 6.25 ns, pins by edge and the spare
+report.
+
+RELEASE_PLACEHOLDER
+
+![Layout of release 1.4, with the spare clusters marked](runs/spume_msd_160_layout.png)
+
+The picture is the 1.4 layout drawn as the one above, with the spare
+cells marked in red (`make grade-picture`; antenna diodes are not drawn).
+
+`make grade-views` builds the hand-off views of 1.4 under
+`build/spume_msd_160/`, named as those of 1.0; `doc/integration.rst`
+gives the port timing of both grades side by side and what changes for the
+chip.
+
 ## Using the repository
 
 | Command | What it does |
-|---|---|
-| `make ci` | the test command: feed-point check, bench, coverage and mutants of the four releases, the 1.1, 1.2 and 1.3 case checks; flow through placement; constraint, floorplan and equivalence checks; early sign-off |
+|---|---|---|
+| `make ci` | the test command: feed-point check, bench, coverage and mutants of the five configurations, the 1.1, 1.2 and 1.3 case checks, the 1.4 description check; the 1.0 and 1.4 flows through placement; constraint, floorplan and equivalence checks and early sign-off of both |
 | `make place` | synthesis, floorplan, power grid, scan, bit slices, placement and scan stitching |
 | `make final gds views` | clock trees, routing, ECO, fill, the GDS and the hand-off views |
-| `make signoff` | everything above from a clean checkout, the project's own checks (floorplan, scan shift, four-state reset, unit benches, port timing, pins), then the full sign-off run, for release 1.0, the ECOs of 1.1 and 1.2 and the metal-only fix of 1.3; with `-j3` at most, since four sign-off runs at once used up 47 GB |
+| `make signoff` | everything above from a clean checkout, the project's own checks (floorplan, scan shift, four-state reset, unit benches, port timing, pins), then the full sign-off run, for release 1.0, the ECOs of 1.1 and 1.2, the metal-only fix of 1.3 and the 160 MHz grade of 1.4, and the check that 1.0 to 1.3 are unchanged; with `-j3` at most, since four sign-off runs at once used up 47 GB |
 | `make flush-final flush-views` | the patched copy, its synthesis, the functional ECO on the 1.0 database, fill, GDS and views of 1.1 |
 | `make flush-signoff` | the project's own checks on the 1.1 layout, then the sign-off run of `signoff/spume_msd_flush.toml` |
 | `make flush-picture` | the 1.1 layout picture with the added cells marked |
@@ -328,6 +424,12 @@ GDS files); `doc/integration.rst` gives the spares used and left.
 | `make revision-signoff` | the project's own checks on the 1.3 layout (the spare report against 1.2's reach and the GDS layer comparison among them), then the sign-off run of `signoff/spume_msd_revision.toml` |
 | `make revision-picture` | the 1.3 layout picture with the spares in use marked |
 | `make revision-timing` | the table of worst setup and hold of 1.2 and 1.3 by mode and corner, from the two sign-off runs |
+| `make grade-final grade-views` | the 1.4 description, synthesis of the 1.3 RTL for the 160 MHz grade, floorplan with the 1.3 pins, placement, spares, clock trees, routing, ECO, fill, GDS and views under `build/spume_msd_160/` |
+| `make grade-signoff` | the project's own checks on the 1.4 layout, then the sign-off run of `signoff/spume_msd_160.toml` |
+| `make grade-picture` | the 1.4 layout picture with the spare clusters marked |
+| `make grade-timing` | the table of worst setup and hold of 1.3 and 1.4 by mode and corner, from the two sign-off runs |
+| `make grade-pins` | rewrites `flow/spume_msd_160_pins.tcl` from the 1.3 final DEF |
+| `make check-release-defs` | fails when a final DEF of 1.0 to 1.3 differs from release 1.3's |
 | `make spare-reach-baseline` | rewrites the committed reach of 1.2's spares by function from the 1.2 layout |
 | `make outline` | the outline that a netlist gives, used once at RTL freeze |
 | `make feed-points` | writes the static-drop feed points from the outline |
