@@ -14,7 +14,7 @@ GRADE_PERIOD := 6.25
 GRADE_SYNTH_CLOCKS ?= constraints/$(DESIGN)_160_synth.sdc
 GRADE_EFFORT ?= high
 
-.PHONY: grade-check-floorplan-final check-release-defs release-defs grade-src grade-pins check-grade-pins check-grade-description check-grade-description-fails grade-synth grade-floorplan grade-place \
+.PHONY: grade-xcheck-netlist grade-check-floorplan-final check-release-defs release-defs grade-src grade-pins check-grade-pins check-grade-description check-grade-description-fails grade-synth grade-floorplan grade-place \
   grade-cts grade-route grade-final grade-views grade-signoff grade-bench grade-check-floorplan grade-equiv \
   grade-early grade-scan-shift grade-xcheck grade-units grade-port-timing grade-pin-edges grade-spare-report \
   check-grade-spare-report grade-picture grade-timing
@@ -205,6 +205,18 @@ grade-scan-shift: $(GRADE)/final/$(DESIGN).odb
 grade-xcheck: $(REVISION_SRC)/design.json
 	$(call xcheck_run,$(REVISION_RTL_FILES),$(REVISION_SRC)/tests/xcheck/$(DESIGN)_xcheck_tb.sv,$(GRADE)/checks)
 
+# The four-state reset check on the final 1.4 netlist with the kit's cell models, as well as on the RTL
+# (seen to fail with s_axis_tready cut from its driver)
+grade-xcheck-netlist: $(GRADE)/final/$(DESIGN).odb
+	@mkdir -p $(GRADE)/checks/netlist
+	@echo "Unknown control outputs after reset, on the 1.4 netlist"
+	@$(call simulate_netlist,$(SIM_MODELS),$(SIM_CELLS),$(GRADE)/final/$(DESIGN).v $(REVISION_SRC)/tests/xcheck/$(DESIGN)_xcheck_tb.sv,$(DESIGN)_xcheck_tb,,$(GRADE)/checks/netlist/xcheck.log); \
+	  status=$$?; \
+	  grep -E '^(xcheck|XCHECK|ERROR)' $(GRADE)/checks/netlist/xcheck.log | head -5; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(GRADE)/checks/netlist/xcheck.log; then \
+	    echo "xcheck: FAIL, see $(GRADE)/checks/netlist/xcheck.log"; exit 1; \
+	  fi
+
 grade-units: $(REVISION_SRC)/design.json
 	$(call unit_benches,$(REVISION_RTL_FILES),$(REVISION_SRC)/tests/units,$(GRADE)/checks/units)
 
@@ -236,7 +248,7 @@ check-grade-spare-report: $(GRADE)/final/$(DESIGN).odb scripts/spare_report.py
 GRADE_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_160
 
 grade-signoff: grade-views check-grade-pins check-grade-description check-grade-description-fails grade-check-floorplan \
-  grade-check-floorplan-final grade-scan-shift \
+  grade-check-floorplan-final grade-scan-shift grade-xcheck-netlist \
   grade-xcheck grade-units grade-port-timing grade-pin-edges grade-spare-report check-grade-spare-report
 	$(SIGNOFF) run $(GRADE_CONFIG) -D grade=$(GRADE) -D revision=$(REVISION) -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 

@@ -255,4 +255,9 @@ corner (``make grade-timing``). The 1.4 final DEF of run 31 is
 bit-identical with that of the build before the review fixes (the same
 sha256, 041b39f5...).
 
+The four-state reset check on the final 1.4 netlist (``make
+grade-xcheck-netlist``, added after run 31) passes on the layout of run
+31, and fails with ``s_axis_tready`` cut from its driver in a copy of the
+netlist (``XCHECK FAIL cycle 41: tready z``).
+
 FRESH_PLACEHOLDER

@@ -388,9 +388,15 @@ IR drop 0.088% and 0.074%. `runs/13_grade_timing.rst` compares the worst
 slack with 1.3's by mode and corner (`make grade-timing`). The project's
 own checks on the layout are the pins and description checks, floorplan
 and scan targets at placement and on the final layout, scan shift
-through all eight chains, the four-state reset check, the unit benches,
-port timing of the 1.4 Liberty at 6.25 ns, pins by edge and the spare
-report.
+through all eight chains of the final netlist, the four-state reset check
+on the RTL and on the final netlist with the kit's cell models (`make
+grade-xcheck-netlist`, seen to fail with `s_axis_tready` cut from its
+driver), the unit benches, port timing of the 1.4 Liberty at 6.25 ns,
+pins by edge and the spare report. The clock trees: core_clk port
+register skew 0.256 ns and fabric_clk 0.033 ns at the slow corner (limit
+0.5 ns), the mean arrival of fabric_clk 0.089 ns ahead of core_clk's at
+the slow corner and 0.066 ns at the fast one, and a clock slew of at most
+88 ps at the typical corner (limit 150 ps; the SDC sets none).
 
 RELEASE_PLACEHOLDER
 
