@@ -260,4 +260,26 @@ grade-xcheck-netlist``, added after run 31) passes on the layout of run
 31, and fails with ``s_axis_tready`` cut from its driver in a copy of the
 netlist (``XCHECK FAIL cycle 41: tready z``).
 
-FRESH_PLACEHOLDER
+Release 1.4 (runs 32 and 33, commit 74052fc): in a fresh clone, ``make
+-j3 signoff`` rebuilt 1.0 to 1.4 from the committed files in about 80
+minutes; all five sign-off runs and the check of the 1.0 to 1.3 final DEFs
+passed, and the 1.4 final DEF has the sha256 of run 31 (041b39f5...)::
+
+  SIGNOFF PASS spume_msd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  check-release-defs: PASS, the final DEFs of 1.0 to 1.3 are those of release 1.3
+  SIGNOFF PASS spume_msd_flush: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_spares: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_revision: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_160: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check of the 1.4 run compared its figures with run 31's rows
+(``PASS  record  22 of 22 items passed``): setup_slack_ns=0.11421,
+hold_slack_ns=0.075303, power_mw=53.35, synth_cells=51677,
+bench_word_latency_cycles=97. Then, in the same clone,
+``signoff run signoff/spume_msd_160.toml --release -j 8``::
+
+  PASS  frozen       7 of 7 items passed, 274 s
+  PASS  lvs          11 of 11 items passed, 717 s
+  PASS  drc          3 of 3 items passed, 730 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS spume_msd_160: 31 passed; not applicable: rebuilt, levels, faults

@@ -95,9 +95,9 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 31    6b3d804   1.4 working build,     +0.114     0         +0.075     0         0      987,825     ``13_grade.rst``
                 1.3 pins, sign-off
                 with --record
-32    e6f0cc5   fresh clone, make -j3  RUN32
+32    74052fc   fresh clone, make -j3  +0.114     0         +0.075     0         0      987,825     ``13_grade.rst``
                 signoff of 1.0 to 1.4
-33    e6f0cc5   release 1.4:           RUN33
+33    74052fc   release 1.4:           +0.114     0         +0.075     0         0      987,825     ``13_grade.rst``
                 --release of the 1.4
                 configuration
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
@@ -108,7 +108,10 @@ trial, which met nearly but spent more area than the outline allows; run
 spare plan left the flip-flops short); run 30 the first sign-off, on the layout with the spares
 over movable cells, stopped after ``frozen`` failed on the pins; runs 29
 and 30 give the final stage's own figures, since no recorded sign-off
-read them. Run 31 is the recorded sign-off. Overflow is that of the grade's global route.
+read them. Run 31 is the recorded sign-off. Run 32 is the fresh clone of
+74052fc, ``make -j3 signoff`` of all five configurations, and run 33 the
+``--release`` run of the 1.4 configuration in that clone: both SIGNOFF
+PASS with run 31's figures, the record checks passing. Overflow is that of the grade's global route.
 
 Rows 22 to 24 give the 1.3 layout's figures. Run 22 stopped after its
 fanout failure. Run 23 passed and recorded its figures, and run 24 recorded

@@ -30,8 +30,10 @@ then the 1.2 ECO, and release 1.3 figures from the clean `make signoff`
 of a fresh clone of commit a8dc477 (run 25), which rebuilt all four.
 Release 1.4 figures come from the recorded `make grade-signoff` of the
 working build of commit 6b3d804 (run 31, rows in `runs/signoff.csv`); the
-fresh clone of e6f0cc5 (run 32) rebuilt all five configurations and gave
-the same. Each ended with **SIGNOFF PASS** with nothing pending. The 1.0 RTL is frozen at commit e1bb77b (the
+`make -j3 signoff` of a fresh clone of 74052fc (run 32) rebuilt all five
+configurations and gave the same (its record check matched run 31's rows,
+and the 1.4 final DEF has the same sha256), and the `--release` run of the
+1.4 configuration in that clone (run 33) passed. Each ended with **SIGNOFF PASS** with nothing pending. The 1.0 RTL is frozen at commit e1bb77b (the
 RTL of 4d04c4d); 1.1 is that RTL with the patch in `eco/stream_flush/`,
 1.2 adds the patch in `eco/status_clear/`, and 1.3 the patch in
 `eco/revision/`. Release 1.4 is the 1.3 RTL, unchanged, laid out anew for
@@ -398,7 +400,14 @@ register skew 0.256 ns and fabric_clk 0.033 ns at the slow corner (limit
 the slow corner and 0.066 ns at the fast one, and a clock slew of at most
 88 ps at the typical corner (limit 150 ps; the SDC sets none).
 
-RELEASE_PLACEHOLDER
+Release 1.4 is commit 74052fc. From a fresh clone of it, `make -j3
+signoff` (run 32, about 80 minutes) ended with **SIGNOFF PASS** for all
+five configurations (`spume_msd` 30 checks passed, `spume_msd_flush`,
+`spume_msd_spares` and `spume_msd_revision` 32 each, `spume_msd_160` 31
+with its record check) and `check-release-defs` passed; then
+`signoff run signoff/spume_msd_160.toml --release` (run 33) ended with
+**SIGNOFF PASS**, 31 checks passed, `frozen` holding the 1.3 outline and
+pins (7 of 7) and DRC clean (3 of 3, 730 s). Nothing is pending.
 
 ![Layout of release 1.4, with the spare clusters marked](runs/spume_msd_160_layout.png)
 
