@@ -169,3 +169,4 @@ include eco.mk
 include spares.mk
 include revision.mk
 include grade.mk
+include formal.mk

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+# Unit proofs
+
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+PROOFS = ROOT / "tests" / "formal"
+
+
+def sby_tasks(sby_file):
+    tasks = []
+    section = None
+    for line in sby_file.read_text().splitlines():
+        stripped = line.strip()
+        if stripped.startswith("[") and stripped.endswith("]"):
+            section = stripped[1:-1]
+            continue
+        if section == "tasks" and stripped and not stripped.startswith("#"):
+            tasks.append(stripped.split()[0].rstrip(":"))
+    return tasks
+
+
+def prepare(work, rtl, proof, patch):
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    shutil.copytree(rtl, work / "rtl")
+    shutil.copytree(PROOFS / "common", work / "common")
+    for item in (PROOFS / proof).iterdir():
+        if item.name == "broken":
+            continue
+        if item.is_dir():
+            shutil.copytree(item, work / item.name)
+        else:
+            shutil.copy(item, work / item.name)
+    if patch is not None:
+        result = subprocess.run(["patch", "-s", "-p1", "-d", str(work), "-i", str(patch)],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            return f"patch {patch.name} does not apply: {result.stdout}{result.stderr}"
+    return None
+
+
+def task_result(work, proof, task):
+    folder = work / (f"{proof}_{task}" if task else proof)
+    status_file = folder / "status"
+    if not status_file.exists():
+        return "ERROR", "no status file", ""
+    status = status_file.read_text().split()
+    verdict = status[0] if status else "ERROR"
+    log = folder / "logfile.txt"
+    engines = []
+    reached = ""
+    if log.exists():
+        for line in log.read_text().splitlines():
+            found = re.search(r"summary: (engine_\d+ \([^)]*\) .*)$", line)
+            if found:
+                engines.append(found.group(1))
+            found = re.search(r"(Checking assertions in step \d+|Induction step \d+|Reached .*)", line)
+            if found:
+                reached = found.group(1)
+    return verdict, "; ".join(engines), reached
+
+
+def run_proof(rtl, out, proof, timeout, patch=None, task=None):
+    name = proof if patch is None else f"{proof}__broken__{patch.stem}"
+    work = out / name
+    problem = prepare(work, rtl, proof, patch)
+    if problem:
+        return [(name, task or "-", "ERROR", problem, "")]
+    command = ["sby", "-f", f"{proof}.sby"] + ([task] if task else [])
+    try:
+        with open(work / "sby.log", "w") as log:
+            subprocess.run(command, cwd=work, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return [(name, task or "-", "TIMEOUT", f"stopped after {timeout} s", "")]
+    tasks = [task] if task else (sby_tasks(PROOFS / proof / f"{proof}.sby") or [None])
+    rows = []
+    for each in tasks:
+        verdict, engines, reached = task_result(work, proof, each)
+        rows.append((name, each or "-", verdict, engines, reached))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", required=True, type=pathlib.Path)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--broken", action="store_true", help="run the broken copies, which must fail")
+    parser.add_argument("proofs", nargs="*")
+    args = parser.parse_args()
+
+    # Find the proofs
+    proofs = args.proofs or sorted(item.name for item in PROOFS.iterdir()
+                                   if item.is_dir() and item.name != "common")
+    missing = [proof for proof in proofs if not (PROOFS / proof / f"{proof}.sby").exists()]
+    if missing:
+        print(f"formal: FAIL, no proof file for {', '.join(missing)}")
+        return 1
+    if not (args.rtl / "msd_lstore.sv").exists():
+        print(f"formal: FAIL, no RTL in {args.rtl}")
+        return 1
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    # List the runs
+    jobs = []
+    for proof in proofs:
+        if args.broken:
+            patches = sorted((PROOFS / proof / "broken").glob("*.patch"))
+            if not patches:
+                print(f"formal: FAIL, {proof} has no broken copy")
+                return 1
+            for patch in patches:
+                task = patch.stem.split("__")[0]
+                jobs.append((proof, patch, None if task == "all" else task))
+        else:
+            jobs.append((proof, None, None))
+
+    # Run them side by side
+    rows = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(run_proof, args.rtl.resolve(), args.out.resolve(), proof, args.timeout, patch, task):
+                   (proof, patch) for proof, patch, task in jobs}
+        for future in concurrent.futures.as_completed(futures):
+            for row in future.result():
+                rows.append(row)
+                print(f"formal: {row[0]} {row[1]}: {row[2]} ({row[3]}) {row[4]}".rstrip(), flush=True)
+
+    # Judge them
+    expected = "FAIL" if args.broken else "PASS"
+    misses = [row for row in rows if row[2] != expected]
+    rows.sort()
+    with open(args.out / ("broken.txt" if args.broken else "summary.txt"), "w") as summary:
+        for row in rows:
+            summary.write("\t".join(row) + "\n")
+    if misses:
+        for row in misses:
+            print(f"formal: FAIL, {row[0]} {row[1]} gave {row[2]} where {expected} was expected")
+        return 1
+    kind = "broken copies failed as they must" if args.broken else "properties proved"
+    print(f"formal: PASS, {len(rows)} {kind}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
