@@ -170,3 +170,4 @@ include spares.mk
 include revision.mk
 include grade.mk
 include formal.mk
+include bench_broken.mk

@@ -1,0 +1,41 @@
+# Spume-MSD broken copies of the RTL, which the bench must fail
+
+BROKEN ?= build/broken
+
+.PHONY: bench-broken
+
+# Run a configuration's bench on a fresh copy of its sources with one broken patch applied
+# The bench must fail, and some run must print each message (messages separated by semicolons).
+# Arguments: name, source target, its folder variable, the sign-off variable, configuration,
+# patch, messages
+define broken_bench
+	@echo "bench-broken: $(1), $(6) on the sources of $(5)"
+	@rm -rf $(BROKEN)/$(1)
+	@$(MAKE) -s $(2) $(3)=$(BROKEN)/$(1) > /dev/null
+	@patch -s -p1 -d $(BROKEN)/$(1)/src < $(6)
+	@$(SIGNOFF) run $(5) -D $(4)=$(BROKEN)/$(1) --only design,bench -j $(THREADS) \
+	  --out $(BROKEN)/$(1)/checks > $(BROKEN)/$(1)/signoff.log 2>&1; \
+	  grep -E '^(PASS|FAIL) +(design|bench) |^SIGNOFF' $(BROKEN)/$(1)/signoff.log || true
+	@if ! grep -qE '^PASS +design ' $(BROKEN)/$(1)/signoff.log || ! grep -qE '^FAIL +bench ' $(BROKEN)/$(1)/signoff.log; then \
+	  echo "bench-broken: FAIL, $(1) did not pass design and fail bench, see $(BROKEN)/$(1)/signoff.log"; exit 1; \
+	fi
+	@messages='$(7)'; IFS=';'; for message in $$messages; do \
+	  runs=$$(grep -lF "$$message" $(BROKEN)/$(1)/checks/bench/run.*.log | sed 's|.*/run\.||; s|\.log$$||' | xargs); \
+	  if [ -z "$$runs" ]; then \
+	    echo "bench-broken: FAIL, no run of $(1) printed \"$$message\""; exit 1; \
+	  fi; \
+	  echo "bench-broken: $(1) fails in $$runs with \"$$message\""; \
+	done
+
+endef
+
+# The status clear acting a fabric_clk cycle late, on 1.2 and 1.3
+CLEAR_LATE_MESSAGES := the read that first sees the state after E + 1 finds STATUS;once settled, expected
+# A commit taken on the first edge after a core reset loaded in the second cycle after it
+COMMIT_SECOND_MESSAGES := COMMIT_PENDING reads 0 a fabric cycle after the commit;soft-bit word does not match
+
+bench-broken:
+	$(call broken_bench,status_clear_late_1.2,spares-src,SPARES,spares,$(SPARES_CONFIG),tests/broken/status_clear_late.patch,$(CLEAR_LATE_MESSAGES))
+	$(call broken_bench,status_clear_late_1.3,revision-src,REVISION,revision,$(REVISION_CONFIG),tests/broken/status_clear_late.patch,$(CLEAR_LATE_MESSAGES))
+	$(call broken_bench,commit_second_cycle_1.3,revision-src,REVISION,revision,$(REVISION_CONFIG),tests/broken/commit_second_cycle.patch,$(COMMIT_SECOND_MESSAGES))
+	@echo "bench-broken: PASS, the bench fails on all three broken copies"
