@@ -33,9 +33,14 @@ endef
 CLEAR_LATE_MESSAGES := the read that first sees the state after E + 1 finds STATUS;once settled, expected
 # A commit taken on the first edge after a core reset loaded in the second cycle after it
 COMMIT_SECOND_MESSAGES := COMMIT_PENDING reads 0 a fabric cycle after the commit;soft-bit word does not match
+# The snapshot released in the third write phase, so the first list after a core reset misses entries 12 to 15
+# Here the memories start at zero, which already spoils the first list of four runs. From all ones,
+# as in the mutant runs, only the core_reset run's empty list after a long segment shows it.
+LIST_PHASE_MESSAGES := soft-bit word does not match
 
 bench-broken:
 	$(call broken_bench,status_clear_late_1.2,spares-src,SPARES,spares,$(SPARES_CONFIG),tests/broken/status_clear_late.patch,$(CLEAR_LATE_MESSAGES))
 	$(call broken_bench,status_clear_late_1.3,revision-src,REVISION,revision,$(REVISION_CONFIG),tests/broken/status_clear_late.patch,$(CLEAR_LATE_MESSAGES))
 	$(call broken_bench,commit_second_cycle_1.3,revision-src,REVISION,revision,$(REVISION_CONFIG),tests/broken/commit_second_cycle.patch,$(COMMIT_SECOND_MESSAGES))
-	@echo "bench-broken: PASS, the bench fails on all three broken copies"
+	$(call broken_bench,list_write_phase_1.3,revision-src,REVISION,revision,$(REVISION_CONFIG),tests/broken/list_write_phase.patch,$(LIST_PHASE_MESSAGES))
+	@echo "bench-broken: PASS, the bench fails on all four broken copies"
