@@ -47,11 +47,37 @@ def prepare(work, rtl, proof, patch):
     return None
 
 
+def folded_free_wires(model):
+    # A wire marked anyseq or anyconst that a front end drives with x is no free input: the
+    # optimizer folds it to a constant and the proof no longer covers those inputs.
+    if not model.exists():
+        return []
+    marked = []
+    folded = []
+    attributes = []
+    for line in model.read_text().splitlines():
+        stripped = line.strip()
+        if stripped.startswith("attribute "):
+            attributes.append(stripped)
+            continue
+        if stripped.startswith("wire ") and any(re.match(r"attribute \\(anyseq|anyconst) ", item)
+                                                 for item in attributes):
+            marked.append(stripped.split()[-1])
+        attributes = []
+        found = re.match(r"connect (\S+) \d+'x+$", stripped)
+        if found and found.group(1) in marked:
+            folded.append(found.group(1).lstrip("\\"))
+    return folded
+
+
 def task_result(work, proof, task):
     folder = work / (f"{proof}_{task}" if task else proof)
     status_file = folder / "status"
     if not status_file.exists():
         return "ERROR", "no status file", ""
+    folded = folded_free_wires(folder / "model" / "design.il")
+    if folded:
+        return "ERROR", f"free inputs driven with x: {', '.join(folded)}", ""
     status = status_file.read_text().split()
     verdict = status[0] if status else "ERROR"
     log = folder / "logfile.txt"
