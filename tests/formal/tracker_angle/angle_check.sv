@@ -80,7 +80,7 @@ module angle_check (
 
   logic core_clk;
 
-  core_clock u_clock (
+  formal_clock u_clock (
     .clock (core_clk)
   );
 

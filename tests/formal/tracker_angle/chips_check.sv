@@ -22,7 +22,7 @@ module chips_check (
 
   logic core_clk;
 
-  core_clock u_clock (
+  formal_clock u_clock (
     .clock (core_clk)
   );
 

@@ -19,7 +19,7 @@ module correlation_check (
 
   logic core_clk;
 
-  core_clock u_clock (
+  formal_clock u_clock (
     .clock (core_clk)
   );
 
