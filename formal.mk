@@ -7,7 +7,7 @@ FORMAL_OUT := build/formal
 .PHONY: formal formal-broken
 
 # Prove every property of tests/formal on the patched 1.3 sources
-formal: $(REVISION_SRC)/design.json
+formal: $(REVISION_SRC)/design.json formal-clock-gate
 	python3 scripts/formal_run.py --rtl $(REVISION_SRC)/rtl --out $(FORMAL_OUT)/proofs \
 	  --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT) $(PROOFS)
 
@@ -15,3 +15,21 @@ formal: $(REVISION_SRC)/design.json
 formal-broken: $(REVISION_SRC)/design.json
 	python3 scripts/formal_run.py --rtl $(REVISION_SRC)/rtl --out $(FORMAL_OUT)/broken --broken \
 	  --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT) $(PROOFS)
+
+# Match the proofs' clock-gate model with the kit's cell in simulation
+# The model carries the kit cell's name, so it is compiled from a renamed copy.
+CLOCK_GATE_OUT := $(FORMAL_OUT)/clock_gate
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+.PHONY: formal-clock-gate
+
+formal-clock-gate: tests/formal/common/sg13g2_slgcp_1.sv tests/formal/common/clock_gate_match_tb.sv
+	@mkdir -p $(CLOCK_GATE_OUT)
+	sed 's/^module sg13g2_slgcp_1 /module clock_gate_model /' tests/formal/common/sg13g2_slgcp_1.sv \
+	  > $(CLOCK_GATE_OUT)/clock_gate_model.sv
+	iverilog -g2012 -s clock_gate_match_tb -o $(CLOCK_GATE_OUT)/clock_gate_match.vvp \
+	  tests/formal/common/clock_gate_match_tb.sv $(CLOCK_GATE_OUT)/clock_gate_model.sv \
+	  $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v 2> $(CLOCK_GATE_OUT)/compile.log
+	vvp -n $(CLOCK_GATE_OUT)/clock_gate_match.vvp > $(CLOCK_GATE_OUT)/clock_gate_match.log
+	@grep '^clock_gate_match: ' $(CLOCK_GATE_OUT)/clock_gate_match.log
+	@grep -q '^clock_gate_match: PASS' $(CLOCK_GATE_OUT)/clock_gate_match.log

@@ -1,0 +1,13 @@
+// Elastic buffer memory, cut out
+
+// Read as a black box, so that every read word is free.
+module msd_sram_256x48 (
+  input  wire        clk,
+  input  wire        scan_en,
+  input  wire        enable,
+  input  wire        write,
+  input  wire [7:0]  addr,
+  input  wire [47:0] wdata,
+  output wire [47:0] rdata
+);
+endmodule
