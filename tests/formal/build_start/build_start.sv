@@ -4,11 +4,16 @@
 // A loop result must never reach the builder while a build is busy, so that the busy term of
 // the start never decides it. The assumption on loop_valid is the loop_result task's claim.
 module build_start_table_builder (
-  input logic core_clk
+  input logic [97:0] free_inputs
 );
 
-  (* anyseq *) logic [108:0] free_inputs;
-  logic [108:0] inputs;
+  logic core_clk;
+
+  formal_clock u_clock (
+    .clock (core_clk)
+  );
+
+  logic [97:0] inputs;
 
   logic        core_rst_n_s;
   logic        scan_en;
@@ -152,10 +157,15 @@ endmodule
 // The input stage, derotator and phase tracker together, with the table builder's outputs
 // assumed as the release task proves them.
 module build_start_loop_result (
-  input logic core_clk
+  input logic [151:0] free_inputs
 );
 
-  (* anyseq *) logic [151:0] free_inputs;
+  logic core_clk;
+
+  formal_clock u_clock (
+    .clock (core_clk)
+  );
+
   logic [151:0] inputs;
 
   logic        core_rst_n_s;
@@ -402,11 +412,16 @@ endmodule
 // Release
 // The table builder's outputs that the loop_result task assumes.
 module build_start_release (
-  input logic core_clk
+  input logic [97:0] free_inputs
 );
 
-  (* anyseq *) logic [108:0] free_inputs;
-  logic [108:0] inputs;
+  logic core_clk;
+
+  formal_clock u_clock (
+    .clock (core_clk)
+  );
+
+  logic [97:0] inputs;
 
   logic        core_rst_n_s;
   logic        scan_en;
@@ -502,15 +517,16 @@ endmodule
 // Reach
 // Both environments above allow the tightest case, so their assumptions are not vacuous.
 module build_start_reach (
-  input logic core_clk
+  input logic [97:0] builder_inputs,
+  input logic [151:0] loop_inputs
 );
 
   build_start_table_builder u_table_builder (
-    .core_clk (core_clk)
+    .free_inputs (builder_inputs)
   );
 
   build_start_loop_result u_loop_result (
-    .core_clk (core_clk)
+    .free_inputs (loop_inputs)
   );
 
 endmodule

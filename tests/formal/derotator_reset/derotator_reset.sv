@@ -123,11 +123,16 @@ endmodule
 // Input stage
 // The port register, and with it sample_valid, is clear in every cycle after a reset edge.
 module derotator_reset_input_stage (
-  input logic core_clk
+  input logic [113:0] free_inputs
 );
 
-  (* anyseq *) logic [111:0] free_inputs;
-  logic [111:0] inputs;
+  logic core_clk;
+
+  formal_clock u_clock (
+    .clock (core_clk)
+  );
+
+  logic [113:0] inputs;
 
   logic        core_rst_n_s;
   logic        scan_en;
@@ -224,10 +229,15 @@ endmodule
 // memory write takes a lower half loaded before the last reset cycle. The memories are cut
 // out: their read data is free.
 module derotator_reset_elastic_buffer (
-  input logic core_clk
+  input logic [32:0] free_inputs
 );
 
-  (* anyseq *) logic [32:0] free_inputs;
+  logic core_clk;
+
+  formal_clock u_clock (
+    .clock (core_clk)
+  );
+
   logic [32:0] inputs;
 
   logic        core_rst_n_s;

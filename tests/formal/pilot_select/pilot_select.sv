@@ -7,10 +7,15 @@
 // cycle of chip_valid, and they are read by the phase tracker in the cycle of corr_valid and
 // by the table builder in the cycle of block_release.
 module pilot_select_front_end (
-  input logic core_clk
+  input logic [151:0] free_inputs
 );
 
-  (* anyseq *) logic [151:0] free_inputs;
+  logic core_clk;
+
+  formal_clock u_clock (
+    .clock (core_clk)
+  );
+
   logic [151:0] inputs;
 
   logic        core_rst_n_s;
