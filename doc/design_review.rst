@@ -1000,3 +1000,113 @@ checks named below are those of ``signoff/spume_msd_160.toml``.
      - Written in the specification's section on the grade, the README and
        the integration notes.
      - Reading.
+
+Test update after release 1.4
+-----------------------------
+
+Rows M1 to M5 are the findings of the reading of the plan for closing the
+test weaknesses that release 1.3 listed, made with the requirements, the
+plan and the project before any test was written. Rows N1 to N4 come from
+one reviewer who had only the requirements, the specification, the
+interface and the bench changes, and who ran broken copies of the RTL
+against the changed bench. The proofs named below run with ``make formal``
+and their broken copies with ``make formal-broken``; the bench's broken
+copies run with ``make bench-broken``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A unit proof that assumes only the interface's rules is false at
+       its unit: the table builder's start claim fails at depth 2 with the
+       tracker's ``loop_valid`` free, and the derotator's reset claims fail
+       with ``sample_valid`` free.
+     - high
+     - Every assumption on a unit's input is proved as an assertion on the
+       units that drive it, down to the pins; at the pins only the port
+       and reset rules of the interface are assumed (reset length,
+       ``test_mode`` static, ``scan_en`` held at 0).
+     - ``make formal``; each discharging task fails on a broken copy of
+       its driver (``make formal-broken``).
+   * - M2
+     - The kit's clock-gate cell is modelled with primitives that the
+       prover cannot read, and a black box would leave every gated
+       register free to load.
+     - medium
+     - A model for the proofs only: a latch open while the clock is low,
+       ANDed with the clock, with multiclock on.
+     - ``make formal-clock-gate`` matches it with the kit cell over 20,000
+       random cycles; it fails with the latch open while the clock is high.
+   * - M3
+     - Bounded checks cannot reach the states involved (512 cycles to fill
+       the list store, 1,024 buffered samples, 2^24 phase values), and one
+       copy of the list store cannot state that two bits are never used.
+     - medium
+     - k-induction with strengthening invariants only; two copies of the
+       list store, the insertion and the search unit, with the index bits
+       free in each copy.
+     - ``make formal``: every task decided.
+   * - M4
+     - New sequences move recorded bench figures, so the record check
+       would fail on all five configurations.
+     - medium
+     - The workload, short-symbol and stream-end stimulus and the common
+       start-up stay as they were; a figure that still moves is recorded
+       again before the fresh-clone run.
+     - The record check of the fresh clone's ``make signoff``; no bench
+       figure moved.
+   * - M5
+     - The write-phase survivor of the third draw was thought to move only
+       the timing of ``s_axis_tready`` and ``m_axis_tvalid``, which the
+       interface leaves free.
+     - low
+     - Run with the mutant on first, comparing only specified results.
+       The first list after every core reset then lacks its fourth word,
+       which a specified word shows after a long segment.
+     - ``core_reset`` (1.3 bench); the third draw catches the mutant there.
+   * - N1
+     - The commits on edges R-1 to R+3 of a core reset changed only the
+       LLR scale, so a core that loaded the ring ratio, loop gains or
+       initial radius in the second cycle after the reset, or a commit on
+       R that kept the old fields but the scale, passed the bench.
+     - medium
+     - Each of these commits also changes the ring ratio and initial
+       radius, and those on edges R-1 to R+3 the pilot spacing, so that
+       these fields differ between the set loaded as the reset ends and
+       the set that waits for the frame start. The loop gains are left:
+       the first block after a core reset does not use them and the next
+       frame start reloads them, so no word can show them (listed as
+       open).
+     - ``core_reset`` (1.3 bench); the reviewer's three copies in
+       ``make bench-broken``.
+   * - N2
+     - The broken copy of the list store's write phase failed the bench at
+       the first word of four runs, because the bench's memories start at
+       zero, so it did not show the new long-segment check.
+     - medium
+     - ``make bench-broken`` also runs that copy's ``core_reset`` run from
+       memories of all ones and requires the empty-list word after the
+       long segment.
+     - ``make bench-broken``.
+   * - N3
+     - The 1.2 bench already failed a copy whose status clear acts a fabric
+       cycle late, through its calibration check and the fabric-reset
+       clears, so that weakness was narrower than the 1.2 record said.
+     - low
+     - The new edge checks are kept as a direct test of the interface's
+       rule counted in edges; the record says what was open before.
+     - ``pilot_faults`` (1.2 on); ``make bench-broken``.
+   * - N4
+     - The records of 1.2 and 1.3 still list the three bench weaknesses as
+       open, and give the status-clear part as 224 checks.
+     - low
+     - The record of the test update supersedes them with the figures
+       before and after; the README's weakness lists are brought up to
+       date.
+     - Reading.
