@@ -61,6 +61,10 @@ SET_LOAD_MESSAGES := soft-bit word does not match
 LIST_PHASE_MESSAGES := soft-bit word does not match
 LIST_PHASE_RUN := test=core_reset,seeds=0,3,cases=revision
 LIST_PHASE_PATTERN := soft-bit word does not match: word 785 at cycle [0-9]+: expected 03000000,
+# The second marker slot read as queued when only one marker waits. After a core reset the slot
+# keeps the marker of the segment before it, so the first word of the core_reset run's last segment
+# loses its upper half and its last drain (event 7216) waits for a word that never comes.
+MARKER_SECOND_MESSAGES := watchdog: no progress for 20000 cycles at event 7216 of 7217
 
 bench-broken:
 	$(call broken_bench,status_clear_late_1.2,spares-src,SPARES,spares,$(SPARES_CONFIG),tests/broken/status_clear_late.patch,$(CLEAR_LATE_MESSAGES))
@@ -71,4 +75,5 @@ bench-broken:
 	$(call broken_bench,set_but_scale_late_copy_1.3,revision-src,REVISION,revision,$(REVISION_CONFIG),tests/broken/set_but_scale_late_copy.patch,$(SET_LOAD_MESSAGES))
 	$(call broken_bench,list_write_phase_1.3,revision-src,REVISION,revision,$(REVISION_CONFIG),tests/broken/list_write_phase.patch,$(LIST_PHASE_MESSAGES))
 	$(call broken_rerun_ones,list_write_phase_1.3,$(LIST_PHASE_RUN),$(LIST_PHASE_PATTERN))
-	@echo "bench-broken: PASS, the bench fails on all seven broken copies"
+	$(call broken_bench,marker_second_any_1.3,revision-src,REVISION,revision,$(REVISION_CONFIG),tests/broken/marker_second_any.patch,$(MARKER_SECOND_MESSAGES))
+	@echo "bench-broken: PASS, the bench fails on all eight broken copies"
