@@ -100,7 +100,29 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 33    74052fc   release 1.4:           +0.114     0         +0.075     0         0      987,825     ``13_grade.rst``
                 --release of the 1.4
                 configuration
+34    5e2bb8c   mutant draws of the    -          -         -          -         -      -           ``14_test_update.rst``
+                1.3 bench, own draw
+                and seeds 2 and 3
+35    929f78d   mutant draw with seed  -          -         -          -         -      -           ``14_test_update.rst``
+                4, run once
+36    594e21c   mutant draws of the    -          -         -          -         -      -           ``14_test_update.rst``
+                new bench, own draw
+                and seeds 2 and 3
+37    e65a0e5   mutant draws of the    -          -         -          -         -      -           ``14_test_update.rst``
+                final bench, all four
+38    e65a0e5   make formal and make   -          -         -          -         -      -           ``14_test_update.rst``
+                formal-broken
+39    e65a0e5   fresh clone, make -j3  +0.114     0         +0.075     0         0      987,825     ``14_test_update.rst``
+                signoff of 1.0 to 1.4
+                with the new bench
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+
+Runs 34 to 39 are the test update after release 1.4, which changed no
+layout. Runs 34 to 37 are mutant draws of the 1.3 configuration's bench,
+and run 38 the unit proofs. Run 39 rebuilt all five configurations from a
+fresh clone and signed them off with the new bench; its row gives the 1.4
+layout's figures, and the other four configurations gave those of their
+own rows above.
 
 Rows 28 to 31 give the 1.4 layout's figures, at 6.25 ns. Run 28 is the
 trial, which met nearly but spent more area than the outline allows; run

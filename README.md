@@ -33,7 +33,10 @@ working build of commit 6b3d804 (run 31, rows in `runs/signoff.csv`); the
 `make -j3 signoff` of a fresh clone of 74052fc (run 32) rebuilt all five
 configurations and gave the same (its record check matched run 31's rows,
 and the 1.4 final DEF has the same sha256), and the `--release` run of the
-1.4 configuration in that clone (run 33) passed. Each ended with **SIGNOFF PASS** with nothing pending. The 1.0 RTL is frozen at commit e1bb77b (the
+1.4 configuration in that clone (run 33) passed. Each ended with **SIGNOFF PASS** with nothing pending.
+After the test update (below), the `make -j3 signoff` of a fresh clone of
+e65a0e5 (run 39) signed off all five configurations again with the new
+bench, with the same figures and the same final DEFs. The 1.0 RTL is frozen at commit e1bb77b (the
 RTL of 4d04c4d); 1.1 is that RTL with the patch in `eco/stream_flush/`,
 1.2 adds the patch in `eco/status_clear/`, and 1.3 the patch in
 `eco/revision/`. Release 1.4 is the 1.3 RTL, unchanged, laid out anew for
@@ -84,12 +87,16 @@ survivor of another mutant draw, and its sign-off (below). Release 1.4: the
 160 MHz speed grade as a new layout of the 1.3 RTL in the 1.3 outline and
 pins, its review rows K1 to K5 and L1 to L9, spares placed with the
 netlist that reach every logic cell within 150 um for each function, and
-its sign-off (below).
+its sign-off (below). Test update after 1.4: the 1.3 bench's weaknesses
+closed with three new checks and unit proofs of every survivor that
+rested on reading, with review rows M1 to M5 and N1 to N4, and all five
+configurations signed off again with the new bench (below).
 
 Open: nothing is pending in any of the five configurations. Known weaknesses, each with
 its effect at the ports in `doc/integration.rst`: three control mutants of
 the sign-off's draw survive, because no port sequence reaches the state
-they change (`runs/04_verification.rst`); a fabric reset alone before any
+they change; proofs now show that each changes nothing at the ports
+(`runs/14_test_update.rst`), but the draw still counts them; a fabric reset alone before any
 core reset leaves the commit state unknown, so both resets are needed at
 power-up; the design is 1.7 times the planned 31,000 cells. In releases
 1.0 and 1.1 a status clear can undo an event of its first core cycle;
@@ -108,15 +115,7 @@ Weaknesses found in release 1.3's work (`runs/12_revision_eco.rst`):
 - Draws of mutants with seeds 2 and 3 left survivors besides the
   first-block flag, which the 1.3 bench now kills. Two more were caught
   by new checks (a read offered while read data waits, and resets that
-  end apart). Six are shown, by reading the RTL and not by a proof, to
-  change nothing at the ports: two co-beam index bits that the list store
-  never keeps, three derotator reset terms that a reset of legal length
-  cannot show, and the elastic buffer's pad flag. One list-store mutant
-  is reachable by a sequence that no test gives yet, and one phase-tracker
-  bit was not analysed to the end.
-- The 1.3 bench would pass a core that also loads the committed set in the
-  second cycle after a core reset, since no commit comes one cycle after
-  the reset ends.
+  end apart). The rest are closed by the test update after 1.4.
 - The scratch copy's route report holds false shorts where a tapped net's
   own shapes meet its held ones, so the layout is checked only after the
   splice; timing before routing sees the new nets with no wire.
@@ -137,8 +136,8 @@ Weaknesses found in release 1.4's work (`runs/13_grade.rst`):
   0.26 ns, which timing repair wins back.
 - The spare reach is measured over logic cells; tie cells and antenna
   diodes are left out, as in 1.2 and 1.3.
-- The test weaknesses of 1.3 above stay: 1.4 runs the locked 1.3 bench
-  unchanged.
+- 1.4 was signed off with the 1.3 bench unchanged; the test update after
+  1.4 signs it off again with the new bench.
 
 ## Release 1.0
 
@@ -419,10 +418,43 @@ cells marked in red (`make grade-picture`; antenna diodes are not drawn).
 gives the port timing of both grades side by side and what changes for the
 chip.
 
+## Test update after release 1.4
+
+The bench and the proofs changed after release 1.4; the RTL, constraints,
+flow and the five layouts did not, and their final DEFs are those of
+release 1.4 (`make check-release-defs`). The record is
+`runs/14_test_update.rst`.
+
+| Weakness of the 1.3 bench | Now |
+|---|---|
+| A core that also loads the committed set in the second cycle after a core reset passed | commits on each core edge from R-1 to R+3 of five core resets, each changing the scale, ring ratio, initial radius and pilot spacing; four broken copies fail |
+| The status-clear checks could not see a clear acting a fabric cycle late | the 1.2 bench already failed such a copy through its calibration; six clears per bit with the event on fixed edges E-2 to E+3 now test the rule directly |
+| The list store's write-phase mutant (seed 3's 7) was reachable by no run | caught by `core_reset`, which ends with an empty list after a 152-list segment |
+| Nine survivors and the phase-tracker bit rested on reading | 24 k-induction tasks (`make formal`) show that each changes nothing at the ports, every unit assumption discharged down to the pins; 36 broken copies fail (`make formal-broken`) |
+
+Figures: the sign-off's draw and coverage are unchanged on all five
+configurations (30 of 30, 17 of 20, 100% and 99.9%); the seed-3 draw
+rises from 27 to 28 of 30; a new draw with seed 4, run once, gave 27 of 30
+and 19 of 20, and of its four survivors two are co-beam index bits that
+the proofs cover, one was answered afterwards by a proof and one by a
+test; no recorded bench figure moved. A fresh clone of e65a0e5 ran `make -j3
+signoff` (run 39): **SIGNOFF PASS** on all five configurations with the
+new bench, every record check passing and the five final DEFs those of
+release 1.4.
+
+Still open: the loop gains kp and ki are not shown by any commit around a
+core reset, since the first block after a reset does not use them; the
+memory macros' column-by-column behaviour, on which the list store's proof
+rests, is read from the kit's model and not proved; the pins' reset
+length, static `test_mode` and `scan_en` at 0 are taken from the
+interface's port table; the 1.0 to 1.2 benches have no timed commit
+around a core reset; the sign-off's own draw still counts the three
+proved control survivors.
+
 ## Using the repository
 
 | Command | What it does |
-|---|---|---|
+|---|---|
 | `make ci` | the test command: feed-point check, bench, coverage and mutants of the five configurations, the 1.1, 1.2 and 1.3 case checks, the 1.4 description check; the 1.0 and 1.4 flows through placement; constraint, floorplan and equivalence checks and early sign-off of both |
 | `make place` | synthesis, floorplan, power grid, scan, bit slices, placement and scan stitching |
 | `make final gds views` | clock trees, routing, ECO, fill, the GDS and the hand-off views |
@@ -444,7 +476,10 @@ chip.
 | `make grade-picture` | the 1.4 layout picture with the spare clusters marked |
 | `make grade-timing` | the table of worst setup and hold of 1.3 and 1.4 by mode and corner, from the two sign-off runs |
 | `make grade-pins` | rewrites `flow/spume_msd_160_pins.tcl` from the 1.3 final DEF |
-| `make check-release-defs` | fails when a final DEF of 1.0 to 1.3 differs from release 1.3's |
+| `make check-release-defs` | fails when a final DEF of 1.0 to 1.3 differs from release 1.3's, or one of the five from release 1.4's |
+| `make formal` | the unit proofs of `tests/formal` on the 1.3 sources, and the simulation that matches the proofs' clock-gate model with the kit cell; fails on any task not proved |
+| `make formal-broken` | each proof on its broken copies, every one of which must fail |
+| `make bench-broken` | the bench on the broken RTL copies of `tests/broken`, every one of which must fail with its listed messages |
 | `make spare-reach-baseline` | rewrites the committed reach of 1.2's spares by function from the 1.2 layout |
 | `make outline` | the outline that a netlist gives, used once at RTL freeze |
 | `make feed-points` | writes the static-drop feed points from the outline |
