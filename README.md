@@ -427,7 +427,7 @@ release 1.4 (`make check-release-defs`). The record is
 
 | Weakness of the 1.3 bench | Now |
 |---|---|
-| A core that also loads the committed set in the second cycle after a core reset passed | commits on each core edge from R-1 to R+3 of five core resets, each changing the scale, ring ratio, initial radius and pilot spacing; four broken copies fail |
+| A core that also loads the committed set in the second cycle after a core reset passed | commits on each core edge from R-1 to R+3 of five core resets, each changing the scale, ring ratio and initial radius, and the pilot spacing on the edges; four broken copies fail |
 | The status-clear checks could not see a clear acting a fabric cycle late | the 1.2 bench already failed such a copy through its calibration; six clears per bit with the event on fixed edges E-2 to E+3 now test the rule directly |
 | The list store's write-phase mutant (seed 3's 7) was reachable by no run | caught by `core_reset`, which ends with an empty list after a 152-list segment |
 | Nine survivors and the phase-tracker bit rested on reading | 24 k-induction tasks (`make formal`) show that each changes nothing at the ports, every unit assumption discharged down to the pins; 36 broken copies fail (`make formal-broken`) |
