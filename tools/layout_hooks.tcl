@@ -9,3 +9,10 @@ set clock_tree_options {-max_skew 0.15}
 proc wiring_faults {} {
     return [check_wiring]
 }
+
+# Price power against area and period
+# With a weight given, registers' clock pins are priced by their clocks, and from 1 on placement
+# lines registers up for their clock. Slack beyond the target goes to area and power.
+proc price_power {weight} {
+    set_opt_config -area_per_power $weight -spend_slack 1
+}

@@ -1,6 +1,6 @@
 # Synthesis of spume_msd
 
-lassign $argv file_list lanes kept netlist report threads grade_sdc effort
+lassign $argv file_list lanes kept netlist report threads grade_sdc effort goal
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $threads
@@ -44,12 +44,15 @@ if {$grade_sdc ne ""} {
 }
 read_sdc -read_dir /opt/signoff constraints/spume_msd_func.sdc
 
-# A speed grade may map with more effort than the default
+# A speed grade may map with more effort than the default, and the low-power build for area
+set options {}
 if {$effort ne ""} {
-    synthesize -effort $effort
-} else {
-    synthesize
+    lappend options -effort $effort
 }
+if {$goal ne ""} {
+    lappend options -goal $goal
+}
+synthesize {*}$options
 report_results
 
 if {$netlist ne "-"} {
