@@ -169,5 +169,7 @@ include eco.mk
 include spares.mk
 include revision.mk
 include grade.mk
+include low_power.mk
+include clock_slew.mk
 include formal.mk
 include bench_broken.mk

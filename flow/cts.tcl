@@ -40,6 +40,12 @@ set clock_tree_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
+if {[info exists power_price]} {
+    price_power $power_price
+}
+if {[info exists clock_cluster_diameter]} {
+    lappend clock_tree_options -sink_clustering_max_diameter $clock_cluster_diameter
+}
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
@@ -89,8 +95,12 @@ puts [read [open $reports/timing_before_repair.rpt]]
 
 # Repair setup, then hold
 # Every end keeps a hold margin, because routing and extraction take some of it back,
-# most at the SRAM data inputs.
+# most at the SRAM data inputs. A low-power build gives the slack above its setup margin
+# back as smaller cells in between.
 repair_timing -setup
+if {[info exists power_recovery]} {
+    repair_timing -recover_power $power_recovery -setup_margin $power_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize

@@ -10,6 +10,12 @@ read_mode_sdc func
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn*}
 
+# Price power in placement and repair where the settings ask for it
+if {[info exists power_price]} {
+    source $::env(LAYOUT_HOOKS)
+    price_power $power_price
+}
+
 # Give each tied pin its own tie cell
 repair_tie_fanout -dont_touch_loads [join $tie_high /]
 repair_tie_fanout -dont_touch_loads [join $tie_low /]
