@@ -1,6 +1,6 @@
 # Synthesis of spume_msd
 
-lassign $argv file_list lanes kept netlist report threads grade_sdc effort goal
+lassign $argv file_list lanes kept netlist report threads grade_sdc effort
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $threads
@@ -44,15 +44,12 @@ if {$grade_sdc ne ""} {
 }
 read_sdc -read_dir /opt/signoff constraints/spume_msd_func.sdc
 
-# A speed grade may map with more effort than the default, and the low-power build for area
-set options {}
+# A speed grade may map with more effort than the default
 if {$effort ne ""} {
-    lappend options -effort $effort
+    synthesize -effort $effort
+} else {
+    synthesize
 }
-if {$goal ne ""} {
-    lappend options -goal $goal
-}
-synthesize {*}$options
 report_results
 
 if {$netlist ne "-"} {

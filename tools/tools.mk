@@ -5,9 +5,8 @@ LAYOUT_TOOL := laypnr
 IMAGE_TOOL := openroad
 
 # Synthesize: file list, LANES, units kept apart (0 or 1), netlist or -, report, log, and for a
-# speed grade its clock file, read ahead of the functional constraints, the mapping effort and
-# the goal of mapping (any of them may be empty)
-synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS) '$(7)' '$(8)' '$(9)' > $(6) 2>&1
+# speed grade its clock file, read ahead of the functional constraints, and the mapping effort
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS) $(7) $(8) > $(6) 2>&1
 
 # Run a layout script with its log; the hook file holds options of the router's own
 run_layout = LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
