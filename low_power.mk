@@ -7,24 +7,21 @@ LOW_POWER_ENV := GRADE_SETTINGS=$(LOW_POWER_SETTINGS)
 LOW_POWER_SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_low_power.sdc
 LOW_POWER_COMMON := $(LAYOUT_COMMON) $(LOW_POWER_SETTINGS) $(LOW_POWER_SDC) $(GRADE_PINS)
 LOW_POWER_VIEWS := $(LOW_POWER)/views
-# Synthesis maps for area at the 140 MHz clock, within the area window of the outline
-LOW_POWER_EFFORT ?=
-LOW_POWER_GOAL ?= area
 
 .PHONY: low-power-synth low-power-floorplan low-power-place low-power-cts low-power-route low-power-final \
   low-power-views low-power-signoff low-power-check-floorplan low-power-check-floorplan-final \
   low-power-check-constraints low-power-equiv low-power-early low-power-scan-shift low-power-xcheck-netlist \
   low-power-port-timing low-power-pin-edges low-power-spare-report check-low-power-spare-report \
-  low-power-picture low-power-timing low-power-breakdown revision-breakdown
+  low-power-picture low-power-timing low-power-breakdown revision-breakdown low-power-bench
 
 # Synthesis of the 1.3 RTL
 $(LOW_POWER)/synth/inputs.sha: $(REVISION_SRC)/design.json FORCE
-	$(call stamp,$(REVISION_RTL_LIST) $(REVISION_RTL_FILES) tools/synth.tcl constraints/$(DESIGN)_func.sdc,LANES=$(LANES) effort=$(LOW_POWER_EFFORT) goal=$(LOW_POWER_GOAL) threads=$(THREADS))
+	$(call stamp,$(REVISION_RTL_LIST) $(REVISION_RTL_FILES) tools/synth.tcl constraints/$(DESIGN)_func.sdc,LANES=$(LANES) threads=$(THREADS))
 
 $(LOW_POWER)/synth/$(DESIGN).v: $(LOW_POWER)/synth/inputs.sha
 	@mkdir -p $(@D)/reports $(@D)/logs
 	@echo "Synthesis of the 1.3 RTL for release 1.5 at LANES = $(LANES)"
-	$(call synthesize,$(REVISION_RTL_LIST),$(LANES),0,$@.tmp,$(@D)/reports/flat_$(LANES).rpt,$(@D)/logs/synth.log,,$(LOW_POWER_EFFORT),$(LOW_POWER_GOAL))
+	$(call synthesize,$(REVISION_RTL_LIST),$(LANES),0,$@.tmp,$(@D)/reports/flat_$(LANES).rpt,$(@D)/logs/synth.log)
 	@mv $@.tmp $@
 	@cat $(@D)/reports/flat_$(LANES).rpt
 

@@ -34,3 +34,8 @@ reason = "1.5 replaces 1.3 in the chip: outline, every pin and the TopMetal1 sup
 [[goal]]
 figure = "power_mw"
 max = 43.4
+
+# Setup slack kept at the slow corner for spare-cell fixes of the 1.2 and 1.3 kind
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
