@@ -2,7 +2,6 @@
 
 module buffer_check (
   input logic        core_rst_n_s,
-  input logic        scan_en,
   input logic        sym_valid,
   input logic [23:0] sym_data,
   input logic        epoch_start,
@@ -19,10 +18,12 @@ module buffer_check (
     .clock (core_clk)
   );
 
+  // Hold scan shift off
+  // A high scan_en opens every clock gate, and the RTL has no scan path here, so gated registers would load in idle cycles.
   msd_ebuf u_ebuf (
     .core_clk      (core_clk),
     .core_rst_n_s  (core_rst_n_s),
-    .scan_en       (scan_en),
+    .scan_en       (1'b0),
     .sym_valid     (sym_valid),
     .sym_data      (sym_data),
     .epoch_start   (epoch_start),

@@ -2,7 +2,6 @@
 
 module front_check (
   input logic        core_rst_n_s,
-  input logic        scan_en,
   input logic [31:0] s_axis_tdata,
   input logic        s_axis_tvalid,
   input logic [11:0] cfg_ring_ratio,
@@ -43,10 +42,12 @@ module front_check (
   logic        multiply_busy;
   logic        end_flush;
 
+  // Hold scan shift off
+  // A high scan_en opens every clock gate, and the RTL has no scan path here, so gated registers would load in idle cycles.
   msd_input u_input (
     .core_clk          (core_clk),
     .core_rst_n_s      (core_rst_n_s),
-    .scan_en           (scan_en),
+    .scan_en           (1'b0),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tvalid     (s_axis_tvalid),
     .s_axis_tready     (),
@@ -108,7 +109,7 @@ module front_check (
   msd_ebuf u_ebuf (
     .core_clk      (core_clk),
     .core_rst_n_s  (core_rst_n_s),
-    .scan_en       (scan_en),
+    .scan_en       (1'b0),
     .sym_valid     (sym_valid),
     .sym_data      (sym_data),
     .epoch_start   (epoch_start),

@@ -13,8 +13,7 @@ module correlation_check (
   input logic [11:0] ring_ratio_next,
   input logic [17:0] radius_next,
   input logic [7:0]  llr_scale_next,
-  input logic [1:0]  table_busy_next,
-  input logic        scan_en
+  input logic [1:0]  table_busy_next
 );
 
   logic core_clk;
@@ -58,10 +57,12 @@ module correlation_check (
   logic [17:0] corr1_i;
   logic [17:0] corr1_q;
 
+  // Hold scan shift off
+  // A high scan_en opens every clock gate, and the RTL has no scan path here, so gated registers would load in idle cycles.
   msd_gain u_gain (
     .core_clk          (core_clk),
     .core_rst_n_s      (core_rst_n_s),
-    .scan_en           (scan_en),
+    .scan_en           (1'b0),
     .chip_valid        (chip_valid),
     .chip_index        (chip_index),
     .chip_last         (chip_last),
