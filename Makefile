@@ -159,6 +159,7 @@ signoff-base: views check-floorplan scan-shift xcheck units port-timing pin-edge
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff: signoff-base flush-signoff spares-signoff revision-signoff grade-signoff low-power-signoff check-release-defs
+	$(MAKE) revision-breakdown low-power-breakdown clock-slew-baseline
 
 clean:
 	rm -rf $(BUILD)

@@ -8,20 +8,48 @@ LOW_POWER_SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc 
 LOW_POWER_COMMON := $(LAYOUT_COMMON) $(LOW_POWER_SETTINGS) $(LOW_POWER_SDC) $(GRADE_PINS)
 LOW_POWER_VIEWS := $(LOW_POWER)/views
 
-.PHONY: low-power-synth low-power-floorplan low-power-place low-power-cts low-power-route low-power-final \
+# Patched copy of the sources: the 1.3 copy's patches, then the clock gates of 1.5
+LOW_POWER_SRC := $(LOW_POWER)/src
+LOW_POWER_DIR := eco/low_power
+LOW_POWER_RTL_PATCH ?= $(LOW_POWER_DIR)/rtl.patch
+LOW_POWER_RTL_LIST := $(LOW_POWER_SRC)/files.f
+LOW_POWER_RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(LOW_POWER_RTL_LIST))
+
+$(LOW_POWER)/src.sha: FORCE
+	$(call stamp,$(shell find $(FLUSH_COPY) -type f -not -path '*__pycache__*' | sort) $(ECO_RTL_PATCH) $(ECO_TEST_PATCH) \
+	  $(CLEAR_RTL_PATCH) $(CLEAR_TEST_PATCH) $(REVISION_DIR)/rtl.patch $(REVISION_TEST_PATCH) $(LOW_POWER_RTL_PATCH) \
+	  scripts/eco_copy.py,rtl=$(LOW_POWER_RTL_PATCH))
+
+$(LOW_POWER_SRC)/design.json: $(LOW_POWER)/src.sha
+	@echo "Patch a copy of the sources for 1.5"
+	rm -rf $(LOW_POWER_SRC)
+	mkdir -p $(LOW_POWER_SRC)
+	cp -r --parents $(FLUSH_COPY) $(LOW_POWER_SRC)
+	patch -s -p1 -d $(LOW_POWER_SRC) < $(ECO_RTL_PATCH)
+	patch -s -p1 -d $(LOW_POWER_SRC) < $(ECO_TEST_PATCH)
+	patch -s -p1 -d $(LOW_POWER_SRC) < $(CLEAR_RTL_PATCH)
+	patch -s -p1 -d $(LOW_POWER_SRC) < $(CLEAR_TEST_PATCH)
+	patch -s -p1 -d $(LOW_POWER_SRC) < $(REVISION_DIR)/rtl.patch
+	patch -s -p1 -d $(LOW_POWER_SRC) < $(REVISION_TEST_PATCH)
+	$(if $(LOW_POWER_RTL_PATCH),patch -s -p1 -d $(LOW_POWER_SRC) < $(LOW_POWER_RTL_PATCH))
+	python3 scripts/eco_copy.py $(LOW_POWER_SRC)
+
+low-power-src: $(LOW_POWER_SRC)/design.json
+
+.PHONY: low-power-src low-power-synth low-power-floorplan low-power-place low-power-cts low-power-route low-power-final \
   low-power-views low-power-signoff low-power-check-floorplan low-power-check-floorplan-final \
   low-power-check-constraints low-power-equiv low-power-early low-power-scan-shift low-power-xcheck-netlist \
   low-power-port-timing low-power-pin-edges low-power-spare-report check-low-power-spare-report \
-  low-power-picture low-power-timing low-power-breakdown revision-breakdown low-power-bench
+  low-power-picture low-power-timing low-power-breakdown revision-breakdown low-power-bench low-power-xcheck low-power-units
 
-# Synthesis of the 1.3 RTL
-$(LOW_POWER)/synth/inputs.sha: $(REVISION_SRC)/design.json FORCE
-	$(call stamp,$(REVISION_RTL_LIST) $(REVISION_RTL_FILES) tools/synth.tcl constraints/$(DESIGN)_func.sdc,LANES=$(LANES) threads=$(THREADS))
+# Synthesis of the 1.5 RTL
+$(LOW_POWER)/synth/inputs.sha: $(LOW_POWER_SRC)/design.json FORCE
+	$(call stamp,$(LOW_POWER_RTL_LIST) $(LOW_POWER_RTL_FILES) tools/synth.tcl constraints/$(DESIGN)_func.sdc,LANES=$(LANES) threads=$(THREADS))
 
 $(LOW_POWER)/synth/$(DESIGN).v: $(LOW_POWER)/synth/inputs.sha
 	@mkdir -p $(@D)/reports $(@D)/logs
-	@echo "Synthesis of the 1.3 RTL for release 1.5 at LANES = $(LANES)"
-	$(call synthesize,$(REVISION_RTL_LIST),$(LANES),0,$@.tmp,$(@D)/reports/flat_$(LANES).rpt,$(@D)/logs/synth.log)
+	@echo "Synthesis of the 1.5 RTL at LANES = $(LANES)"
+	$(call synthesize,$(LOW_POWER_RTL_LIST),$(LANES),0,$@.tmp,$(@D)/reports/flat_$(LANES).rpt,$(@D)/logs/synth.log)
 	@mv $@.tmp $@
 	@cat $(@D)/reports/flat_$(LANES).rpt
 
@@ -123,24 +151,24 @@ low-power-check-constraints: $(LOW_POWER)/place/$(DESIGN).odb
 	done
 
 low-power-equiv: $(LOW_POWER)/place/$(DESIGN).odb
-	$(call prove_equal,$(REVISION_RTL_LIST),$(LOW_POWER)/place/$(DESIGN).v,$(LOW_POWER)/checks/equiv)
+	$(call prove_equal,$(LOW_POWER_RTL_LIST),$(LOW_POWER)/place/$(DESIGN).v,$(LOW_POWER)/checks/equiv)
 
-low-power-early: $(LOW_POWER)/place/$(DESIGN).odb $(REVISION_SRC)/design.json
+low-power-early: $(LOW_POWER)/place/$(DESIGN).odb $(LOW_POWER_SRC)/design.json
 	$(SIGNOFF) run $(LOW_POWER_CONFIG) -D low_power=$(LOW_POWER) -D revision=$(REVISION) --early $(LOW_POWER)/place/$(DESIGN).def \
 	  -j $(THREADS) --out $(LOW_POWER)/checks/early
 
-low-power-bench: $(REVISION_SRC)/design.json
+low-power-bench: $(LOW_POWER_SRC)/design.json
 	$(SIGNOFF) run $(LOW_POWER_CONFIG) -D low_power=$(LOW_POWER) -D revision=$(REVISION) --only lock,design,bench,coverage,mutants \
 	  -j $(THREADS) --out $(LOW_POWER)/checks/function
 
 low-power-scan-shift: $(LOW_POWER)/final/$(DESIGN).odb
-	$(call scan_shift,$(LOW_POWER)/final/$(DESIGN).v,$(LOW_POWER)/place/reports/scan_chains.rpt,$(REVISION_SRC)/tests/scan/$(DESIGN)_scan_tb.sv,$(LOW_POWER)/checks)
+	$(call scan_shift,$(LOW_POWER)/final/$(DESIGN).v,$(LOW_POWER)/place/reports/scan_chains.rpt,$(LOW_POWER_SRC)/tests/scan/$(DESIGN)_scan_tb.sv,$(LOW_POWER)/checks)
 
 # The four-state reset check on the final 1.5 netlist with the kit's cell models
 low-power-xcheck-netlist: $(LOW_POWER)/final/$(DESIGN).odb
 	@mkdir -p $(LOW_POWER)/checks/netlist
 	@echo "Unknown control outputs after reset, on the 1.5 netlist"
-	@$(call simulate_netlist,$(SIM_MODELS),$(SIM_CELLS),$(LOW_POWER)/final/$(DESIGN).v $(REVISION_SRC)/tests/xcheck/$(DESIGN)_xcheck_tb.sv,$(DESIGN)_xcheck_tb,,$(LOW_POWER)/checks/netlist/xcheck.log); \
+	@$(call simulate_netlist,$(SIM_MODELS),$(SIM_CELLS),$(LOW_POWER)/final/$(DESIGN).v $(LOW_POWER_SRC)/tests/xcheck/$(DESIGN)_xcheck_tb.sv,$(DESIGN)_xcheck_tb,,$(LOW_POWER)/checks/netlist/xcheck.log); \
 	  status=$$?; \
 	  grep -E '^(xcheck|XCHECK|ERROR)' $(LOW_POWER)/checks/netlist/xcheck.log | head -5; \
 	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(LOW_POWER)/checks/netlist/xcheck.log; then \
@@ -152,6 +180,12 @@ low-power-port-timing: $(LOW_POWER_VIEWS)/$(DESIGN)_slow.lib $(LOW_POWER_VIEWS)/
 
 low-power-pin-edges: $(LOW_POWER_VIEWS)/$(DESIGN)_slow.lib scripts/pin_edges.py
 	$(call pin_edges,$(LOW_POWER_VIEWS),$(LOW_POWER)/checks)
+
+low-power-xcheck: $(LOW_POWER_SRC)/design.json
+	$(call xcheck_run,$(LOW_POWER_RTL_FILES),$(LOW_POWER_SRC)/tests/xcheck/$(DESIGN)_xcheck_tb.sv,$(LOW_POWER)/checks)
+
+low-power-units: $(LOW_POWER_SRC)/design.json
+	$(call unit_benches,$(LOW_POWER_RTL_FILES),$(LOW_POWER_SRC)/tests/units,$(LOW_POWER)/checks/units)
 
 # Spare reach by function: every function within 150 um of every standard cell
 LOW_POWER_SPARE_REPORT = python3 scripts/spare_report.py --def $(LOW_POWER)/final/$(DESIGN).def \
@@ -174,7 +208,7 @@ check-low-power-spare-report: $(LOW_POWER)/final/$(DESIGN).odb scripts/spare_rep
 LOW_POWER_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_low_power
 
 low-power-signoff: low-power-views check-grade-pins low-power-check-floorplan low-power-check-floorplan-final \
-  low-power-scan-shift low-power-xcheck-netlist low-power-port-timing low-power-pin-edges low-power-spare-report \
+  low-power-scan-shift low-power-xcheck low-power-units low-power-xcheck-netlist low-power-port-timing low-power-pin-edges low-power-spare-report \
   check-low-power-spare-report low-power-clock-slew check-clock-slew-fails
 	$(SIGNOFF) run $(LOW_POWER_CONFIG) -D low_power=$(LOW_POWER) -D revision=$(REVISION) -j $(THREADS) \
 	  --out $(LOW_POWER_SIGNOFF_OUT) $(SIGNOFF_FLAGS)

@@ -27,3 +27,8 @@ set power_price 1
 set power_recovery 100
 set power_setup_margin 0.12
 set eco_setup_margin 0.13
+
+# Clock tree
+# The last stage of the fabric_clk delay chain drives the long wire to that tree's root, which
+# a sg13g2_buf_2 takes to 0.25 ns at the slow corner, over the 0.20 ns limit.
+set clock_delay_buffer sg13g2_buf_4

@@ -267,11 +267,18 @@ foreach entry $nets {
             }
         }
     }
+    # Group register outputs by register name, and other logic by unit
     if {[dict exists $clock_nets $net_name]} {
         set group "clock nets"
+    } elseif {[dict exists $clock_part $name]} {
+        regsub -all {\[[0-9]+\]} $name {[*]} group
+        regsub {\$_.*$} $group {} group
+        set group "register outputs $group"
+    } elseif {[string match RM_IHPSG13* $cell]} {
+        set group "memory outputs"
     } else {
-        regsub -all {\[[0-9]+\]} $net_name {[*]} group
-        regsub -all {_[0-9]+_$} $group {_*_} group
+        set unit [expr {[dict exists $label $name] ? [dict get $label $name] : "other"}]
+        set group "logic nets of $unit"
     }
     if {![dict exists $groups $group]} {
         dict set groups $group {0.0 0}

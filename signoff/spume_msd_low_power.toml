@@ -2,7 +2,7 @@
 
 include = ["signoff/spume_msd.limits.toml", "signoff/spume_msd_power.toml", "signoff/spume_msd_common.toml"]
 name = "spume_msd_low_power"
-design = "$revision/src/design.json"
+design = "$low_power/src/design.json"
 related_clocks = [["core_clk", "fabric_clk"]]
 patience = 3
 
