@@ -1,4 +1,4 @@
-# Spume-MSD unit proofs of the 1.3 RTL, run outside CI
+# Spume-MSD unit proofs of the 1.3 and 1.5 RTL, run outside CI
 
 FORMAL_JOBS ?= 4
 FORMAL_TIMEOUT ?= 3600
@@ -6,15 +6,30 @@ FORMAL_OUT := build/formal
 
 .PHONY: formal formal-broken
 
-# Prove every property of tests/formal on the patched 1.3 sources
+# Prove every property of tests/formal that fits the patched 1.3 sources
 formal: $(REVISION_SRC)/design.json formal-clock-gate
-	python3 scripts/formal_run.py --rtl $(REVISION_SRC)/rtl --out $(FORMAL_OUT)/proofs \
+	python3 scripts/formal_run.py --rtl $(REVISION_SRC)/rtl --release 1.3 --out $(FORMAL_OUT)/proofs \
 	  --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT) $(PROOFS)
 
 # Run each proof on its broken copies, every one of which must fail
 formal-broken: $(REVISION_SRC)/design.json
-	python3 scripts/formal_run.py --rtl $(REVISION_SRC)/rtl --out $(FORMAL_OUT)/broken --broken \
+	python3 scripts/formal_run.py --rtl $(REVISION_SRC)/rtl --release 1.3 --out $(FORMAL_OUT)/broken --broken \
 	  --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT) $(PROOFS)
+
+# Prove the units that the 1.5 patch touches, and its forced limit gates, on the 1.5 sources
+LOW_POWER_PROOFS := build_start derotator_reset limit_gates list_store_index pad_flag pilot_select search_index \
+  table_write tracker_angle
+
+.PHONY: low-power-formal low-power-formal-broken
+
+low-power-formal: $(LOW_POWER_SRC)/design.json formal-clock-gate
+	python3 scripts/formal_run.py --rtl $(LOW_POWER_SRC)/rtl --release 1.5 --out $(FORMAL_OUT)/low_power/proofs \
+	  --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT) $(LOW_POWER_PROOFS)
+
+# The forced gates must show on broken copies of the 1.5 distance limit
+low-power-formal-broken: $(LOW_POWER_SRC)/design.json
+	python3 scripts/formal_run.py --rtl $(LOW_POWER_SRC)/rtl --release 1.5 --out $(FORMAL_OUT)/low_power/broken --broken \
+	  --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT) limit_gates
 
 # Match the proofs' clock-gate model with the kit's cell in simulation
 # The model carries the kit cell's name, so it is compiled from a renamed copy.

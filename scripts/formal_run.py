@@ -26,6 +26,12 @@ def sby_tasks(sby_file):
     return tasks
 
 
+def releases(proof):
+    # A proof whose folder has no releases file fits the sources of every release
+    marker = PROOFS / proof / "releases"
+    return marker.read_text().split() if marker.exists() else None
+
+
 def prepare(work, rtl, proof, patch):
     if work.exists():
         shutil.rmtree(work)
@@ -118,18 +124,31 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--release", required=True, help="release of the sources under --rtl, for example 1.3")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--broken", action="store_true", help="run the broken copies, which must fail")
     parser.add_argument("proofs", nargs="*")
     args = parser.parse_args()
 
-    # Find the proofs
+    # Find the proofs that fit the release
     proofs = args.proofs or sorted(item.name for item in PROOFS.iterdir()
                                    if item.is_dir() and item.name != "common")
     missing = [proof for proof in proofs if not (PROOFS / proof / f"{proof}.sby").exists()]
     if missing:
         print(f"formal: FAIL, no proof file for {', '.join(missing)}")
+        return 1
+    unfit = [proof for proof in proofs if releases(proof) is not None and args.release not in releases(proof)]
+    if unfit and args.proofs:
+        for proof in unfit:
+            print(f"formal: FAIL, {proof} fits the sources of release {' '.join(releases(proof))}, "
+                  f"not {args.release}")
+        return 1
+    for proof in unfit:
+        print(f"formal: {proof} left out, it fits the sources of release {' '.join(releases(proof))} only")
+    proofs = [proof for proof in proofs if proof not in unfit]
+    if not proofs:
+        print(f"formal: FAIL, no proof fits the sources of release {args.release}")
         return 1
     if not (args.rtl / "msd_lstore.sv").exists():
         print(f"formal: FAIL, no RTL in {args.rtl}")
