@@ -56,6 +56,26 @@ spume_msd_flush,setup_slack_ns,0.448294
 spume_msd_flush,synth_cells,52305
 spume_msd_flush,timed_endpoints,25962
 spume_msd_flush,wire_length_um,3.56087e+06
+spume_msd_low_power,bench_cycles_per_symbol,12
+spume_msd_low_power,bench_end_last_word_cycles,14640
+spume_msd_low_power,bench_end_single_word_cycles,94
+spume_msd_low_power,bench_short_cycles_per_symbol,8
+spume_msd_low_power,bench_steady_end_ns,88213.6
+spume_msd_low_power,bench_steady_start_ns,13299.9
+spume_msd_low_power,bench_word_latency_cycles,97
+spume_msd_low_power,cell_area_um2,937221
+spume_msd_low_power,core_area_um2,2.42218e+06
+spume_msd_low_power,die_area_um2,2.49155e+06
+spume_msd_low_power,excepted_endpoints,4
+spume_msd_low_power,exceptions,8
+spume_msd_low_power,hold_slack_ns,0.055089
+spume_msd_low_power,max_delays_ns,7.1428
+spume_msd_low_power,period_ns,7.1428
+spume_msd_low_power,power_mw,42.3302
+spume_msd_low_power,setup_slack_ns,0.15863
+spume_msd_low_power,synth_cells,52022
+spume_msd_low_power,timed_endpoints,25990
+spume_msd_low_power,wire_length_um,3.28054e+06
 spume_msd_revision,bench_cycles_per_symbol,12
 spume_msd_revision,bench_end_last_word_cycles,14640
 spume_msd_revision,bench_end_single_word_cycles,94
