@@ -1110,3 +1110,122 @@ copies run with ``make bench-broken``.
        before and after; the README's weakness lists are brought up to
        date.
      - Reading.
+
+Release 1.5
+-----------
+
+Rows P1 to P4 are the findings of the reading of the plan for the
+low-power release, made with the requirements and the plan before any
+layout. Rows Q1 to Q8 come from one reviewer who had only the
+requirements, the specification and the 1.5 plan. That reading was made
+after the first trial layouts of 1.5 had run, and its findings were
+answered before the release's own layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A clock slew limit of 0.25 ns admits about 162 ps at the typical
+       corner on a ``sg13g2_buf_2`` leaf with eight flip-flops and about
+       50 fF of wire, over the sign-off's 150 ps clock pin limit.
+     - high
+     - The 1.5 constraints set ``set_max_transition -clock_path 0.20`` in
+       both modes, and the tree is built to it at the slow corner.
+     - ``make low-power-clock-slew`` (every clock tree pin, three corners,
+       two modes), seen to fail by ``make check-clock-slew-fails``; the
+       sign-off's ``clocks`` check.
+   * - P2
+     - The floorplan check bounds the starting utilization from below as
+       well, so a netlist 2% smaller starts at 55.38% and fails it.
+     - high
+     - The 1.4 area window stays (829,887 to 854,109 um\ :sup:`2` with
+       scan flip-flops), and the floorplan check is not changed.
+     - ``low-power-check-floorplan``, in CI and in ``make signoff``.
+   * - P3
+     - A 10% goal needs 4.6 mW, and the known levers give 2.5 to 3 mW.
+     - high
+     - The goal is 43.4 mW, 5% below 1.3, and the breakdown of the 1.3
+       layout comes first.
+     - The sign-off's power check and the ``power_mw`` goal;
+       ``make revision-breakdown`` and ``make low-power-breakdown``.
+   * - P4
+     - A power-only enable survives every mutant that forces it, and CI
+       ran no mutants for 1.5.
+     - medium
+     - CI runs coverage and mutants for 1.5. The 1.5 patch adds no
+       power-only enable: every gate opens exactly when its registers
+       loaded before, and the hold multiplexer is gone, so forcing a gate
+       open changes the register.
+     - ``low-power-bench`` in CI; ``make formal`` on the patched sources.
+   * - Q1
+     - The plan's own figures leave about 2.0 mW to come from the clock
+       tree, whose floor at a fanout of 8 is about 789 leaves, and a tree
+       held to 0.20 ns at the slow corner may need stronger cells than
+       1.3's.
+     - medium
+     - The breakdown was measured first, and the 1.3 tree was checked
+       against 0.20 ns (0.255 ns at the slow corner on the fabric_clk
+       delay chain). The new tree alone saved 1.2 mW, and the rest was
+       found in the registers that hold through a multiplexer.
+     - ``make clock-slew-baseline``; the runs record of release 1.5.
+   * - Q2
+     - A pin that meets 0.20 ns at the slow corner can miss 150 ps at the
+       typical corner where a long wire scales less than a cell.
+     - medium
+     - The slew check reads the typical corner too, and the sign-off's
+       ``clocks`` check covers the register pins there.
+     - ``make low-power-clock-slew``; the sign-off's ``clocks`` check.
+   * - Q3
+     - A spare flip-flop joined to a full leaf breaks the fanout limit of
+       8, and a leaf sized just to its slew can miss it with the added
+       pin and wire.
+     - medium
+     - Not answered in the layout: a metal fix that needs a spare
+       flip-flop takes a leaf with room or buffers its own, as the
+       integration notes say for 1.2. Listed as a weakness.
+     - Listed in the README.
+   * - Q4
+     - Power recovery pushes many paths down to the 0.10 ns margin, and a
+       two- or three-gate spare fix takes 0.07 to 0.11 ns even at the
+       fast corner.
+     - medium
+     - The margin is a sign-off goal (``setup_slack_ns`` at least 0.10),
+       recovery stops at 0.12 ns after the tree and the routed repair
+       restores 0.13 ns. A trial spare fix on 1.5 was not timed; listed.
+     - The sign-off's ``goals`` check.
+   * - Q5
+     - A new tree changes the clock insertion, which the chip sees at the
+       sample and soft-bit ports although the macro's own port checks
+       count from the mean arrival.
+     - medium
+     - The integration notes give the insertion and port timing of 1.3 and
+       1.5 side by side at both corners, and say that the chip re-times
+       with the 1.5 views.
+     - ``low-power-port-timing``; the integration notes.
+   * - Q6
+     - The sign-off's own draw stands on its bar (17 of 20), and a patch
+       that adds a power-only enable adds a mutant that cannot be killed.
+     - high
+     - The patch adds no power-only enable, and the draw and coverage of
+       the patched sources are run before any layout of them.
+     - ``low-power-bench`` (lock, design, bench, coverage, mutants).
+   * - Q7
+     - The placement lever names the radius broadcast to the lanes, but
+       only the insertion reads the radius. The nets that switch every
+       cycle are the residual broadcast and each lane's own-table entry.
+     - low
+     - The nets are taken from the measured breakdown, not from the plan.
+     - ``make low-power-breakdown``.
+   * - Q8
+     - Without a patch the 1.5 checks in CI repeat those of 1.3, and CI
+       gains a second full synthesis and placement with no time figure.
+     - low
+     - 1.5 has its own RTL, so its checks are not a repeat. CI time is
+       measured on a clean clone and given in the record.
+     - ``.ci/run``.

@@ -19,6 +19,9 @@ their own.
 Release 1.4 is the 160 MHz speed grade of the 1.3 design, a new layout in
 the 1.3 outline and pins; its notes are in the section 160 MHz speed grade
 (release 1.4) below, with figures from run 31.
+Release 1.5 is the 1.3 design at lower power, a new layout in the 1.3
+outline and pins that replaces 1.3 in the chip; its notes are in the
+section Low-power release (release 1.5), with figures from run 43.
 
 Hand-off views
 --------------
@@ -450,6 +453,67 @@ and one antenna diode (``sg13g2_antennanp``) each, inputs tied low, placed
 before the clock tree and fixed. Every logic cell lies within 120 um of an
 unused spare of each function (112.4 to 119.9 um by function, ``make
 grade-spare-report``). No spare of 1.4 is in use.
+
+Low-power release (release 1.5)
+--------------------------------
+
+``make low-power-views`` builds the same set of views for release 1.5
+under ``build/spume_msd_low_power/``, with the same file names. Release
+1.5 replaces 1.3 in the chip: the macro keeps the name ``spume_msd``, the
+1.3 outline, every pin (name, layer, position, size, order), the TopMetal1
+supply straps and the feed points, as the 1.5 configuration's ``[frozen]``
+check against the 1.3 final DEF shows. The clocks, port budgets, registers,
+CAPABILITY value (0x0000_0134) and every latency in cycles are 1.3's. The
+Liberty, netlist, SPEF and GDS are new, and the chip's timing must be run
+again with the 1.5 views, since the clock insertion and the port timing
+move by a few tens of picoseconds.
+
+Port timing of both releases, from ``make revision-port-timing`` and
+``make low-power-port-timing`` (ns; "need" as in Port timing above):
+
+==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+Interface       Corner  1.3 setup   1.5 setup   1.3 output  1.5 output  Setup       Output
+                        need        need        need        need        budget      budget
+==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+samples         slow         2.440       2.386       2.910       3.016       4.433       4.433
+soft bits       slow         2.327       2.485       2.354       2.303       3.333       3.333
+configuration   slow         2.853       3.728       1.211       2.360       7.076       7.076
+samples         fast         0.859       0.897       1.060       1.106       4.433       4.433
+soft bits       fast         0.923       1.055       0.891       0.857       3.333       3.333
+configuration   fast         1.140       1.422       0.447       0.912       7.076       7.076
+==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+
+Hold need is -0.236 ns or less at every corner (budget -0.05 ns). The
+Liberty's clock insertion for ``core_clk`` is 1.618 ns (slow) and
+0.668 ns (fast) in 1.5, against 1.580 and 0.656 ns in 1.3, and 1.534 and
+0.655 ns for ``fabric_clk``; give both clock pins the same insertion from
+the chip's source, as for 1.3.
+
+Power on the bench's workload at the typical corner, by class (mW):
+
+=============================================  ========  ========
+Class                                          1.3       1.5
+=============================================  ========  ========
+register clock pins                            10.87     9.70
+memories                                       9.36      9.36
+combinational logic                            8.35      8.07
+clock tree buffers and nets                    7.25      5.54
+register data and outputs                      5.32      5.19
+buffers and inverters outside the clock tree   4.25      4.10
+clock gates                                    0.33      0.36
+leakage                                        0.01      0.01
+total                                          45.74     42.33
+=============================================  ========  ========
+
+The clock tree of 1.5 is built to a slew of 0.20 ns at the slow corner on
+every clock path, in both modes.
+
+The spares of 1.5 are its own: 1,988 cells in 130 clusters, the 1.2 mix
+and one antenna diode each, placed before the clock tree, every logic cell
+within 150 um of an unused spare of each function (``make
+low-power-spare-report``). Its leaf clusters hold up to 8 clock sinks, the
+kit's fanout limit, so a later fix that uses a spare flip-flop must take a
+leaf that drives fewer, or add a buffer of its own.
 
 Known weaknesses
 ----------------

@@ -603,6 +603,10 @@ registers with a reset value (the counters and flags of the buffer, and the
 stream end's request and padded-word record) load through a multiplexer on
 the ungated clock instead.
 
+In release 1.5 ten more groups, which loaded through a multiplexer on the
+ungated clock, take a gate of their own (see Low-power layout and clock
+gates).
+
 Test
 ----
 
@@ -897,6 +901,87 @@ pilot, and a data pair's soft-bit word still leaves 94 cycles after it
 enters an empty buffer, as the stream end requires. A path that no layout
 step could close would be mended in the RTL by moving logic between
 existing stages; 1.4 needed none.
+
+Low-power layout and clock gates (release 1.5)
+----------------------------------------------
+
+Release 1.5 is the 140 MHz product at lower power, a drop-in replacement
+for 1.3. The function, the registers (CAPABILITY reads 0x0000_0134, REVISION
+3), the pins, the outline, the port budgets and every latency and rate of
+this specification are those of 1.3. It is laid out anew from synthesis in
+the 1.3 outline and pins, as 1.4 was, and must draw at most 43.4 mW on the
+bench's sustained workload at the typical corner, 5% below 1.3's 45.7 mW.
+
+Power of 1.3 by class, on that workload:
+
+=============================================  ========
+Class                                          mW
+=============================================  ========
+register clock pins                            10.9
+memories                                       9.4
+combinational logic                            8.3
+clock tree buffers and nets                    7.3
+register data and outputs                      5.3
+buffers and inverters outside the clock tree   4.2
+clock gates                                    0.3
+=============================================  ========
+
+The memories are enabled only on access and stay. The rest is reached in
+three ways:
+
+- Clock tree. Both modes limit the slew on every clock path to 0.20 ns
+  (``set_max_transition -clock_path``), and the tree is built to that limit
+  at the slow corner. Buffers and clock gates give 1.53 to 1.64 times the
+  typical slew there, so a buffer-driven clock pin stays near 130 ps at the
+  typical corner, inside the sign-off's 150 ps. Leaf clusters keep at most
+  8 sinks, the kit's fanout limit. The ``fabric_clk`` delay chain ahead of
+  that tree's root is built of ``sg13g2_buf_4``, because its last stage
+  drives about 400 um of wire to the root. The slew at every pin of the
+  tree (buffers, gates and every register and memory clock pin) is checked
+  at the slow, typical and fast corners in both modes on the final layout.
+- Placement and sizing. Placement and repair price power against area,
+  which puts registers close to their clock leaves, and the placement
+  density is 0.70, which shortens the logic's nets. The west mouths of the
+  list-store channels are held to 20% of their sites, since the denser
+  placement crowds the wires that pass them. Sizing gives back the setup
+  slack above 0.12 ns after the tree, and the routed repair restores
+  0.13 ns, so at least 0.10 ns of setup slack is left at the slow corner for
+  spare-cell fixes. Hold keeps the margins of 1.3.
+- Clock gates. Ten register groups that loaded under an enable through a
+  hold multiplexer, 204 flip-flops, take a clock gate whose enable is their
+  load condition, with the synchronized core reset added where the group
+  has a reset value. The registers load in exactly the cycles they did.
+
+================  =====================================  =====  =====================================
+Unit              Registers                              Flops  Gate opens on
+================  =====================================  =====  =====================================
+``u_gain``        ``corr1_i``, ``corr1_q``, ``corr2_i``,    72  ``chip_valid``
+                  ``corr2_q``
+``u_limit``       ``operand``, ``remainder``, ``root``      55  ``load`` or ``busy``
+``u_limit``       ``step``                                   4  ``load``, ``busy`` or reset
+``u_ebuf``        ``fill_word``                             10  a buffer write, or reset
+``u_ebuf``        ``issue_word``                            10  a read issue, or reset
+``u_ebuf``        ``head_word``                             10  a finished output word, or reset
+``u_ebuf``        ``pad_word``                              10  ``end_flush``, or reset
+``u_lstore``      ``write_list``                             8  ``snap_ready``, or reset
+``u_lstore``      ``read_list``                              8  ``slot_freed``, or reset
+``u_input``       ``data_count``                            17  a block end or a counted sample, or
+                                                                reset
+================  =====================================  =====  =====================================
+
+The distance limit's outputs are read only with ``done``, so opening its
+two gates in more cycles would change no result at the ports.
+
+Area. The outline and the floorplan check's 56% +- 0.5 points fix the
+synthesized area, every flip-flop counted as its scan twin, between
+829,887 and 854,109 um\ :sup:`2`, as in 1.4. The 1.5 netlist takes
+840,795 um\ :sup:`2` (55.95% at the start). Mapping for area would save at
+most 14,070 um\ :sup:`2` within that window and gave no lower power in a
+trial, so synthesis maps as for 1.3.
+
+Spares are placed with the netlist before the tree, as in 1.4: the 1.2 mix
+and one antenna diode a cluster, every placed cell within 120 um of a spare
+of each function, and every logic cell of the final layout within 150 um.
 
 Sizes and margins
 -----------------
