@@ -199,3 +199,104 @@ Three unit proofs failed at first on the patched sources, because their
 harnesses left ``scan_en`` free, which opens every gate in a model without
 a scan path. The harnesses now hold it low, as the table-write proof does,
 and still pass on the 1.3 sources with their broken copies failing.
+
+Proofs on the 1.5 sources
+-------------------------
+
+``make low-power-formal`` runs the proofs of the eight units that the
+patch touches (``build_start``, ``derotator_reset``, ``list_store_index``,
+``pad_flag``, ``pilot_select``, ``search_index``, ``table_write`` and
+``tracker_angle``) on the 1.5 sources, and ``limit_gates``, a proof of its
+own for the distance limit's two gates: 25 tasks, all proved. The new
+proof runs two copies of the unit side by side, the second derived from
+the RTL at run time with both gates' enables tied high. The search reads
+``done`` in every cycle, and ``done_set`` and ``limit`` only while ``done``
+is high, because the set's limit register is clocked by a gate whose
+enable is ``limit_done & (limit_done_set == s)``. The proof shows ``done``
+equal in both copies in every cycle after the first core reset, and
+``done_set`` and ``limit`` equal while ``done`` is high. The unit's inputs
+are free; ``scan_en`` is held at 0, as the interface's port table requires
+in functional use. A ``releases`` file in the proof folder keeps it off the
+1.3 sources, and naming it there fails::
+
+  formal: FAIL, limit_gates fits the sources of release 1.5, not 1.3
+
+``make low-power-formal-broken`` sees its three broken copies fail (a
+load that does not restart the step count fails ``step_equal`` at step 5,
+and a ``done`` held until the next load fails ``limit_equal`` at step 31).
+``make formal`` on the 1.3 sources still proves its 24 tasks and leaves
+the new proof out. The reset term of ``u_step_gate`` is not needed for any
+port result: with it removed, the ``step`` task still passes, so a mutant
+that drops it survives, as does one that drops the reset term of
+``data_count``'s gate. Two broken copies of the older proofs
+(``pad_flag``'s ``buffer__pad_word_behind`` and ``tracker_angle``'s
+``correlation__restart_at_chip_one``) no longer apply to the 1.5 sources,
+because the gates rewrote the lines they change; on 1.5 those two
+properties have not been seen to fail.
+
+Clock slew
+----------
+
+``scripts/clock_slew.tcl`` reads the final layout at one corner and one
+mode a session, extracts it with the kit's rules and scales the
+capacitance to the corner (1.12 slow, 1.0 typical, 0.88 fast). It traces
+the clock network from the clock ports through buffers, clock gates and any
+mux, and reports the slew at each of its pins; every pin where the timer
+sees a clock must have been traced. ``make low-power-clock-slew`` runs the
+six corner and mode pairs against 0.20 ns, and ``make
+check-clock-slew-fails`` shows the check failing at 0.05 ns (8,523 pins
+over on the 1.3 tree). The 1.3 baseline (``make clock-slew-baseline``,
+with the 1.3 constraints, which set no limit) and 1.5:
+
+==========  ======  =====================  ==========================
+Corner      Mode    1.3 worst pin (ns)     1.5 worst pin (ns)
+==========  ======  =====================  ==========================
+slow        func    0.255 (gate CLK)       0.176 (buffer input)
+slow        shift   0.255                  0.176
+typical     func    0.153                  0.109
+typical     shift   0.153                  0.109
+fast        func    0.091                  0.069
+fast        shift   0.091                  0.069
+==========  ======  =====================  ==========================
+
+The 1.3 tree fails 0.20 ns on one net: the last stage of the fabric_clk
+delay chain, a ``sg13g2_buf_2``, drives about 400 um of wire to the tree's
+root and to the clock gate of ``u_regs.u_committed_gate``. The first
+patched trial of 1.5 had the same three pins at 0.25 ns after its routed
+repair, so 1.5 builds the chain of ``sg13g2_buf_4``. The sign-off's own
+clock check (150 ps at register clock pins, typical corner) reads 89.7 ps
+on 1.3 and 95.7 ps on 1.5; the script's figure at the same 1.3 pin is
+89.5 ps.
+
+Sign-off of the working build (run 43)
+--------------------------------------
+
+``make low-power-final`` and the project's checks, then the sign-off with
+``--record`` on the working build of 80595fa (the 1.3 layout read from a
+fresh-clone build of e65a0e5, whose DEF is release 1.3's)::
+
+  SIGNOFF PASS spume_msd_low_power: 30 passed; not applicable: rebuilt, levels, faults, record
+
+================================  ==========  ==========
+Figure                            1.3         1.5
+================================  ==========  ==========
+power_mw                          45.74       42.33
+setup_slack_ns (slow)             +0.447      +0.159
+hold_slack_ns (fast, shift)       +0.062      +0.055
+hold, functional, fast            +0.093      +0.094
+ir_drop_pct                       0.077       0.073
+port_skew_ns                      0.083       0.083
+clock_slew_ps (typical)           89.7        95.7
+synth_cells                       52,195      52,022
+cell_area_um2                     -           937,221
+================================  ==========  ==========
+
+The goals hold: ``power_mw`` 42.33 against at most 43.4, ``setup_slack_ns``
++0.159 against at least +0.10, the die area and the throughput. The
+project's own checks passed: floorplan and scan targets at placement and
+final (55.98% at the start, 59.9% final, eight chains of 787 and 788
+flops, 142 spare flip-flops on none), scan shift, the four-state reset check
+on the RTL and the final netlist, the five unit benches, port timing at both
+corners, pins by edge, the spare report (reach 112.4 to 118.4 um by
+function) and its failing run, and the clock slew check and its failing
+run. The record check wrote its 20 rows to ``runs/signoff.csv``.

@@ -115,7 +115,29 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 39    e65a0e5   fresh clone, make -j3  +0.114     0         +0.075     0         0      987,825     ``14_test_update.rst``
                 signoff of 1.0 to 1.4
                 with the new bench
+40    d3fb964   power breakdown of     -          -         -          -         -      -           ``15_low_power.rst``
+                1.3, clock slew of
+                the 1.3 tree
+41    d40d201   1.5 trial layouts B    +0.131     0         +0.096     0         0      939,790     ``15_low_power.rst``
+                to K2, power check of
+                each; J1 shown
+42    866cefa   1.5 trial with the     +0.131     0         +0.097     0         0      937,221     ``15_low_power.rst``
+                RTL patch, power
+                check
+43    80595fa   1.5 working build,     +0.159     0         +0.055     0         0      937,221     ``15_low_power.rst``
+                sign-off with
+                --record
+44    d40d201   fresh clone, make -j3  -          -         -          -         -      -           ``15_low_power.rst``
+                signoff, stopped
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+
+Rows 40 to 44 are release 1.5. Runs 41 and 42 give the routed repair's
+own figures at the slow corner (setup) and the worse of both corners
+(hold); run 43 is the recorded sign-off of the working build (hold is the
+shift mode's at the fast corner, +0.094 ns functional). Run 44, a fresh
+clone of the layout-only 1.5, was stopped once the RTL patch replaced that
+design; by then the final DEFs of 1.0, 1.1, 1.2 and 1.4 matched the 1.4
+release's sha256.
 
 Runs 34 to 39 are the test update after release 1.4, which changed no
 layout. Runs 34 to 37 are mutant draws of the 1.3 configuration's bench,

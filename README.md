@@ -7,7 +7,8 @@ co-beam from orthogonal pilot blocks, runs a list sphere search over the 256
 symbol pairs with four node-evaluation lanes, and sends four 6-bit max-log
 soft bits per own symbol to the LDPC decoder. It is hardened as one flat IHP
 SG13G2 macro, `spume_msd`, at 140 MHz, with six SRAMs, and as a second
-product at 160 MHz (release 1.4), in the same outline and pins.
+product at 160 MHz (release 1.4), in the same outline and pins. Release 1.5
+is the 140 MHz product at 7.5% lower power, a drop-in replacement for 1.3.
 
 ![Layout of spume_msd, coloured by unit](doc/spume_msd_layout.png)
 
@@ -40,31 +41,35 @@ bench, with the same figures and the same final DEFs. The 1.0 RTL is frozen at c
 RTL of 4d04c4d); 1.1 is that RTL with the patch in `eco/stream_flush/`,
 1.2 adds the patch in `eco/status_clear/`, and 1.3 the patch in
 `eco/revision/`. Release 1.4 is the 1.3 RTL, unchanged, laid out anew for
-160 MHz.
+160 MHz. Release 1.5 figures come from the recorded sign-off of the working
+build of commit 80595fa (run 43, rows in `runs/signoff.csv`, **SIGNOFF
+PASS**); release 1.5 is the 1.3 RTL with the patch in `eco/low_power/`,
+laid out anew at 140 MHz.
 
-| Target | Requirement | Release 1.0 (run 10) | Release 1.1 (run 14) | Release 1.2 (run 19) | Release 1.3 (run 25) | Release 1.4, 160 MHz (run 31) |
-|---|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 210 ps setup uncertainty | 140 MHz; 160 MHz for the 1.4 grade | met, setup slack +0.450 ns | met, +0.448 ns | met, +0.447 ns | met, +0.447 ns | met at 160 MHz (6.25 ns), setup slack +0.114 ns: the worst path closes at 6.14 ns, 163 MHz |
-| Hold, fast and slow corners, 50 ps uncertainty | met in both modes | +0.093 ns functional and +0.061 ns shift at the fast corner; +0.234 ns at the slow corner | +0.093 ns and +0.061 ns at the fast corner; +0.236 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.237 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.236 ns at the slow corner | +0.101 ns functional and +0.075 ns shift at the fast corner; +0.283 ns at the slow corner |
-| Fabric clock | 70 MHz (1.4: 80 MHz), edge-aligned | met; mean clock arrival 1.518 ns against 1.520 ns for core_clk at the slow corner | met; 1.520 ns against 1.524 ns | met; 1.521 ns against 1.525 ns | met; 1.521 ns against 1.525 ns | met at 80 MHz; mean clock arrival 1.369 ns against 1.458 ns for core_clk at the slow corner |
-| Scan shift mode | 25 MHz, 8 chains | met; chains of 785 and 786 flops, shift simulation passes | met; chains of 786 to 788 flops, shift simulation passes | met; chains of 786 to 788 flops, 107 spare flops on none, shift simulation passes | met; the chains of 1.2, unchanged; shift simulation passes | met; chains of 787 and 788 flops, 140 spare flops on none, shift simulation passes |
-| Throughput | one symbol per 48/4 = 12 cycles at four lanes | 12.00 cycles a symbol on the sustained workload; 8.000 with 8-cycle symbols | the same | the same | the same | the same (12.00 and 8.000), now 13.3 Msym/s |
-| End of a stream | every accepted sample's word sent, within 7 + 12 W + 94 cycles | none (the last odd word waits) | met; bench runs bit-exact, single held word out in 94 cycles | the same as 1.1 | the same as 1.1 | the same as 1.1; word latency 97 cycles, as in 1.3 |
-| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met at every corner; port register skew 0.081 ns (limit 0.5) | met at every corner; 0.083 ns | met at every corner; 0.083 ns | met at every corner; 0.083 ns | met at every corner at 6.25 ns; port register skew 0.256 ns (limit 0.5) |
-| Size | about 31,000 cells (estimate), 62,000 ceiling | 52,449 synthesized cells; 51,263 without buffers and ties | 52,305 synthesized cells of the patched RTL; the layout is 1.0's with 181 cells added and 52 removed | 52,715 synthesized cells of the patched RTL; the layout is 1.1's with 1,425 cells added (1,391 spares) and 10 removed | 52,195 synthesized cells of the patched RTL, for the equivalence check; the layout is 1.2's with no cell added, removed, moved or resized | 51,677 synthesized cells of the 1.3 RTL (6.8 ns aim, high effort); 65,852 placed cells, 1,960 of them spares |
-| Outline | 3:2 at 56% starting utilization, fixed outline of 2,491,547 um^2 (locked goal) | 1,932.96 x 1,288.98 um, 2.492 mm^2; 56.08% at the start, 58.3% placed, 59.3% final | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | the 1.3 outline and pins (frozen against 1.3); 55.92% at the start, 58.6% placed, 62.0% final |
-| Static IR drop | 3% per rail | 0.077% (VDD), 0.073% (VSS) | 0.077% (VDD), 0.074% (VSS) | 0.077% (VDD), 0.075% (VSS) | 0.077% (VDD), 0.074% (VSS) | 0.088% (VDD), 0.074% (VSS) |
-| Power on the workload | none given | 45.8 mW (typical corner) | 46.0 mW | 46.0 mW | 45.7 mW (the 1.3 bench's workload) | 53.3 mW (the 1.3 bench's workload at 160 MHz) |
-| Bit slices | no register out of its slice | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 |
-| Global route | no overflow before detailed routing | 0 tracks | 0 tracks (functional stage) | 0 tracks (ECO stage) | 0 tracks (the 11 changed nets) | 0 tracks |
-| DRC, LVS, antennas | clean | clean (kit deck with its extra rules) | clean (the same) | clean (the same) | clean (the same); no opens | clean (kit deck with its extra rules) |
-| Coverage | 90% of lines and branches | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
-| ECO: cells added, removed, moved; nets rerouted | within the configuration's goals | - | 181, 52, 0 (0 resized); 495, against goals of 250, 73, 0 and 600 | 1,425, 10, 0 (0 resized); 727, against goals of 1,460, 10, 0 and 800 (nets first 600) | 0, 0, 0 (0 resized); 11, against goals of 0, 0, 0 and exactly 11 | - (a new layout) |
-| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for listed exceptions | - | pass | pass | pass, with base layers and the layers from Via4 up | pass against 1.3: ports, pins, pin order, outline, TopMetal1, TopVia2 and TopMetal2 |
-| Status clear | acts in one core cycle; an event in either cycle keeps its bit | two cycles (F8) | two cycles (F8) | met; 224 checks of `pilot_faults` pass, 8 fail on the 1.1 RTL | the same as 1.2 | the same as 1.2 |
-| CAPABILITY | tells software the release | 0x0000_0104 | 0x0000_0104 | 0x0000_0104 | 0x0000_0134, REVISION 3; the bench reads the word and each field in every run, and fails on the 1.2 RTL | 0x0000_0134, as 1.3 |
-| Spare cells | every standard cell within 150 um of a cluster holding the mix | none | none | 1,391 in 92 clusters (2.3%); farthest cell 139.5 um from a cluster centre; by function 184.4 um for the flip-flop, 161.2 for the multiplexer and 158.5 for the inverter | 5 used, 1,386 left; reach by function from its nearest unused spare 140.0 to 146.6 um for five functions, over 150 um for the flip-flop (184.4), multiplexer (161.2) and inverter (158.5), as on 1.2 | 1,960 in 132 clusters (3.3%), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 119.9 um, none over 150 um |
+| Target | Requirement | Release 1.0 (run 10) | Release 1.1 (run 14) | Release 1.2 (run 19) | Release 1.3 (run 25) | Release 1.4, 160 MHz (run 31) | Release 1.5, low power (run 43) |
+|---|---|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 210 ps setup uncertainty | 140 MHz; 160 MHz for the 1.4 grade | met, setup slack +0.450 ns | met, +0.448 ns | met, +0.447 ns | met, +0.447 ns | met at 160 MHz (6.25 ns), setup slack +0.114 ns: the worst path closes at 6.14 ns, 163 MHz | met, setup slack +0.159 ns (goal at least +0.10 ns) |
+| Hold, fast and slow corners, 50 ps uncertainty | met in both modes | +0.093 ns functional and +0.061 ns shift at the fast corner; +0.234 ns at the slow corner | +0.093 ns and +0.061 ns at the fast corner; +0.236 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.237 ns at the slow corner | +0.093 ns and +0.062 ns at the fast corner; +0.236 ns at the slow corner | +0.101 ns functional and +0.075 ns shift at the fast corner; +0.283 ns at the slow corner | +0.094 ns functional and +0.055 ns shift at the fast corner; +0.337 ns at the slow corner |
+| Fabric clock | 70 MHz (1.4: 80 MHz), edge-aligned | met; mean clock arrival 1.518 ns against 1.520 ns for core_clk at the slow corner | met; 1.520 ns against 1.524 ns | met; 1.521 ns against 1.525 ns | met; 1.521 ns against 1.525 ns | met at 80 MHz; mean clock arrival 1.369 ns against 1.458 ns for core_clk at the slow corner | met; mean clock arrival 1.488 ns against 1.543 ns for core_clk at the slow corner |
+| Scan shift mode | 25 MHz, 8 chains | met; chains of 785 and 786 flops, shift simulation passes | met; chains of 786 to 788 flops, shift simulation passes | met; chains of 786 to 788 flops, 107 spare flops on none, shift simulation passes | met; the chains of 1.2, unchanged; shift simulation passes | met; chains of 787 and 788 flops, 140 spare flops on none, shift simulation passes | met; chains of 787 and 788 flops, 142 spare flops on none, shift simulation passes |
+| Throughput | one symbol per 48/4 = 12 cycles at four lanes | 12.00 cycles a symbol on the sustained workload; 8.000 with 8-cycle symbols | the same | the same | the same | the same (12.00 and 8.000), now 13.3 Msym/s | the same (12.00 and 8.000) |
+| End of a stream | every accepted sample's word sent, within 7 + 12 W + 94 cycles | none (the last odd word waits) | met; bench runs bit-exact, single held word out in 94 cycles | the same as 1.1 | the same as 1.1 | the same as 1.1; word latency 97 cycles, as in 1.3 | the same as 1.1; word latency 97 cycles, as in 1.3 |
+| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met at every corner; port register skew 0.081 ns (limit 0.5) | met at every corner; 0.083 ns | met at every corner; 0.083 ns | met at every corner; 0.083 ns | met at every corner at 6.25 ns; port register skew 0.256 ns (limit 0.5) | met at every corner; port register skew 0.083 ns (limit 0.5) |
+| Size | about 31,000 cells (estimate), 62,000 ceiling | 52,449 synthesized cells; 51,263 without buffers and ties | 52,305 synthesized cells of the patched RTL; the layout is 1.0's with 181 cells added and 52 removed | 52,715 synthesized cells of the patched RTL; the layout is 1.1's with 1,425 cells added (1,391 spares) and 10 removed | 52,195 synthesized cells of the patched RTL, for the equivalence check; the layout is 1.2's with no cell added, removed, moved or resized | 51,677 synthesized cells of the 1.3 RTL (6.8 ns aim, high effort); 65,852 placed cells, 1,960 of them spares | 52,022 synthesized cells of the patched RTL (204 flip-flops behind ten new clock gates); 62,988 placed cells, 1,988 of them spares |
+| Outline | 3:2 at 56% starting utilization, fixed outline of 2,491,547 um^2 (locked goal) | 1,932.96 x 1,288.98 um, 2.492 mm^2; 56.08% at the start, 58.3% placed, 59.3% final | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | the 1.3 outline and pins (frozen against 1.3); 55.92% at the start, 58.6% placed, 62.0% final | the 1.3 outline and pins (frozen against 1.3); 55.98% at the start, 57.8% placed, 59.9% final |
+| Static IR drop | 3% per rail | 0.077% (VDD), 0.073% (VSS) | 0.077% (VDD), 0.074% (VSS) | 0.077% (VDD), 0.075% (VSS) | 0.077% (VDD), 0.074% (VSS) | 0.088% (VDD), 0.074% (VSS) | 0.059% (VDD), 0.073% (VSS) |
+| Power on the workload | none given | 45.8 mW (typical corner) | 46.0 mW | 46.0 mW | 45.7 mW (the 1.3 bench's workload) | 53.3 mW (the 1.3 bench's workload at 160 MHz) | 42.3 mW (the 1.3 bench's workload; goal at most 43.4 mW) |
+| Bit slices | no register out of its slice | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 | 0 of 1,253 |
+| Global route | no overflow before detailed routing | 0 tracks | 0 tracks (functional stage) | 0 tracks (ECO stage) | 0 tracks (the 11 changed nets) | 0 tracks | 0 tracks |
+| DRC, LVS, antennas | clean | clean (kit deck with its extra rules) | clean (the same) | clean (the same) | clean (the same); no opens | clean (kit deck with its extra rules) | clean (kit deck with its extra rules) |
+| Coverage | 90% of lines and branches | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% | 100% and 99.9% |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
+| ECO: cells added, removed, moved; nets rerouted | within the configuration's goals | - | 181, 52, 0 (0 resized); 495, against goals of 250, 73, 0 and 600 | 1,425, 10, 0 (0 resized); 727, against goals of 1,460, 10, 0 and 800 (nets first 600) | 0, 0, 0 (0 resized); 11, against goals of 0, 0, 0 and exactly 11 | - (a new layout) | - (a new layout) |
+| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for listed exceptions | - | pass | pass | pass, with base layers and the layers from Via4 up | pass against 1.3: ports, pins, pin order, outline, TopMetal1, TopVia2 and TopMetal2 | pass against 1.3: ports, pins, pin order, outline, TopMetal1, TopVia2 and TopMetal2 |
+| Status clear | acts in one core cycle; an event in either cycle keeps its bit | two cycles (F8) | two cycles (F8) | met; 224 checks of `pilot_faults` pass, 8 fail on the 1.1 RTL | the same as 1.2 | the same as 1.2 | the same as 1.2 |
+| CAPABILITY | tells software the release | 0x0000_0104 | 0x0000_0104 | 0x0000_0104 | 0x0000_0134, REVISION 3; the bench reads the word and each field in every run, and fails on the 1.2 RTL | 0x0000_0134, as 1.3 | 0x0000_0134, as 1.3 |
+| Spare cells | every standard cell within 150 um of a cluster holding the mix | none | none | 1,391 in 92 clusters (2.3%); farthest cell 139.5 um from a cluster centre; by function 184.4 um for the flip-flop, 161.2 for the multiplexer and 158.5 for the inverter | 5 used, 1,386 left; reach by function from its nearest unused spare 140.0 to 146.6 um for five functions, over 150 um for the flip-flop (184.4), multiplexer (161.2) and inverter (158.5), as on 1.2 | 1,960 in 132 clusters (3.3%), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 119.9 um, none over 150 um | 1,988 in 130 clusters (3.2%), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 118.4 um, none over 150 um |
+| Clock slew | sign-off: 150 ps at register clock pins, typical corner; 1.5: 0.20 ns at every clock tree pin, three corners, both modes | 71 ps at register pins, typical (sign-off) | 90 ps | 90 ps | 90 ps; every tree pin 0.255 ns slow, 0.153 ns typical (`make clock-slew-baseline`, no limit set) | 88 ps | 96 ps at register pins, typical; every tree pin within 0.176 ns slow, 0.109 ns typical, 0.069 ns fast (`make low-power-clock-slew`) |
 
 ## What is closed and what is open
 
@@ -90,9 +95,14 @@ netlist that reach every logic cell within 150 um for each function, and
 its sign-off (below). Test update after 1.4: the 1.3 bench's weaknesses
 closed with three new checks and unit proofs of every survivor that
 rested on reading, with review rows M1 to M5 and N1 to N4, and all five
-configurations signed off again with the new bench (below).
+configurations signed off again with the new bench (below). Release 1.5:
+the power breakdown of 1.3 by class, unit and net, a tree built to a
+0.20 ns clock slew limit with its own check at every clock tree pin,
+power-priced and denser placement, clock gates on ten held register groups
+(`eco/low_power/`), 42.3 mW against the 43.4 mW goal, review rows P1 to P4
+and Q1 to Q8, and its sign-off (below).
 
-Open: nothing is pending in any of the five configurations. Known weaknesses, each with
+Open: nothing is pending in any of the six configurations. Known weaknesses, each with
 its effect at the ports in `doc/integration.rst`: three control mutants of
 the sign-off's draw survive, because no port sequence reaches the state
 they change; proofs now show that each changes nothing at the ports
@@ -122,6 +132,30 @@ Weaknesses found in release 1.3's work (`runs/12_revision_eco.rst`):
 - As before: the release runs' DRC leaves out the kit's extra rules (the
   `make signoff` runs run them clean), no run checks metal density, and no
   spare of 1.2 or 1.3 is an antenna diode (1.4 has one in each cluster).
+
+Weaknesses found in release 1.5's work (`runs/15_low_power.rst`):
+
+- Two of the ten new gates (the distance limit's root and step) and the
+  reset terms of `step` and `data_count` change nothing at the ports, so
+  mutants that force them open or drop the terms survive the locked bench.
+  `make low-power-formal` proves the two gates changeless at the ports; the
+  two reset terms are only argued (the step gate's proof also passes
+  without its term), and a later draw may count them.
+- Two broken copies of older proofs (`pad_flag`'s pad-word copy and
+  `tracker_angle`'s restart copy) do not apply to the 1.5 sources, so
+  those two properties have not been seen to fail on 1.5.
+- Leaf clusters of the 1.5 tree hold up to eight sinks and are sized to
+  the slew limit, so a metal fix that uses a spare flip-flop needs a leaf
+  with room or a buffer of its own (review row Q3). No trial spare fix was
+  timed on 1.5's parasitics (Q4).
+- The power check prices a memory by its enables' probabilities taken as
+  independent; holding an idle memory's read enable low would lower the
+  figure without lowering the memory's power. 1.5 does not do that, and no
+  check would notice it if a later change did.
+- The 1.5 insertion is 0.038 ns later at the slow corner than 1.3's, and
+  the port timing moves by up to 1.15 ns within the budgets (the AXI4-Lite
+  outputs), so the chip's
+  timing must be run again with the 1.5 views (Q5).
 
 Weaknesses found in release 1.4's work (`runs/13_grade.rst`):
 
@@ -451,14 +485,82 @@ interface's port table; the 1.0 to 1.2 benches have no timed commit
 around a core reset; the sign-off's own draw still counts the three
 proved control survivors.
 
+## Release 1.5
+
+Release 1.5 is the 140 MHz product at lower power, a drop-in replacement
+for 1.3: the same function, registers (REVISION stays 3), pins, outline,
+port budgets and latencies (specification, Low-power layout and clock
+gates). It is a new layout from synthesis in `build/spume_msd_low_power/`
+(`low_power.mk`), of the 1.3 RTL with the patch in `eco/low_power/`; 1.0
+to 1.4 stay as they are. Its goal is at most 43.4 mW on the bench's
+workload at the typical corner, 5% below 1.3's 45.7 mW, with at least
+0.10 ns of setup slack left at the slow corner for spare-cell fixes.
+
+`make revision-breakdown` splits the power of the 1.3 layout by class,
+unit and net from the files that the sign-off's power check read
+(`scripts/power_breakdown.tcl`; its total equals the check's). Every change
+below names the line it reduces, with the trial that measured it in
+`runs/15_low_power.rst`:
+
+| Change | Line it reduces | Effect |
+|---|---|---|
+| A new tree, built to a 0.20 ns clock slew limit at the slow corner in both modes (`constraints/spume_msd_low_power.sdc`) | clock tree buffers and nets, 7.25 mW | -1.2 mW |
+| Power-priced placement and repair, placement density 0.70, list-store channel mouths at 20% (`flow/settings_low_power.tcl`) | combinational logic and buffers, 12.6 mW | -0.7 mW |
+| Clock gates on ten register groups that loaded through a hold multiplexer, 204 flip-flops (`eco/low_power/rtl.patch`) | register clock pins, 10.87 mW, and the tree | -1.5 mW |
+| Mapping for area, a tree without the largest buffer, sizing recovery alone, bounded leaf clusters | - | none or worse; not kept |
+
+The layout levers alone reached 43.8 mW after three attempts (the tree,
+mapping and sizing, placement). The breakdown showed more within reach
+than the plan's levers: 301 flip-flops took every clock edge although they
+load under an enable. The patch gates each of the ten largest such groups
+with its load condition, so every register loads in exactly the cycles it
+did; the locked bench passes on it with the 1.3 figures (coverage 100% and
+99.9%, mutants 30 of 30 and 17 of 20). The distance limit's two gates can
+be forced open without any change at the ports, and `make
+low-power-formal` proves that by induction, beside the proofs of the eight
+units that the patch touches (25 tasks; `make low-power-formal-broken`
+sees the new proof's three broken copies fail).
+
+`make low-power-clock-slew` reads the slew at every pin of the clock tree
+(9,154 pins: buffers, clock gates, register and memory clock pins) at the
+slow, typical and fast corners in both modes on the final layout, and makes
+`make signoff` fail where one is over 0.20 ns; `make
+check-clock-slew-fails` sees it fail at 0.05 ns. 1.5's worst pin is
+0.176 ns at the slow corner (0.109 ns typical). `make clock-slew-baseline`
+reports the 1.3 tree without a limit: 0.255 ns at the slow corner, on the
+clock gate that the last buffer of the fabric_clk delay chain drives, which
+is why 1.5 builds that chain of `sg13g2_buf_4`.
+
+The recorded sign-off of the working build (run 43, commit 80595fa) ended
+with **SIGNOFF PASS**, 30 checks passed: 42.3 mW (register clock pins
+9.70 mW, memories 9.36, combinational 8.07, clock tree 5.54, register data
+5.19, other buffers 4.10), setup +0.159 ns at the slow corner, hold
++0.094 ns functional and +0.055 ns shift at the fast corner, IR drop
+0.059% and 0.073%, port register skew 0.083 ns, `frozen` holding the 1.3
+outline and pins, DRC, LVS and antennas clean. The project's own checks on
+the layout are those of 1.4 (floorplan and scan targets at placement and
+final, scan shift, four-state reset on RTL and netlist, unit benches, port
+timing, pins by edge, spare report) and the clock slew check.
+
+![Layout of release 1.5, with the spare clusters marked](runs/spume_msd_low_power_layout.png)
+
+The picture is the 1.5 layout drawn as the one above, with the spare
+cells marked in red (`make low-power-picture`). The denser placement
+leaves the logic in tighter blocks than in 1.3.
+
+`make low-power-views` builds the hand-off views of 1.5 under
+`build/spume_msd_low_power/`, named as those of 1.0; `doc/integration.rst`
+gives the power by class, clock insertion and port timing of 1.3 and 1.5
+side by side.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: feed-point check, bench, coverage and mutants of the five configurations, the 1.1, 1.2 and 1.3 case checks, the 1.4 description check; the 1.0 and 1.4 flows through placement; constraint, floorplan and equivalence checks and early sign-off of both |
+| `make -j2 ci` | the test command: feed-point check, bench, coverage and mutants of the six configurations, the 1.1, 1.2 and 1.3 case checks, the 1.4 description check; the 1.0, 1.4 and 1.5 flows through placement; constraint, floorplan and equivalence checks and early sign-off of each |
 | `make place` | synthesis, floorplan, power grid, scan, bit slices, placement and scan stitching |
 | `make final gds views` | clock trees, routing, ECO, fill, the GDS and the hand-off views |
-| `make signoff` | everything above from a clean checkout, the project's own checks (floorplan, scan shift, four-state reset, unit benches, port timing, pins), then the full sign-off run, for release 1.0, the ECOs of 1.1 and 1.2, the metal-only fix of 1.3 and the 160 MHz grade of 1.4, and the check that 1.0 to 1.3 are unchanged; with `-j3` at most, since four sign-off runs at once used up 47 GB |
+| `make signoff` | everything above from a clean checkout, the project's own checks (floorplan, scan shift, four-state reset, unit benches, port timing, pins), then the full sign-off run, for release 1.0, the ECOs of 1.1 and 1.2, the metal-only fix of 1.3 and the 160 MHz grade of 1.4 and the low-power 1.5, the check that 1.0 to 1.4 are unchanged, and the power breakdowns of 1.3 and 1.5 and the 1.3 clock slew baseline; with `-j3` at most, since four sign-off runs at once used up 47 GB |
 | `make flush-final flush-views` | the patched copy, its synthesis, the functional ECO on the 1.0 database, fill, GDS and views of 1.1 |
 | `make flush-signoff` | the project's own checks on the 1.1 layout, then the sign-off run of `signoff/spume_msd_flush.toml` |
 | `make flush-picture` | the 1.1 layout picture with the added cells marked |
@@ -474,6 +576,12 @@ proved control survivors.
 | `make grade-final grade-views` | the 1.4 description, synthesis of the 1.3 RTL for the 160 MHz grade, floorplan with the 1.3 pins, placement, spares, clock trees, routing, ECO, fill, GDS and views under `build/spume_msd_160/` |
 | `make grade-signoff` | the project's own checks on the 1.4 layout, then the sign-off run of `signoff/spume_msd_160.toml` |
 | `make grade-picture` | the 1.4 layout picture with the spare clusters marked |
+| `make low-power-final low-power-views` | the 1.5 patched copy, its synthesis, floorplan with the 1.3 pins, placement, spares, clock trees, routing, ECO, fill, GDS and views under `build/spume_msd_low_power/` |
+| `make low-power-signoff` | the project's own checks on the 1.5 layout (the clock slew check and its failing run among them), then the sign-off run of `signoff/spume_msd_low_power.toml` |
+| `make low-power-breakdown`, `make revision-breakdown` | the power of 1.5 or 1.3 by class, unit and net, from the files of its sign-off run |
+| `make low-power-clock-slew`, `make clock-slew-baseline` | the slew at every clock tree pin at three corners and both modes, of 1.5 against 0.20 ns, and of 1.3 as figures only |
+| `make low-power-formal`, `make low-power-formal-broken` | the proofs of the units that the 1.5 patch touches and of the distance limit's gates, on the 1.5 sources, and the broken copies of the latter |
+| `make low-power-picture` | the 1.5 layout picture with the spare clusters marked |
 | `make grade-timing` | the table of worst setup and hold of 1.3 and 1.4 by mode and corner, from the two sign-off runs |
 | `make grade-pins` | rewrites `flow/spume_msd_160_pins.tcl` from the 1.3 final DEF |
 | `make check-release-defs` | fails when a final DEF of 1.0 to 1.3 differs from release 1.3's, or one of the five from release 1.4's |
@@ -487,7 +595,7 @@ proved control survivors.
 | `make picture` | the layout picture above |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. The
+CI runs `.ci/run`, which installs what it needs and calls `make -j2 ci`. The
 build folder is `build/`, and every stage saves a database that the next one
 starts from; a stage reruns only when the content of its inputs changes.
 
