@@ -1158,11 +1158,17 @@ answered before the release's own layout.
      - A power-only enable survives every mutant that forces it, and CI
        ran no mutants for 1.5.
      - medium
-     - CI runs coverage and mutants for 1.5. The 1.5 patch adds no
-       power-only enable: every gate opens exactly when its registers
-       loaded before, and the hold multiplexer is gone, so forcing a gate
-       open changes the register.
-     - ``low-power-bench`` in CI; ``make formal`` on the patched sources.
+     - CI runs coverage and mutants for 1.5. Every gate of the 1.5 patch
+       opens exactly when its registers loaded before, and the hold
+       multiplexer is gone, so forcing a gate open changes the register.
+       Eight of the ten forced copies fail the bench. The other two, the
+       distance limit's gates, change nothing at the ports because the
+       search reads the limit only with ``done``; a proof by induction
+       shows it. The reset terms of ``step`` and ``data_count`` are
+       redundant in the same way and are listed.
+     - ``low-power-bench`` in CI; ``make low-power-formal`` (the proofs
+       of the touched units and ``limit_gates`` on the 1.5 sources) and
+       ``make low-power-formal-broken``.
    * - Q1
      - The plan's own figures leave about 2.0 mW to come from the clock
        tree, whose floor at a fanout of 8 is about 789 leaves, and a tree
@@ -1212,9 +1218,13 @@ answered before the release's own layout.
      - The sign-off's own draw stands on its bar (17 of 20), and a patch
        that adds a power-only enable adds a mutant that cannot be killed.
      - high
-     - The patch adds no power-only enable, and the draw and coverage of
-       the patched sources are run before any layout of them.
-     - ``low-power-bench`` (lock, design, bench, coverage, mutants).
+     - The draw and coverage of the patched sources were run before any
+       layout of them and gave 30 of 30, 17 of 20, 100% and 99.9%. The
+       two enables that a mutant cannot show are proved changeless at the
+       ports, and the README lists them with the two redundant reset
+       terms, since a later draw may count them.
+     - ``low-power-bench`` (lock, design, bench, coverage, mutants);
+       ``make low-power-formal``.
    * - Q7
      - The placement lever names the radius broadcast to the lanes, but
        only the insertion reads the radius. The nets that switch every
