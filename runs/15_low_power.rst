@@ -300,3 +300,48 @@ on the RTL and the final netlist, the five unit benches, port timing at both
 corners, pins by edge, the spare report (reach 112.4 to 118.4 um by
 function) and its failing run, and the clock slew check and its failing
 run. The record check wrote its 20 rows to ``runs/signoff.csv``.
+
+Fresh clone (run 45)
+--------------------
+
+A fresh clone of 6703d0f ran ``make -j3 signoff`` in 68 minutes::
+
+  SIGNOFF PASS spume_msd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS spume_msd_flush: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_spares: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_revision: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_160: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS spume_msd_low_power: 31 passed; not applicable: rebuilt, levels, faults
+  check-release-defs: PASS, the final DEFs match runs/release_1.3_defs.sha256
+  check-release-defs: PASS, the final DEFs match runs/release_1.4_defs.sha256
+
+The 1.5 record check compared its figures with run 43's rows and passed;
+its final DEF has the same sha256 as the working build's (b752409f...), and
+the power breakdowns of 1.3 and 1.5 that ``make signoff`` ends with give
+45.740 and 42.330 mW. ``runs/15_low_power_timing.rst`` compares the worst
+slack of 1.3 and 1.5 by mode and corner (``make low-power-timing``): setup
+at the slow corner falls from +0.447 to +0.159 ns, since sizing gives the
+rest back, and hold stays within 0.043 ns of 1.3's everywhere.
+
+An earlier fresh clone of the layout-only 1.5 (d40d201, run 44) was
+stopped when the RTL patch replaced that design. The final DEFs of 1.0,
+1.1, 1.2 and 1.4 that it had built already matched the 1.4 release's
+sha256, with the changed placement and clock tree scripts, whose new
+steps run only when the 1.5 settings ask for them.
+
+CI (``.ci/run`` on a clean clone of 6703d0f with an empty HOME, beside run
+45) passed: ``ci: 27 passed, 0 failed`` in 13.2 minutes. It runs ``make
+-j2 ci``; 1.5 adds its bench, coverage and mutants, synthesis and
+placement, constraint, floorplan and equivalence checks and the early
+sign-off.
+
+Not run
+-------
+
+- No trial spare-cell fix was timed on the 1.5 parasitics (review row Q4);
+  the +0.159 ns of setup slack is the margin given for one.
+- The broken copies of the older proofs were run on the 1.3 sources only;
+  two of them no longer apply to the 1.5 RTL.
+- The power figures rest on the kit's typical Liberty and on the memories'
+  typical views, and leave out glitches, as the power check says.
+- No metal density check was run, as in the earlier releases.

@@ -129,6 +129,8 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
                 --record
 44    d40d201   fresh clone, make -j3  -          -         -          -         -      -           ``15_low_power.rst``
                 signoff, stopped
+45    6703d0f   fresh clone, make -j3  +0.159     0         +0.055     0         0      937,221     ``15_low_power.rst``
+                signoff of 1.0 to 1.5
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
 
 Rows 40 to 44 are release 1.5. Runs 41 and 42 give the routed repair's
@@ -137,7 +139,10 @@ own figures at the slow corner (setup) and the worse of both corners
 shift mode's at the fast corner, +0.094 ns functional). Run 44, a fresh
 clone of the layout-only 1.5, was stopped once the RTL patch replaced that
 design; by then the final DEFs of 1.0, 1.1, 1.2 and 1.4 matched the 1.4
-release's sha256.
+release's sha256. Run 45 rebuilt all six configurations from a fresh
+clone of 6703d0f and signed them off; its row gives the 1.5 layout's
+figures, the other five gave those of their own rows above, and the 1.0 to
+1.4 final DEFs matched the 1.4 release's sha256.
 
 Runs 34 to 39 are the test update after release 1.4, which changed no
 layout. Runs 34 to 37 are mutant draws of the 1.3 configuration's bench,
