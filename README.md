@@ -43,8 +43,12 @@ RTL of 4d04c4d); 1.1 is that RTL with the patch in `eco/stream_flush/`,
 `eco/revision/`. Release 1.4 is the 1.3 RTL, unchanged, laid out anew for
 160 MHz. Release 1.5 figures come from the recorded sign-off of the working
 build of commit 80595fa (run 43, rows in `runs/signoff.csv`, **SIGNOFF
-PASS**); release 1.5 is the 1.3 RTL with the patch in `eco/low_power/`,
-laid out anew at 140 MHz.
+PASS**); the `make -j3 signoff` of a fresh clone of 6703d0f (run 45)
+rebuilt all six configurations and gave SIGNOFF PASS on each with the
+same figures (the 1.5 record check matched run 43's rows, the 1.5 final
+DEF has the same sha256, and the 1.0 to 1.4 final DEFs are release 1.4's).
+Release 1.5 is the 1.3 RTL with the patch in `eco/low_power/`, laid out
+anew at 140 MHz.
 
 | Target | Requirement | Release 1.0 (run 10) | Release 1.1 (run 14) | Release 1.2 (run 19) | Release 1.3 (run 25) | Release 1.4, 160 MHz (run 31) | Release 1.5, low power (run 43) |
 |---|---|---|---|---|---|---|---|
@@ -541,6 +545,17 @@ outline and pins, DRC, LVS and antennas clean. The project's own checks on
 the layout are those of 1.4 (floorplan and scan targets at placement and
 final, scan shift, four-state reset on RTL and netlist, unit benches, port
 timing, pins by edge, spare report) and the clock slew check.
+`runs/15_low_power_timing.rst` compares the worst slack with 1.3's by
+mode and corner (`make low-power-timing`).
+
+From a fresh clone of 6703d0f, `make -j3 signoff` (run 45, 68 minutes)
+ended with **SIGNOFF PASS** for all six configurations (`spume_msd` 30
+checks passed, `spume_msd_flush`, `spume_msd_spares` and
+`spume_msd_revision` 32 each, `spume_msd_160` and `spume_msd_low_power` 31
+each with their record checks), `check-release-defs` passed against the
+1.3 and 1.4 records, and the breakdowns gave 45.740 mW for 1.3 and
+42.330 mW for 1.5. CI (`.ci/run`, empty HOME, clean clone of 6703d0f)
+passed 27 checks in 13.2 minutes. Nothing is pending.
 
 ![Layout of release 1.5, with the spare clusters marked](runs/spume_msd_low_power_layout.png)
 
@@ -583,6 +598,7 @@ side by side.
 | `make low-power-formal`, `make low-power-formal-broken` | the proofs of the units that the 1.5 patch touches and of the distance limit's gates, on the 1.5 sources, and the broken copies of the latter |
 | `make low-power-picture` | the 1.5 layout picture with the spare clusters marked |
 | `make grade-timing` | the table of worst setup and hold of 1.3 and 1.4 by mode and corner, from the two sign-off runs |
+| `make low-power-timing` | the same for 1.3 and 1.5 |
 | `make grade-pins` | rewrites `flow/spume_msd_160_pins.tcl` from the 1.3 final DEF |
 | `make check-release-defs` | fails when a final DEF of 1.0 to 1.3 differs from release 1.3's, or one of the five from release 1.4's |
 | `make formal` | the unit proofs of `tests/formal` on the 1.3 sources, and the simulation that matches the proofs' clock-gate model with the kit cell; fails on any task not proved |
