@@ -329,6 +329,16 @@ stopped when the RTL patch replaced that design. The final DEFs of 1.0,
 sha256, with the changed placement and clock tree scripts, whose new
 steps run only when the 1.5 settings ask for them.
 
+Then ``signoff run signoff/spume_msd_low_power.toml --release`` in the same
+clone (run 46, 9 minutes)::
+
+  SIGNOFF PASS spume_msd_low_power: 31 passed; not applicable: rebuilt, levels, faults
+
+with ``frozen`` (7 of 7), DRC (3 of 3), the goals (4 of 4) and the record
+(22 of 22) passing. As in the earlier releases, the release run's DRC
+leaves out the kit's extra rules, which the ``make signoff`` run of the
+same commit ran clean.
+
 CI (``.ci/run`` on a clean clone of 6703d0f with an empty HOME, beside run
 45) passed: ``ci: 27 passed, 0 failed`` in 13.2 minutes. It runs ``make
 -j2 ci``; 1.5 adds its bench, coverage and mutants, synthesis and

@@ -131,9 +131,12 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
                 signoff, stopped
 45    6703d0f   fresh clone, make -j3  +0.159     0         +0.055     0         0      937,221     ``15_low_power.rst``
                 signoff of 1.0 to 1.5
+46    6703d0f   release 1.5:           +0.159     0         +0.055     0         0      937,221     ``15_low_power.rst``
+                --release of the 1.5
+                configuration
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
 
-Rows 40 to 44 are release 1.5. Runs 41 and 42 give the routed repair's
+Rows 40 to 46 are release 1.5. Runs 41 and 42 give the routed repair's
 own figures at the slow corner (setup) and the worse of both corners
 (hold); run 43 is the recorded sign-off of the working build (hold is the
 shift mode's at the fast corner, +0.094 ns functional). Run 44, a fresh
@@ -142,7 +145,9 @@ design; by then the final DEFs of 1.0, 1.1, 1.2 and 1.4 matched the 1.4
 release's sha256. Run 45 rebuilt all six configurations from a fresh
 clone of 6703d0f and signed them off; its row gives the 1.5 layout's
 figures, the other five gave those of their own rows above, and the 1.0 to
-1.4 final DEFs matched the 1.4 release's sha256.
+1.4 final DEFs matched the 1.4 release's sha256. Run 46 is the
+``--release`` run of the 1.5 configuration in that clone: SIGNOFF PASS with
+run 45's figures.
 
 Runs 34 to 39 are the test update after release 1.4, which changed no
 layout. Runs 34 to 37 are mutant draws of the 1.3 configuration's bench,

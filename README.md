@@ -46,7 +46,8 @@ build of commit 80595fa (run 43, rows in `runs/signoff.csv`, **SIGNOFF
 PASS**); the `make -j3 signoff` of a fresh clone of 6703d0f (run 45)
 rebuilt all six configurations and gave SIGNOFF PASS on each with the
 same figures (the 1.5 record check matched run 43's rows, the 1.5 final
-DEF has the same sha256, and the 1.0 to 1.4 final DEFs are release 1.4's).
+DEF has the same sha256, and the 1.0 to 1.4 final DEFs are release 1.4's),
+and the `--release` run of 1.5 in that clone (run 46) passed.
 Release 1.5 is the 1.3 RTL with the patch in `eco/low_power/`, laid out
 anew at 140 MHz.
 
@@ -554,8 +555,11 @@ checks passed, `spume_msd_flush`, `spume_msd_spares` and
 `spume_msd_revision` 32 each, `spume_msd_160` and `spume_msd_low_power` 31
 each with their record checks), `check-release-defs` passed against the
 1.3 and 1.4 records, and the breakdowns gave 45.740 mW for 1.3 and
-42.330 mW for 1.5. CI (`.ci/run`, empty HOME, clean clone of 6703d0f)
-passed 27 checks in 13.2 minutes. Nothing is pending.
+42.330 mW for 1.5. Then `signoff run signoff/spume_msd_low_power.toml
+--release` in that clone (run 46) ended with **SIGNOFF PASS**, 31 checks
+passed, `frozen` holding the 1.3 outline and pins and the goals met. CI
+(`.ci/run`, empty HOME, clean clone of 6703d0f) passed 27 checks in 13.2
+minutes. Nothing is pending.
 
 ![Layout of release 1.5, with the spare clusters marked](runs/spume_msd_low_power_layout.png)
 
