@@ -567,6 +567,9 @@ The picture is the 1.5 layout drawn as the one above, with the spare
 cells marked in red (`make low-power-picture`). The denser placement
 leaves the logic in tighter blocks than in 1.3.
 
+Release 1.5 is commit 45a1f99, with the design of 6703d0f; the commits after
+6703d0f add only records and documents.
+
 `make low-power-views` builds the hand-off views of 1.5 under
 `build/spume_msd_low_power/`, named as those of 1.0; `doc/integration.rst`
 gives the power by class, clock insertion and port timing of 1.3 and 1.5
