@@ -517,8 +517,9 @@ below names the line it reduces, with the trial that measured it in
 The layout levers alone reached 43.8 mW after three attempts (the tree,
 mapping and sizing, placement). The breakdown showed more within reach
 than the plan's levers: 301 flip-flops took every clock edge although they
-load under an enable. The patch gates each of the ten largest such groups
-with its load condition, so every register loads in exactly the cycles it
+load under an enable. The patch gates ten such groups (port registers and
+groups with an enable of their own for each bit left out) with their load
+condition, so every register loads in exactly the cycles it
 did; the locked bench passes on it with the 1.3 figures (coverage 100% and
 99.9%, mutants 30 of 30 and 17 of 20). The distance limit's two gates can
 be forced open without any change at the ports, and `make
