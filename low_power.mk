@@ -40,7 +40,7 @@ low-power-src: $(LOW_POWER_SRC)/design.json
   low-power-views low-power-signoff low-power-check-floorplan low-power-check-floorplan-final \
   low-power-check-constraints low-power-equiv low-power-early low-power-scan-shift low-power-xcheck-netlist \
   low-power-port-timing low-power-pin-edges low-power-spare-report check-low-power-spare-report \
-  low-power-picture low-power-timing low-power-breakdown revision-breakdown low-power-bench low-power-xcheck low-power-units
+  low-power-picture low-power-unit-picture low-power-timing low-power-breakdown revision-breakdown low-power-bench low-power-xcheck low-power-units
 
 # Synthesis of the 1.5 RTL
 $(LOW_POWER)/synth/inputs.sha: $(LOW_POWER_SRC)/design.json FORCE
@@ -236,6 +236,14 @@ runs/spume_msd_low_power_layout.png: $(LOW_POWER)/final/$(DESIGN).odb flow/pictu
 	$(PYTHON_EXE) flow/picture.py --width 900 --mark $(LOW_POWER)/final/spare_cells.txt $(LOW_POWER)/final/picture.tsv $@
 
 low-power-picture: runs/spume_msd_low_power_layout.png
+
+# Small picture of the 1.5 layout coloured by unit, for the README
+doc/spume_msd_low_power_layout.png: $(LOW_POWER)/final/$(DESIGN).odb flow/picture.tcl flow/picture.py
+	LAYOUT_DEF=$(LOW_POWER)/final/$(DESIGN).def IMAGE=$(LOW_POWER)/final/unit_picture \
+	  $(call draw_layout,flow/picture.tcl,$(LOW_POWER)/final/unit_picture.log)
+	$(PYTHON_EXE) flow/picture.py --width 640 $(LOW_POWER)/final/unit_picture.tsv $@
+
+low-power-unit-picture: doc/spume_msd_low_power_layout.png
 
 # Worst setup and hold of 1.3 and 1.5 by mode and corner, from the two sign-off runs of make signoff
 low-power-timing:
