@@ -952,22 +952,22 @@ three ways:
   load condition, with the synchronized core reset added where the group
   has a reset value. The registers load in exactly the cycles they did.
 
-================  =====================================  =====  =====================================
-Unit              Registers                              Flops  Gate opens on
-================  =====================================  =====  =====================================
-``u_gain``        ``corr1_i``, ``corr1_q``, ``corr2_i``,    72  ``chip_valid``
+================  ======================================  =====  =====================================
+Unit              Registers                               Flops  Gate opens on
+================  ======================================  =====  =====================================
+``u_gain``        ``corr1_i``, ``corr1_q``, ``corr2_i``,     72  ``chip_valid``
                   ``corr2_q``
-``u_limit``       ``operand``, ``remainder``, ``root``      55  ``load`` or ``busy``
-``u_limit``       ``step``                                   4  ``load``, ``busy`` or reset
-``u_ebuf``        ``fill_word``                             10  a buffer write, or reset
-``u_ebuf``        ``issue_word``                            10  a read issue, or reset
-``u_ebuf``        ``head_word``                             10  a finished output word, or reset
-``u_ebuf``        ``pad_word``                              10  ``end_flush``, or reset
-``u_lstore``      ``write_list``                             8  ``snap_ready``, or reset
-``u_lstore``      ``read_list``                              8  ``slot_freed``, or reset
-``u_input``       ``data_count``                            17  a block end or a counted sample, or
-                                                                reset
-================  =====================================  =====  =====================================
+``u_limit``       ``operand``, ``remainder``, ``root``       55  ``load`` or ``busy``
+``u_limit``       ``step``                                    4  ``load``, ``busy`` or reset
+``u_ebuf``        ``fill_word``                              10  a buffer write, or reset
+``u_ebuf``        ``issue_word``                             10  a read issue, or reset
+``u_ebuf``        ``head_word``                              10  a finished output word, or reset
+``u_ebuf``        ``pad_word``                               10  ``end_flush``, or reset
+``u_lstore``      ``write_list``                              8  ``snap_ready``, or reset
+``u_lstore``      ``read_list``                               8  ``slot_freed``, or reset
+``u_input``       ``data_count``                             17  a block end or a counted sample, or
+                                                                 reset
+================  ======================================  =====  =====================================
 
 The distance limit's outputs are read only with ``done``, so opening its
 two gates in more cycles would change no result at the ports.

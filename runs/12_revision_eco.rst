@@ -69,14 +69,14 @@ unwired, and fails on a negative slack through a used spare or on a
 fanout, slew or capacitance violation. Paths through the spares before
 routing:
 
-======  =====  ===============  ==============
+======  =====  ================  ===============
 Corner  Mode   Worst setup (ns)  Worst hold (ns)
-======  =====  ===============  ==============
-slow    func   4.633            0.494
-slow    shift  25.591           0.494
-fast    func   6.093            0.167
-fast    shift  28.129           0.167
-======  =====  ===============  ==============
+======  =====  ================  ===============
+slow    func   4.633             0.494
+slow    shift  25.591            0.494
+fast    func   6.093             0.167
+fast    shift  28.129            0.167
+======  =====  ================  ===============
 
 ``flow/revision_route.tcl`` routes the 11 nets in a scratch copy read from
 the DEF: every other net that crosses a box 60 um round the changed pins

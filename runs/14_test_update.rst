@@ -259,22 +259,22 @@ The draw with seed 4 was run once, at commit 929f78d, after the sequences
 of the first three sections were written and before the review's fixes;
 none of its survivors was used to write a test.
 
-================  ===============  ===============  =====================================
-Draw              Before (5e2bb8c) After (e65a0e5)  Survivors after, and what answers each
-================  ===============  ===============  =====================================
-sign-off (own)    30 of 30,        30 of 30,        92 ``table_write``, 99
-                  17 of 20         17 of 20         ``build_start``, 101 ``pilot_select``
-seed 2            27 of 30,        27 of 30,        11 ``list_store_index``, 25, 90, 104
-                  18 of 20         18 of 20         ``derotator_reset``, 29 ``pad_flag``
-seed 3            27 of 30,        28 of 30,        19 ``list_store_index`` and
-                  20 of 20         20 of 20         ``search_index``, 32
-                                                    ``tracker_angle``; 7 is caught by
-                                                    ``core_reset``
-seed 4            -                27 of 30,        see below
-                                   19 of 20
-                                   (929f78d, run
-                                   once)
-================  ===============  ===============  =====================================
+================  ================  ===============  =====================================
+Draw              Before (5e2bb8c)  After (e65a0e5)  Survivors after, and what answers each
+================  ================  ===============  =====================================
+sign-off (own)    30 of 30,         30 of 30,        92 ``table_write``, 99
+                  17 of 20          17 of 20         ``build_start``, 101 ``pilot_select``
+seed 2            27 of 30,         27 of 30,        11 ``list_store_index``, 25, 90, 104
+                  18 of 20          18 of 20         ``derotator_reset``, 29 ``pad_flag``
+seed 3            27 of 30,         28 of 30,        19 ``list_store_index`` and
+                  20 of 20          20 of 20         ``search_index``, 32
+                                                     ``tracker_angle``; 7 is caught by
+                                                     ``core_reset``
+seed 4            -                 27 of 30,        see below
+                                    19 of 20
+                                    (929f78d, run
+                                    once)
+================  ================  ===============  =====================================
 
 The sign-off's draw counts a survivor that a project proof answers as a
 survivor, so these figures are as the draws measured them. Seed 4 left
