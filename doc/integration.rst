@@ -5,23 +5,32 @@ Spume-MSD integration notes
 page tells you what the hand-off views contain and what the chip around the
 macro must provide. The ports, registers and their behaviour are in
 *Spume-MSD interface*, and the function in *Spume-MSD specification*.
-Figures on this page come from run 10 of the runs table
-(commit 156ce4c), and release 1.0 (commit a58223e, run 11) gave the same.
-Release 1.1 (commit c82adab, with the design of 63f81b4) is the same macro with the end of a stream
-added by a functional ECO; its figures, where they differ, come from run 14
-and are given in its own paragraphs. Release 1.2 (commit ec828d0, with the design of ac5ccac, runs 19 to 21) adds the fixed
-status clear and spare cells by a second ECO on the 1.1 database; its
-figures come from run 19 and are given in paragraphs of their own.
-Release 1.3 (commit 783854b, with the design of a8dc477, runs 22 to 27) adds the REVISION field to CAPABILITY as a
-metal-only fix of the 1.2 layout, made of five of its spares; its figures
-come from runs 24 and 25, which agree, and are given in paragraphs of
-their own.
-Release 1.4 is the 160 MHz speed grade of the 1.3 design, a new layout in
-the 1.3 outline and pins; its notes are in the section 160 MHz speed grade
-(release 1.4) below, with figures from run 31.
-Release 1.5 is the 1.3 design at lower power, a new layout in the 1.3
-outline and pins that replaces 1.3 in the chip; its notes are in the
-section Low-power release (release 1.5), with figures from run 43.
+
+Two releases are current. Release 1.5 runs at 140 MHz and replaces 1.3 in
+the chip; ``make low-power-views`` builds its views under
+``build/spume_msd_low_power/``, and its notes are in the section Low-power
+release (release 1.5), with figures from run 43. Release 1.4 runs at
+160 MHz; ``make grade-views`` builds its views under
+``build/spume_msd_160/``, and its notes are in the section 160 MHz speed
+grade (release 1.4), with figures from run 31. Both keep the 1.3 outline
+and pins.
+
+Releases 1.0 to 1.3 are superseded, and their notes stay on this page.
+Figures without a release come from run 10 of the runs table (commit
+156ce4c), and release 1.0 (commit a58223e, run 11) gave the same; ``make
+views`` builds its views under ``build/spume_msd/``. Release 1.1 (commit
+c82adab, with the design of 63f81b4) is the same macro with the end of a
+stream added by a functional ECO; its figures, where they differ, come from
+run 14 and are given in its own paragraphs. Release 1.2 (commit ec828d0,
+with the design of ac5ccac, runs 19 to 21) adds the fixed status clear and
+spare cells by a second ECO on the 1.1 database; its figures come from run
+19 and are given in paragraphs of their own. Release 1.3 (commit 783854b,
+with the design of a8dc477, runs 22 to 27) adds the REVISION field to
+CAPABILITY as a metal-only fix of the 1.2 layout, made of five of its
+spares; its figures come from runs 24 and 25, which agree, and are given in
+paragraphs of their own. The views of 1.1, 1.2 and 1.3 are built under
+``build/spume_msd_flush/``, ``build/spume_msd_spares/`` and
+``build/spume_msd_revision/``.
 
 Hand-off views
 --------------
@@ -421,8 +430,8 @@ grade-port-timing`` (ns; "need" as in Port timing above, budgets at each
 grade's period):
 
 ==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-Interface       Corner  1.3 setup   1.4 setup   1.3 output  1.4 output  1.3        1.4
-                        need        need        need        need        budgets    budgets
+Interface       Corner  1.3 setup   1.4 setup   1.3 output  1.4 output  1.3         1.4
+                        need        need        need        need        budgets     budgets
 ==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 samples         slow         2.440       2.366       2.910       2.028       4.433       3.540
 soft bits       slow         2.327       2.242       2.354       1.283       3.333       2.440
