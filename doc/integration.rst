@@ -474,8 +474,9 @@ supply straps and the feed points, as the 1.5 configuration's ``[frozen]``
 check against the 1.3 final DEF shows. The clocks, port budgets, registers,
 CAPABILITY value (0x0000_0134) and every latency in cycles are 1.3's. The
 Liberty, netlist, SPEF and GDS are new, and the chip's timing must be run
-again with the 1.5 views, since the clock insertion and the port timing
-move by a few tens of picoseconds.
+again with the 1.5 views, since the clock insertion moves by a few tens of
+picoseconds and the port timing by up to 1.15 ns (the configuration
+outputs at the slow corner), within the budgets.
 
 Port timing of both releases, from ``make revision-port-timing`` and
 ``make low-power-port-timing`` (ns; "need" as in Port timing above):

@@ -758,7 +758,7 @@ and reset are tied low too, and it is on no scan chain, so the chains keep
 their lengths. Spares are named ``spare_c<cluster>_<function>_<index>``
 (``spare_c017_nand2_1``, ``spare_c017_tie_0``), are placed as fixed cells
 and carry dont_touch, so that no later repair resizes or removes them. The
-92 clusters hold 1,391 cells (107 flip-flops), 2.3% of 1.1's 61,335 cells.
+92 clusters hold 1,391 cells (107 flip-flops), 2.3% of 1.1's 61,329 cells.
 The count is set by the 150 um reach rather than by a share of the design.
 
 Measured from each function's nearest spare instead of a cluster's centre,

@@ -38,6 +38,10 @@ The figures of each column come from these runs, each of which ended with
   matched run 43's rows, the 1.5 final DEF has the same sha256, and the
   1.0 to 1.4 final DEFs are release 1.4's), and the ``--release`` run of
   1.5 in that clone (run 46) passed.
+- All six: the ``make -j3 signoff`` of a fresh clone of e710179 (run 47),
+  after this page was written, gave SIGNOFF PASS on every configuration
+  with the same figures and final DEFs, and read the figures that no
+  earlier record held (``runs/16_documents.rst``).
 
 The 1.0 RTL is frozen at commit e1bb77b (the RTL of 4d04c4d). Release 1.1
 is that RTL with the patch in ``eco/stream_flush/``, 1.2 adds the patch in
@@ -71,7 +75,7 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - +0.093 ns and +0.062 ns at the fast corner; +0.237 ns at the slow corner
      - +0.093 ns and +0.062 ns at the fast corner; +0.236 ns at the slow corner
      - +0.101 ns functional and +0.075 ns shift at the fast corner; +0.283 ns at the slow corner
-     - +0.094 ns functional and +0.055 ns shift at the fast corner; +0.337 ns at the slow corner
+     - +0.094 ns functional and +0.055 ns shift at the fast corner; +0.193 ns at the slow corner
    * - Fabric clock
      - 70 MHz (1.4: 80 MHz), edge-aligned
      - met; mean clock arrival 1.518 ns against 1.520 ns for core_clk at the slow corner
@@ -111,7 +115,7 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - met at every corner; 0.083 ns
      - met at every corner; 0.083 ns
      - met at every corner at 6.25 ns; port register skew 0.256 ns (limit 0.5)
-     - met at every corner; port register skew 0.083 ns (limit 0.5)
+     - met at every corner; port register skew 0.061 ns functional (limit 0.5) and 0.083 ns shift (limit 1.2), read in run 47
    * - Size
      - about 31,000 cells (estimate), 62,000 ceiling
      - 52,449 synthesized cells; 51,263 without buffers and ties
@@ -222,8 +226,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - none
      - 1,391 in 92 clusters (2.3%); farthest cell 139.5 um from a cluster centre; by function 184.4 um for the flip-flop, 161.2 for the multiplexer and 158.5 for the inverter
      - 5 used, 1,386 left; reach by function from its nearest unused spare 140.0 to 146.6 um for five functions, over 150 um for the flip-flop (184.4), multiplexer (161.2) and inverter (158.5), as on 1.2
-     - 1,960 in 132 clusters (3.3%), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 119.9 um, none over 150 um
-     - 1,988 in 130 clusters (3.2%), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 118.4 um, none over 150 um
+     - 1,960 in 132 clusters (3.3% of the 59,984 cells placed when they were added), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 119.9 um, none over 150 um
+     - 1,988 in 130 clusters (3.2% of the 62,988 final cells), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 118.4 um, none over 150 um
    * - Clock slew
      - sign-off: 150 ps at register clock pins, typical corner; 1.5: 0.20 ns at every clock tree pin, three corners, both modes
      - 71 ps at register pins, typical (sign-off)
@@ -830,7 +834,8 @@ with **SIGNOFF PASS**, 30 checks passed: 42.3 mW (register clock pins
 9.70 mW, memories 9.36, combinational 8.07, clock tree 5.54, register data
 5.19, other buffers 4.10), setup +0.159 ns at the slow corner, hold
 +0.094 ns functional and +0.055 ns shift at the fast corner, IR drop
-0.059% and 0.073%, port register skew 0.083 ns, ``frozen`` holding the 1.3
+0.059% and 0.073%, port register skew 0.083 ns (shift mode; 0.061 ns
+functional, read in run 47), ``frozen`` holding the 1.3
 outline and pins, DRC, LVS and antennas clean. The project's own checks on
 the layout are those of 1.4 (floorplan and scan targets at placement and
 final, scan shift, four-state reset on RTL and netlist, unit benches, port

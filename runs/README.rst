@@ -134,7 +134,17 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 46    6703d0f   release 1.5:           +0.159     0         +0.055     0         0      937,221     ``15_low_power.rst``
                 --release of the 1.5
                 configuration
+47    e710179   fresh clone, make -j3  +0.159     0         +0.055     0         0      937,221     ``16_documents.rst``
+                signoff of 1.0 to
+                1.5, figures for the
+                documents
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+
+Run 47 rebuilt all six configurations from a fresh clone after the README
+was cut to the current releases and the history moved to
+``doc/releases.rst``. It signed off every configuration with the figures of
+its rows above, and its reports supply the figures that the documents gave
+without a record; its row gives the 1.5 layout's figures.
 
 Rows 40 to 46 are release 1.5. Runs 41 and 42 give the routed repair's
 own figures at the slow corner (setup) and the worse of both corners

@@ -8,24 +8,21 @@ symbol pairs with four node-evaluation lanes, and sends four 6-bit max-log
 soft bits per own symbol to the LDPC decoder. It is hardened as one flat IHP
 SG13G2 macro, `spume_msd`, with six SRAMs.
 
-Two releases are current, both in the same outline and with the same pins:
-
-- Release 1.5 runs at 140 MHz and is a drop-in replacement for release 1.3,
-  at 7.5% lower power.
-- Release 1.4 runs at 160 MHz.
-
-Releases 1.0 to 1.3 are superseded. They stay buildable, and `make signoff`
-still signs them off.
+Two releases are current, both in the same outline and with the same pins.
+Release 1.5 runs at 140 MHz and is a drop-in replacement for release 1.3 at
+7.5% lower power, and release 1.4 runs at 160 MHz. Releases 1.0 to 1.3 are
+superseded, but they stay buildable and `make signoff` still signs them off.
 
 ![Layout of release 1.5, coloured by unit](doc/spume_msd_low_power_layout.png)
 
 The picture shows the final 1.5 layout with each cell coloured by its unit:
 input stage blue, derotator cyan, phase tracker purple, gain estimator pink,
 elastic buffer brown, search orange, lanes red, list insertion green, list
-store olive, LLR unit yellow and register file lavender. The six SRAMs are
-grey and the pins are the white marks on the edges. `make
-low-power-unit-picture` draws it from the 1.5 database, which `make
-low-power-final` rebuilds.
+store olive, LLR unit yellow and register file lavender. Dark grey cells
+belong to no single unit (clock tree, ties and spares among them). The six
+SRAMs are the grey blocks with white frames, and the pins are the white
+marks on the edges. `make low-power-unit-picture` draws it from the 1.5
+database, which `make low-power-final` rebuilds.
 
 ## Targets and results
 
@@ -33,8 +30,10 @@ The 1.5 figures come from the recorded sign-off of the working build of
 commit 80595fa (run 43), and a fresh clone of 6703d0f gave the same (runs 45
 and 46). The 1.4 figures come from the recorded sign-off of commit 6b3d804
 (run 31), and fresh clones of 74052fc (runs 32 and 33) and e65a0e5 (run 39)
-gave the same. Run numbers are those of `runs/README.rst`. The figures of
-every release are in `doc/releases.rst`.
+gave the same. The 1.5 port register skew is read from run 47, a fresh
+clone of e710179 that rebuilt the same layouts. Run numbers are those of
+`runs/README.rst`, and the figures of every release are in
+`doc/releases.rst`.
 
 | Target | Requirement | 1.5, 140 MHz (run 43, 80595fa) | 1.4, 160 MHz (run 31, 6b3d804) |
 |---|---|---|---|
@@ -43,8 +42,8 @@ every release are in `doc/releases.rst`.
 | Fabric clock | 70 MHz (1.4: 80 MHz), edge-aligned | met | met |
 | Scan shift | 25 MHz, 8 chains | met, chains of 787 and 788 flops | met, chains of 787 and 788 flops |
 | Throughput | one symbol per 12 cycles | 12.00 cycles | 12.00 cycles (13.3 Msym/s) |
-| End of a stream | every word sent within 7 + 12 W + 94 cycles | met, word latency 97 cycles | met, word latency 97 cycles |
-| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met, port register skew 0.083 ns | met, port register skew 0.256 ns |
+| End of a stream | every word sent within 7 + 12 W + 94 cycles | met, a single held word out in 94 cycles | met, a single held word out in 94 cycles |
+| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met, core_clk port register skew 0.061 ns (limit 0.5) | met, core_clk port register skew 0.256 ns (limit 0.5) |
 | Size | about 31,000 cells, 62,000 ceiling | 52,022 synthesized cells | 51,677 synthesized cells |
 | Outline | 2,491,547 um^2 at 56% starting utilization | 55.98% start, 59.9% final | 55.92% start, 62.0% final |
 | Static IR drop | 3% per rail | 0.059% VDD, 0.073% VSS | 0.088% VDD, 0.074% VSS |
@@ -56,8 +55,8 @@ every release are in `doc/releases.rst`.
 | Coverage | 90% of lines and branches | 100%, 99.9% | 100%, 99.9% |
 | Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
 | Status clear | one core cycle | met | met |
-| CAPABILITY | tells software the release | 0x0000_0134 (REVISION 3) | 0x0000_0134 (REVISION 3) |
-| Spare cells | every standard cell within 150 um of a cluster holding the mix | 1,988 in 130 clusters, reach 112.4 to 118.4 um | 1,960 in 132 clusters, reach 112.4 to 119.9 um |
+| CAPABILITY | tells software the release | 0x0000_0134 (REVISION 3, as 1.3) | 0x0000_0134 (REVISION 3, as 1.3) |
+| Spare cells | every standard cell within 150 um of a cluster holding the mix | 1,988 in 130 clusters; every logic cell within 118.4 um of a spare of each function | 1,960 in 132 clusters; every logic cell within 119.9 um of a spare of each function |
 | Outline and pins | those of 1.3 | frozen check passes | frozen check passes |
 
 ## Releases
@@ -71,35 +70,39 @@ every release are in `doc/releases.rst`.
 | 1.4 | 160 MHz speed grade, a new layout of the 1.3 RTL | `signoff/spume_msd_160.toml` | 74052fc | 31, 32, 33 |
 | 1.5 | 140 MHz at lower power, replaces 1.3 | `signoff/spume_msd_low_power.toml` | 45a1f99 | 43, 45, 46 |
 
-After release 1.4 the bench and the proofs were updated, with no layout
-change, and all five configurations of that time were signed off again
-from a fresh clone of e65a0e5 (run 39).
+A release's commit can add records and documents to the commit that its
+runs were made on, and `doc/releases.rst` names both. After release 1.4 the
+bench and the proofs were updated, with no layout change, and all five
+configurations of that time were signed off again from a fresh clone of
+e65a0e5 (run 39). A fresh clone of e710179 signed off all six again with
+the same figures (run 47).
 
 ## What is closed and what is open
 
 Every release above ends with SIGNOFF PASS from the `signoff` command, and
-nothing is pending in `signoff/pending`. Every review finding has its test
-or run in the design review. The design is 1.7 times the planned 31,000
-cells, within the 62,000 ceiling.
+nothing is pending in `signoff/pending`. Every review finding has a row in
+the design review with its test or run, or the reason it has none. The
+design is 1.7 times the planned 31,000 cells, within the 62,000 ceiling.
 
-These items stay open. Each row names the document and section that gives
-the details.
+These items stay open, each with the document and section that gives the
+details. The weaknesses of the superseded releases are listed with each
+release in `doc/releases.rst`.
 
 | Open item or weakness | Where |
 |---|---|
-| Release 1.5 moves the clock insertion (0.038 ns later, slow corner) and the port timing (up to 1.15 ns, within the budgets), so re-time the chip with the 1.5 views | integration notes, Low-power release (release 1.5) |
+| Release 1.5 moves the clock insertion at the slow corner (core_clk 0.038 ns later, fabric_clk 0.064 ns earlier) and the port timing (up to 1.15 ns, within the budgets), so re-time the chip with the 1.5 views | integration notes, Low-power release (release 1.5) |
 | Apply both resets at power-up, since a fabric reset alone leaves the commit state unknown | integration notes, Resets and Known weaknesses |
 | A spare flip-flop fix on 1.5 needs a clock leaf with fewer than eight sinks or a buffer of its own, and no trial fix has been timed on 1.5 | design review, Release 1.5 (Q3, Q4) |
-| 1.4 has a setup margin of +0.114 ns and a port register skew of 0.256 ns, because five memories' capture registers are clocked late | releases, Release 1.4 |
+| 1.4's synthesis aims at 6.8 ns to stay within the outline, so its setup margin is +0.114 ns | releases, Release 1.4 |
+| 1.4 clocks five memories' capture registers late to close the memory reads, so its core_clk port register skew is 0.256 ns (limit 0.5 ns) | releases, Release 1.4 |
 | Three control mutants of the sign-off's draw survive; proofs show that none changes anything at the ports | releases, Test update after release 1.4 |
 | In 1.5, two new clock gates and two reset terms change nothing at the ports, so a later mutant draw may count them | releases, Release 1.5 |
+| Two broken copies of older proofs do not apply to the 1.5 sources, so those two properties have not been seen to fail on 1.5 | releases, Release 1.5 |
 | The power check prices each memory by independent enable probabilities, so an idle read enable held low would lower the figure without lowering the power | releases, Release 1.5 |
 | Some properties rest on reading rather than a test (loop gains around a core reset, the memories' bit columns, the pins' reset length) | releases, Test update after release 1.4 |
 | Spare reach is measured over logic cells only | releases, Release 1.4 |
+| Power and static drop take the SRAMs' current from the kit's Liberty power tables, so they rest on the kit's abstract views | integration notes, Hand-off views |
 | No run checks metal density, and the release runs' DRC leaves out the kit's extra rules (`make signoff` runs them) | releases, Release 1.3 |
-
-The weaknesses of the superseded releases are listed with each release in
-`doc/releases.rst`.
 
 ## Building and testing
 
@@ -132,9 +135,10 @@ changes.
 ## What the project needs
 
 You need the installed sign-off command `signoff`, the IHP SG13G2 kit in
-`$PDK_ROOT`, OpenROAD, KLayout, Verilator and Python 3 with numpy. The
-synthesis, layout, simulation and equivalence tools and the commands that
-call them are described in `tools/README.rst`.
+`$PDK_ROOT`, OpenROAD, KLayout, Verilator, Python 3 with numpy, and for the
+proofs Yosys with SymbiYosys and the Yices and z3 solvers. The synthesis,
+layout, simulation and equivalence tools and the commands that call them
+are described in `tools/README.rst`.
 
 ## Documents
 
