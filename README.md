@@ -110,7 +110,7 @@ The test command is `make -j2 ci`. `.ci/run` installs what it needs and
 calls it. It runs the bench, coverage and mutants of all six
 configurations, the flows of 1.0, 1.4 and 1.5 through placement with their
 constraint, floorplan and equivalence checks, and an early sign-off of
-each. On a clean clone of 6703d0f it passed 27 checks in 13.2 minutes.
+each. A clean clone of 490306e passed all 27 in 8.2 minutes.
 
 `make signoff` rebuilds every release from a clean checkout, runs the
 project's own checks on each layout and then the sign-off command on each
