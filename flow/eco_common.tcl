@@ -1,6 +1,6 @@
 # Spume-MSD ECO procedures
 
-# Read the start database with both corners and the func constraints
+# Read the start database with both corners and the functional constraints of its settings
 proc read_start {} {
     global slow_libs fast_libs platform dont_use signal_layers layer_adjustments
     define_corners slow fast
@@ -12,7 +12,7 @@ proc read_start {} {
     }
     read_db $::env(STAGE_IN)
     set ::clock_tree_built 1
-    read_sdc constraints/spume_msd_func.sdc
+    read_mode_sdc func
     set_propagated_clock [all_clocks]
     source $platform/setRC.tcl
     set_dont_use $dont_use
@@ -442,15 +442,44 @@ proc unroute {nets} {
     }
 }
 
-# Count the tracks over capacity in the congestion report
-proc route_overflow {report} {
-    set overflow 0
+# Read the tracks over capacity by gcell edge from a congestion report
+proc route_congestion {report} {
+    set edges {}
     if {[file exists $report]} {
-        foreach {- tracks} [regexp -all -inline {congestion:([0-9]+)} [read [open $report]]] {
-            incr overflow $tracks
+        foreach line [split [read [open $report]] "\n"] {
+            if {[regexp {^violation type: (.+)$} $line - kind]} continue
+            if {[regexp {congestion:([0-9]+)} $line - tracks]} continue
+            if {[regexp {^\s*bbox = (.+)$} $line - box]} {
+                dict incr edges "$kind $box" $tracks
+            }
         }
     }
+    return $edges
+}
+
+# Count the tracks over capacity in the congestion report, beyond those of the start's baseline
+proc route_overflow {report} {
+    set overflow 0
+    dict for {edge tracks} [route_congestion $report] {
+        set before 0
+        if {[dict exists $::route_baseline $edge]} { set before [dict get $::route_baseline $edge] }
+        incr overflow [expr {max(0, $tracks - $before)}]
+    }
     return $overflow
+}
+set route_baseline {}
+
+# Note the overflow of the start's own global routes
+# The start's detailed routes already resolve it, so only what the ECO adds counts.
+proc note_route_baseline {} {
+    global log reports
+    file delete $reports/congestion_start.rpt
+    global_route -end_incremental -congestion_report_file $reports/congestion_start.rpt
+    set ::route_baseline [route_congestion $reports/congestion_start.rpt]
+    set tracks 0
+    dict for {edge count} $::route_baseline { incr tracks $count }
+    puts $log "start global route overflow: $tracks tracks on [dict size $::route_baseline] gcell edges"
+    global_route -start_incremental
 }
 
 # Hold every start cell against repair, and release it again

@@ -10,6 +10,9 @@ set log [open $reports/functional_eco.rpt w]
 remove_fillers
 note_start
 global_route -start_incremental
+if {[info exists ::env(ECO_ROUTE_BASELINE)]} {
+    note_route_baseline
+}
 
 # Build the patch
 apply_patch

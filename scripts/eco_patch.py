@@ -344,7 +344,7 @@ def main():
         elif new_support.of(net) & new_leaves:
             changed.append(key)
     missing = [key for key in layout_endpoints if key not in new_endpoints and key[1] not in ("SCD", "SCE")
-               and not key[0].startswith(("scan_lockup", "scan_in", "scan_out"))]
+               and not key[0].startswith(("scan_lockup", "scan_in", "scan_out", "spare_"))]
     print(f"eco_patch: {len(changed)} changed endpoints, {len(added)} new ones", flush=True)
 
     # Map register names to the layout's instances
@@ -353,8 +353,9 @@ def main():
     new_sequential = {base_name(name): name for name, (master, _) in new.cells.items()
                       if SEQUENTIAL.match(master)}
     added_cells = sorted({new_sequential[key[0]] for key in added if key[0] != "port"})
+    # Spare flip-flops of the layout have no counterpart in the RTL
     removed_registers = sorted(name for name in layout_instances if name not in new_sequential
-                               and not name.startswith("scan_lockup"))
+                               and not name.startswith(("scan_lockup", "spare_")))
     if removed_registers:
         sys.exit(f"eco_patch: FAIL, registers removed: {removed_registers[:5]}")
 
