@@ -196,6 +196,62 @@ proc apply_patch {} {
     }
 }
 
+# Give the new loads on each start net that keeps functional start loads a buffer beside its driver
+# Without it the new wires hang on the start net, and repair puts its fanout buffers in
+# front of the start's own loads, which slows paths the ECO never meant to touch (the
+# synchronized resets into the output ports among them). A scan data or enable pin is no
+# functional load. Sets taps, the new buffers.
+proc tap_start_nets {master} {
+    global block db log
+    set new_cells {}
+    foreach inst $::added { dict set new_cells [$inst getName] 1 }
+    set new_loads {}
+    foreach inst $::added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+            dict lappend new_loads [$net getName] $iterm
+        }
+    }
+    set ::taps {}
+    dict for {name iterms} $new_loads {
+        set net [$block findNet $name]
+        set driver ""
+        set start_loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![dict exists $new_cells [[$iterm getInst] getName]]
+                      && [[$iterm getMTerm] getName] ni {SCD SCE}} {
+                incr start_loads
+            }
+        }
+        if {$start_loads == 0} continue
+        if {$driver ne "" && [dict exists $new_cells [$driver getName]]} continue
+        if {$driver ne ""} {
+            lassign [$driver getLocation] x y
+        } else {
+            set box [[lindex [$net getBTerms] 0] getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        }
+        set index [llength $::taps]
+        set tap [odb::dbInst_create $block [$db findMaster $master] [odb_name eco_tap$index]]
+        set tapped [odb::dbNet_create $block [odb_name eco_tap${index}_net]]
+        [$tap findITerm A] connect $net
+        [$tap findITerm X] connect $tapped
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $tapped
+        }
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        lappend ::taps $tap
+        puts $log "  tap $name: [llength $iterms] new loads beside [expr {$driver eq {} ? {its port} : [$driver getName]}], $start_loads functional start loads"
+    }
+    puts $log "tap buffers: [llength $::taps]"
+}
+
 # Place each new cell at the median of the cells that drive its inputs and take its outputs
 # A reused net's other loads say nothing of where the cell belongs, so they are left out, and
 # the median keeps one far pin from pulling the cell away from the rest.

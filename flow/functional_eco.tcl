@@ -17,6 +17,10 @@ if {[info exists ::env(ECO_ROUTE_BASELINE)]} {
 # Build the patch
 apply_patch
 place_by_median $added
+if {[info exists ::env(ECO_TAP_BUFFER)]} {
+    tap_start_nets $::env(ECO_TAP_BUFFER)
+    lappend added {*}$taps
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "NONE"} { error "[$inst getName] has no place" }
 }
