@@ -147,8 +147,8 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb STAGE_IN=$< SLICE_MAP=$(BUILD)/slices/reports/slices.tsv \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
-# Full sign-off of release 1.0, of the ECOs of 1.1 and 1.2, of the metal-only fix of 1.3 and of the new layouts of
-# 1.4 and 1.5, each after the project's own checks
+# Full sign-off of release 1.0, of the ECOs of 1.1 and 1.2, of the metal-only fix of 1.3, of the new layouts of
+# 1.4 and 1.5 and of their ECOs 1.4.1 and 1.5.1, each after the project's own checks
 # The final stage itself fails on a register outside its slice.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
@@ -158,7 +158,8 @@ SIGNOFF_FLAGS ?=
 signoff-base: views check-floorplan scan-shift xcheck units port-timing pin-edges
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-signoff: signoff-base flush-signoff spares-signoff revision-signoff grade-signoff low-power-signoff check-release-defs
+signoff: signoff-base flush-signoff spares-signoff revision-signoff grade-signoff low-power-signoff reset-fix-signoff \
+  grade-reset-fix-signoff check-release-defs
 	$(MAKE) revision-breakdown low-power-breakdown clock-slew-baseline
 
 clean:
@@ -175,3 +176,4 @@ include low_power.mk
 include clock_slew.mk
 include formal.mk
 include bench_broken.mk
+include reset_fix.mk
