@@ -1,4 +1,4 @@
-# Spume-MSD unit proofs of the 1.3 and 1.5 RTL, run outside CI
+# Spume-MSD unit proofs of the 1.3, 1.5, 1.4.1 and 1.5.1 RTL, run outside CI
 
 FORMAL_JOBS ?= 4
 FORMAL_TIMEOUT ?= 3600
@@ -30,6 +30,29 @@ low-power-formal: $(LOW_POWER_SRC)/design.json formal-clock-gate
 low-power-formal-broken: $(LOW_POWER_SRC)/design.json
 	python3 scripts/formal_run.py --rtl $(LOW_POWER_SRC)/rtl --release 1.5 --out $(FORMAL_OUT)/low_power/broken --broken \
 	  --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT) limit_gates
+
+# Prove every property that fits the sources of the reset-order fix, reset_pair among them
+# The source targets stand in reset_fix.mk, which is read after this file.
+.PHONY: reset-fix-formal reset-fix-formal-broken grade-reset-fix-formal grade-reset-fix-formal-broken
+
+reset-fix-formal: reset-fix-src formal-clock-gate
+	python3 scripts/formal_run.py --rtl $(FIX_SRC)/rtl --release 1.5.1 --out $(FORMAL_OUT)/reset_fix/proofs \
+	  --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT)
+
+grade-reset-fix-formal: grade-reset-fix-src formal-clock-gate
+	python3 scripts/formal_run.py --rtl $(GRADE_FIX_BASE)/rtl --release 1.4.1 --out $(FORMAL_OUT)/grade_reset_fix/proofs \
+	  --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT)
+
+# Run the broken copies of reset_pair and of the proofs whose harnesses take the input stage's new port
+RESET_FIX_BROKEN_PROOFS := build_start derotator_reset pad_flag pilot_select reset_pair tracker_angle
+
+reset-fix-formal-broken: reset-fix-src
+	python3 scripts/formal_run.py --rtl $(FIX_SRC)/rtl --release 1.5.1 --out $(FORMAL_OUT)/reset_fix/broken --broken \
+	  --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT) $(RESET_FIX_BROKEN_PROOFS)
+
+grade-reset-fix-formal-broken: grade-reset-fix-src
+	python3 scripts/formal_run.py --rtl $(GRADE_FIX_BASE)/rtl --release 1.4.1 --out $(FORMAL_OUT)/grade_reset_fix/broken --broken \
+	  --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT) $(RESET_FIX_BROKEN_PROOFS)
 
 # Match the proofs' clock-gate model with the kit's cell in simulation
 # The model carries the kit cell's name, so it is compiled from a renamed copy.

@@ -8,9 +8,24 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PROOFS = ROOT / "tests" / "formal"
+
+# Releases whose sources need a define in the proofs' harnesses
+# The reset-order fix adds the input stage's fabric_rst_n_s, which a harness must drive.
+RELEASE_DEFINES = {
+    "1.4.1": ["RESET_ORDER_FIX"],
+    "1.5.1": ["RESET_ORDER_FIX"],
+}
+
+# Releases whose broken copies are made against other sources than those of 1.3
+# A patch in a proof's broken/<sources> folder replaces the one of the same name in broken/.
+BROKEN_SOURCES = {
+    "1.5": "1.5",
+    "1.5.1": "1.5",
+}
 
 
 def sby_tasks(sby_file):
@@ -32,7 +47,7 @@ def releases(proof):
     return marker.read_text().split() if marker.exists() else None
 
 
-def prepare(work, rtl, proof, patch):
+def prepare(work, rtl, proof, patch, defines):
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
@@ -45,6 +60,14 @@ def prepare(work, rtl, proof, patch):
             shutil.copytree(item, work / item.name)
         else:
             shutil.copy(item, work / item.name)
+
+    # Read the harnesses with the release's defines
+    if defines:
+        sby_file = work / f"{proof}.sby"
+        flags = "".join(f" -D {name}" for name in defines)
+        sby_file.write_text(re.sub(r"\bread_slang\b", "read_slang" + flags, sby_file.read_text()))
+
+    # Break the copy
     if patch is not None:
         result = subprocess.run(["patch", "-s", "-p1", "-d", str(work), "-i", str(patch)],
                                 capture_output=True, text=True)
@@ -76,6 +99,14 @@ def folded_free_wires(model):
     return folded
 
 
+def open_inputs(log):
+    # An input port that a harness leaves open is driven by nothing, and the proof may then
+    # cover one value of it only.
+    if not log.exists():
+        return []
+    return sorted(set(re.findall(r"input port '(\w+)' has no connection", log.read_text())))
+
+
 def task_result(work, proof, task):
     folder = work / (f"{proof}_{task}" if task else proof)
     status_file = folder / "status"
@@ -84,6 +115,9 @@ def task_result(work, proof, task):
     folded = folded_free_wires(folder / "model" / "design.il")
     if folded:
         return "ERROR", f"free inputs driven with x: {', '.join(folded)}", ""
+    unconnected = open_inputs(folder / "model" / "design.log")
+    if unconnected:
+        return "ERROR", f"input ports left open: {', '.join(unconnected)}", ""
     status = status_file.read_text().split()
     verdict = status[0] if status else "ERROR"
     log = folder / "logfile.txt"
@@ -100,24 +134,28 @@ def task_result(work, proof, task):
     return verdict, "; ".join(engines), reached
 
 
-def run_proof(rtl, out, proof, timeout, patch=None, task=None):
-    name = proof if patch is None else f"{proof}__broken__{patch.stem}"
-    work = out / name
-    problem = prepare(work, rtl, proof, patch)
-    if problem:
-        return [(name, task or "-", "ERROR", problem, "")]
-    command = ["sby", "-f", f"{proof}.sby"] + ([task] if task else [])
-    try:
-        with open(work / "sby.log", "w") as log:
-            subprocess.run(command, cwd=work, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return [(name, task or "-", "TIMEOUT", f"stopped after {timeout} s", "")]
-    tasks = [task] if task else (sby_tasks(PROOFS / proof / f"{proof}.sby") or [None])
-    rows = []
-    for each in tasks:
-        verdict, engines, reached = task_result(work, proof, each)
-        rows.append((name, each or "-", verdict, engines, reached))
-    return rows
+def run_task(work, name, proof, task, timeout):
+    # Give sby one process at a time, so that --jobs bounds the solvers of the whole run
+    # Naming the task's folder keeps its status database apart from the other tasks running beside it.
+    folder = f"{proof}_{task}" if task else proof
+    command = ["sby", "-j", "1", "-f", "-d", folder, f"{proof}.sby"] + ([task] if task else [])
+    started = time.monotonic()
+    with open(work / f"sby_{task or proof}.log", "w") as log:
+        run = subprocess.Popen(command, cwd=work, stdout=log, stderr=subprocess.STDOUT)
+        try:
+            run.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            # Stop sby with a signal that it passes on, because a killed sby leaves its solvers running
+            run.terminate()
+            run.wait()
+            return (name, task or "-", "TIMEOUT", f"stopped after {timeout} s", "", f"{timeout} s")
+    seconds = time.monotonic() - started
+    verdict, engines, reached = task_result(work, proof, task)
+    return (name, task or "-", verdict, engines, reached, f"{seconds:.0f} s")
+
+
+def show(row):
+    print(f"formal: {row[0]} {row[1]}: {row[2]} in {row[5]} ({row[3]}) {row[4]}".rstrip(), flush=True)
 
 
 def main():
@@ -155,29 +193,46 @@ def main():
         return 1
     args.out.mkdir(parents=True, exist_ok=True)
 
-    # List the runs
-    jobs = []
+    # List the runs, with the tasks of each
+    runs = []
     for proof in proofs:
+        tasks = sby_tasks(PROOFS / proof / f"{proof}.sby") or [None]
         if args.broken:
             patches = sorted((PROOFS / proof / "broken").glob("*.patch"))
             if not patches:
                 print(f"formal: FAIL, {proof} has no broken copy")
                 return 1
+            sources = BROKEN_SOURCES.get(args.release)
             for patch in patches:
+                if sources and (patch.parent / sources / patch.name).exists():
+                    patch = patch.parent / sources / patch.name
                 task = patch.stem.split("__")[0]
-                jobs.append((proof, patch, None if task == "all" else task))
+                runs.append((proof, patch, tasks if task == "all" else [task]))
         else:
-            jobs.append((proof, None, None))
+            runs.append((proof, None, tasks))
 
-    # Run them side by side
+    # Copy the sources of each run
+    defines = RELEASE_DEFINES.get(args.release, [])
+    if defines:
+        print(f"formal: harnesses read with {' '.join(defines)} for release {args.release}")
     rows = []
+    jobs = []
+    for proof, patch, tasks in runs:
+        name = proof if patch is None else f"{proof}__broken__{patch.stem}"
+        work = args.out.resolve() / name
+        problem = prepare(work, args.rtl.resolve(), proof, patch, defines)
+        if problem:
+            rows.append((name, "-", "ERROR", problem, "", "0 s"))
+            show(rows[-1])
+            continue
+        jobs.extend((work, name, proof, task) for task in tasks)
+
+    # Run the tasks side by side
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_proof, args.rtl.resolve(), args.out.resolve(), proof, args.timeout, patch, task):
-                   (proof, patch) for proof, patch, task in jobs}
+        futures = [pool.submit(run_task, work, name, proof, task, args.timeout) for work, name, proof, task in jobs]
         for future in concurrent.futures.as_completed(futures):
-            for row in future.result():
-                rows.append(row)
-                print(f"formal: {row[0]} {row[1]}: {row[2]} ({row[3]}) {row[4]}".rstrip(), flush=True)
+            rows.append(future.result())
+            show(rows[-1])
 
     # Judge them
     expected = "FAIL" if args.broken else "PASS"

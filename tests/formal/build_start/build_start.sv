@@ -157,7 +157,7 @@ endmodule
 // The input stage, derotator and phase tracker together, with the table builder's outputs
 // assumed as the release task proves them.
 module build_start_loop_result (
-  input logic [151:0] free_inputs
+  input logic [152:0] free_inputs
 );
 
   logic core_clk;
@@ -166,9 +166,10 @@ module build_start_loop_result (
     .clock (core_clk)
   );
 
-  logic [151:0] inputs;
+  logic [152:0] inputs;
 
   logic        core_rst_n_s;
+  logic        fabric_rst_n_s;
   logic        scan_en;
   logic [31:0] s_axis_tdata;
   logic        s_axis_tvalid;
@@ -192,9 +193,9 @@ module build_start_loop_result (
     inputs <= free_inputs;
   end
 
-  assign {core_rst_n_s, scan_en, s_axis_tdata, s_axis_tvalid, cfg_ring_ratio, cfg_kp, cfg_ki,
-          cfg_spacing, cfg_radius, cfg_llr_scale, cfg_commit_seq, status_clear, ebuf_free,
-          block_release, end_flush, corr_valid, corr1_i, corr1_q} = inputs;
+  assign {core_rst_n_s, fabric_rst_n_s, scan_en, s_axis_tdata, s_axis_tvalid, cfg_ring_ratio,
+          cfg_kp, cfg_ki, cfg_spacing, cfg_radius, cfg_llr_scale, cfg_commit_seq, status_clear,
+          ebuf_free, block_release, end_flush, corr_valid, corr1_i, corr1_q} = inputs;
 
   // Units
   logic [3:0]  active_kp;
@@ -217,6 +218,11 @@ module build_start_loop_result (
   msd_input u_input (
     .core_clk          (core_clk),
     .core_rst_n_s      (core_rst_n_s),
+`ifdef RESET_ORDER_FIX
+    // Free in every cycle, so that the proof covers any fabric reset
+    .fabric_rst_n_s    (fabric_rst_n_s),
+    .core_unused       (),
+`endif
     .scan_en           (scan_en),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tvalid     (s_axis_tvalid),
@@ -518,7 +524,7 @@ endmodule
 // Both environments above allow the tightest case, so their assumptions are not vacuous.
 module build_start_reach (
   input logic [97:0] builder_inputs,
-  input logic [151:0] loop_inputs
+  input logic [152:0] loop_inputs
 );
 
   build_start_table_builder u_table_builder (

@@ -123,7 +123,7 @@ endmodule
 // Input stage
 // The port register, and with it sample_valid, is clear in every cycle after a reset edge.
 module derotator_reset_input_stage (
-  input logic [113:0] free_inputs
+  input logic [114:0] free_inputs
 );
 
   logic core_clk;
@@ -132,9 +132,10 @@ module derotator_reset_input_stage (
     .clock (core_clk)
   );
 
-  logic [113:0] inputs;
+  logic [114:0] inputs;
 
   logic        core_rst_n_s;
+  logic        fabric_rst_n_s;
   logic        scan_en;
   logic [31:0] s_axis_tdata;
   logic        s_axis_tvalid;
@@ -154,15 +155,20 @@ module derotator_reset_input_stage (
     inputs <= free_inputs;
   end
 
-  assign {core_rst_n_s, scan_en, s_axis_tdata, s_axis_tvalid, cfg_ring_ratio, cfg_kp, cfg_ki,
-          cfg_spacing, cfg_radius, cfg_llr_scale, cfg_commit_seq, status_clear, ebuf_free,
-          block_release} = inputs;
+  assign {core_rst_n_s, fabric_rst_n_s, scan_en, s_axis_tdata, s_axis_tvalid, cfg_ring_ratio,
+          cfg_kp, cfg_ki, cfg_spacing, cfg_radius, cfg_llr_scale, cfg_commit_seq, status_clear,
+          ebuf_free, block_release} = inputs;
 
   logic sample_valid;
 
   msd_input u_input (
     .core_clk          (core_clk),
     .core_rst_n_s      (core_rst_n_s),
+`ifdef RESET_ORDER_FIX
+    // Free in every cycle, so that the proof covers any fabric reset
+    .fabric_rst_n_s    (fabric_rst_n_s),
+    .core_unused       (),
+`endif
     .scan_en           (scan_en),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tvalid     (s_axis_tvalid),

@@ -2,6 +2,7 @@
 
 module front_check (
   input logic        core_rst_n_s,
+  input logic        fabric_rst_n_s,
   input logic [31:0] s_axis_tdata,
   input logic        s_axis_tvalid,
   input logic [11:0] cfg_ring_ratio,
@@ -47,6 +48,11 @@ module front_check (
   msd_input u_input (
     .core_clk          (core_clk),
     .core_rst_n_s      (core_rst_n_s),
+`ifdef RESET_ORDER_FIX
+    // Free in every cycle, so that the proof covers any fabric reset
+    .fabric_rst_n_s    (fabric_rst_n_s),
+    .core_unused       (),
+`endif
     .scan_en           (1'b0),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tvalid     (s_axis_tvalid),

@@ -7,7 +7,7 @@
 // cycle of chip_valid, and they are read by the phase tracker in the cycle of corr_valid and
 // by the table builder in the cycle of block_release.
 module pilot_select_front_end (
-  input logic [151:0] free_inputs
+  input logic [152:0] free_inputs
 );
 
   logic core_clk;
@@ -16,9 +16,10 @@ module pilot_select_front_end (
     .clock (core_clk)
   );
 
-  logic [151:0] inputs;
+  logic [152:0] inputs;
 
   logic        core_rst_n_s;
+  logic        fabric_rst_n_s;
   logic        scan_en;
   logic [31:0] s_axis_tdata;
   logic        s_axis_tvalid;
@@ -42,9 +43,9 @@ module pilot_select_front_end (
     inputs <= free_inputs;
   end
 
-  assign {core_rst_n_s, scan_en, s_axis_tdata, s_axis_tvalid, cfg_ring_ratio, cfg_kp, cfg_ki,
-          cfg_spacing, cfg_radius, cfg_llr_scale, cfg_commit_seq, status_clear, ebuf_free,
-          block_release, end_flush, corr_valid, corr1_i, corr1_q} = inputs;
+  assign {core_rst_n_s, fabric_rst_n_s, scan_en, s_axis_tdata, s_axis_tvalid, cfg_ring_ratio,
+          cfg_kp, cfg_ki, cfg_spacing, cfg_radius, cfg_llr_scale, cfg_commit_seq, status_clear,
+          ebuf_free, block_release, end_flush, corr_valid, corr1_i, corr1_q} = inputs;
 
   // Units
   logic [3:0]  active_kp;
@@ -68,6 +69,11 @@ module pilot_select_front_end (
   msd_input u_input (
     .core_clk          (core_clk),
     .core_rst_n_s      (core_rst_n_s),
+`ifdef RESET_ORDER_FIX
+    // Free in every cycle, so that the proof covers any fabric reset
+    .fabric_rst_n_s    (fabric_rst_n_s),
+    .core_unused       (),
+`endif
     .scan_en           (scan_en),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tvalid     (s_axis_tvalid),

@@ -2,6 +2,7 @@
 
 module chips_check (
   input logic        reset_next,
+  input logic        fabric_reset_next,
   input logic [31:0] tdata_next,
   input logic        tvalid_next,
   input logic [11:0] ring_ratio_next,
@@ -28,6 +29,7 @@ module chips_check (
 
   // Drive the inputs from core_clk registers, so that they change on the rising edge only, as in the design
   logic        core_rst_n_s;
+  logic        fabric_rst_n_s;
   logic [31:0] s_axis_tdata;
   logic        s_axis_tvalid;
   logic [11:0] cfg_ring_ratio;
@@ -46,6 +48,7 @@ module chips_check (
 
   always_ff @(posedge core_clk) begin
     core_rst_n_s <= reset_next;
+    fabric_rst_n_s <= fabric_reset_next;
     s_axis_tdata <= tdata_next;
     s_axis_tvalid <= tvalid_next;
     cfg_ring_ratio <= ring_ratio_next;
@@ -78,6 +81,11 @@ module chips_check (
   msd_input u_input (
     .core_clk          (core_clk),
     .core_rst_n_s      (core_rst_n_s),
+`ifdef RESET_ORDER_FIX
+    // Free in every cycle, so that the proof covers any fabric reset
+    .fabric_rst_n_s    (fabric_rst_n_s),
+    .core_unused       (),
+`endif
     .scan_en           (scan_en),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tvalid     (s_axis_tvalid),
