@@ -6,16 +6,18 @@ page tells you what the hand-off views contain and what the chip around the
 macro must provide. The ports, registers and their behaviour are in
 *Spume-MSD interface*, and the function in *Spume-MSD specification*.
 
-Two releases are current. Release 1.5 runs at 140 MHz and replaces 1.3 in
-the chip; ``make low-power-views`` builds its views under
-``build/spume_msd_low_power/``, and its notes are in the section Low-power
-release (release 1.5), with figures from run 43. Release 1.4 runs at
-160 MHz; ``make grade-views`` builds its views under
-``build/spume_msd_160/``, and its notes are in the section 160 MHz speed
-grade (release 1.4), with figures from run 31. Both keep the 1.3 outline
-and pins.
+Two releases are current. Release 1.5.1 runs at 140 MHz and replaces 1.3
+and 1.5 in the chip; ``make reset-fix-views`` builds its views under
+``build/spume_msd_reset_fix/``. Release 1.4.1 runs at 160 MHz and replaces
+1.4; ``make grade-reset-fix-views`` builds its views under
+``build/spume_msd_160_reset_fix/``. Each is its release with the
+reset-order fix made by a functional ECO, and their notes are in the
+section Reset-order fix (releases 1.4.1 and 1.5.1). The notes of 1.5 and
+1.4, in the sections Low-power release (release 1.5) and 160 MHz speed
+grade (release 1.4), hold for them wherever that section says nothing
+else. All keep the 1.3 outline and pins.
 
-Releases 1.0 to 1.3 are superseded, and their notes stay on this page.
+Releases 1.0 to 1.5 are superseded, and their notes stay on this page.
 Figures without a release come from run 10 of the runs table (commit
 156ce4c), and release 1.0 (commit a58223e, run 11) gave the same; ``make
 views`` builds its views under ``build/spume_msd/``. Release 1.1 (commit
@@ -229,7 +231,9 @@ Both resets are active low and sampled by two-stage synchronizers in their
 own domain, on assertion and on release. Hold each reset low for at least
 four ``fabric_clk`` cycles (57.2 ns) with both clocks running. At power-up
 apply both resets, together or one after the other, before using either
-domain. After that each can be applied alone, in mid-traffic, in any order.
+domain. From releases 1.4.1 and 1.5.1 on, the defaults are then in force
+and STATUS reads 0 in either order, as the interface's Resets section
+states. After that each can be applied alone, in mid-traffic, in any order.
 A core reset alone keeps the configuration registers. A fabric reset alone
 returns the registers to their defaults, which the core loads at the next
 frame start.
@@ -525,6 +529,74 @@ low-power-spare-report``). Its leaf clusters hold up to 8 clock sinks, the
 kit's fanout limit, so a later fix that uses a spare flip-flop must take a
 leaf that drives fewer, or add a buffer of its own.
 
+Reset-order fix (releases 1.4.1 and 1.5.1)
+------------------------------------------
+
+Releases 1.5.1 and 1.4.1 are 1.5 and 1.4 with the reset-order fix, made by
+a functional ECO on each release's final database. ``make
+reset-fix-views`` and ``make grade-reset-fix-views`` build the same set of
+views under ``build/spume_msd_reset_fix/`` and
+``build/spume_msd_160_reset_fix/``. Outline, pins, supply straps,
+placement and clock trees are those of the release, as each
+configuration's ``[frozen]`` check shows, and so are the clocks, port
+budgets, registers, CAPABILITY value and every latency in cycles. What
+changes at the ports is the outcome of the reset orders that the
+interface's Resets section gives: after both resets, in either order, the
+defaults are in force and STATUS reads 0.
+
+The ECO adds about 110 cells next to the register file and the input
+stage and removes about 70. The new gates that read nets of the release
+take them through buffers placed beside the nets' drivers, so the release's
+own paths keep their wires. Run the chip's timing again with the new
+views; the port timing moves by at most 0.06 ns against the release as
+rebuilt in the same run (run 49), from ``make reset-fix-port-timing`` and
+``make low-power-port-timing`` (ns; "need" as in Port timing above):
+
+==============  ======  ============  ============  ============  ============  ==========  ==========
+Interface       Corner  1.5 setup     1.5.1 setup   1.5 output    1.5.1 output  Setup       Output
+                        need          need          need          need          budget      budget
+==============  ======  ============  ============  ============  ============  ==========  ==========
+samples         slow           2.451         2.454         2.962         3.023       4.433       4.433
+soft bits       slow           2.489         2.491         2.321         2.360       3.333       3.333
+configuration   slow           3.722         3.652         2.361         2.416       7.076       7.076
+samples         fast           0.915         0.915         1.087         1.111       4.433       4.433
+soft bits       fast           1.058         1.058         0.871         0.886       3.333       3.333
+configuration   fast           1.419         1.386         0.913         0.934       7.076       7.076
+==============  ======  ============  ============  ============  ============  ==========  ==========
+
+For 1.4.1 against 1.4, from ``make grade-reset-fix-port-timing`` and
+``make grade-port-timing``:
+
+==============  ======  ============  ============  ============  ============  ==========  ==========
+Interface       Corner  1.4 setup     1.4.1 setup   1.4 output    1.4.1 output  Setup       Output
+                        need          need          need          need          budget      budget
+==============  ======  ============  ============  ============  ============  ==========  ==========
+samples         slow           2.640         2.640         2.182         2.214       3.540       3.540
+soft bits       slow           2.129         2.129         1.353         1.385       2.440       2.440
+configuration   slow           2.544         2.560         1.048         1.060       5.290       5.290
+samples         fast           0.983         0.983         0.811         0.824       3.540       3.540
+soft bits       fast           0.872         0.872         0.513         0.526       2.440       2.440
+configuration   fast           1.041         1.045         0.408         0.418       5.290       5.290
+==============  ======  ============  ============  ============  ============  ==========  ==========
+
+Hold need is -0.235 ns or less at every corner in 1.5.1 and -0.240 ns or
+less in 1.4.1 (budget -0.05 ns). The Liberty's clock insertion of 1.5.1 is
+1.618 and 0.670 ns (slow and fast) for ``core_clk`` and 1.533 and 0.655 ns
+for ``fabric_clk``, within 0.003 ns of 1.5's, and that of 1.4.1 is 1.682 and
+0.707 ns, and 1.495 and 0.598 ns, within 0.001 ns of 1.4's.
+
+Power on the workload is 42.34 mW for 1.5.1 (1.5 in the same run: 42.33
+mW) and 53.35 mW for 1.4.1 (1.4: 53.35 mW), and the static drop stays below 0.1% on
+both rails. The spares of 1.5 and 1.4 are untouched: none is in use, and
+the spare reach by function is the release's.
+
+The 1.5 database that 1.5.1 starts from is 1.5 as this project's flow
+builds it from the release's commit on the current build machine. That
+layout is not bit for bit the one of the 1.5 release runs (its final DEF
+differs, with 62,993 cells against 62,988), while 1.0 to 1.4 rebuild to
+their release DEFs; its sign-off figures lie within the 2% of the 1.5
+record. Take the 1.5.1 views, not 1.5's, into the chip.
+
 Known weaknesses
 ----------------
 
@@ -547,6 +619,13 @@ Valid outputs stay high for the two            A neighbour that leaves reset ear
 synchronizer cycles after a reset pin falls    take one more word or request
 A fabric reset alone before any core reset     STATUS and commit responses are unknown until
 leaves the commit state unknown                the core has been reset once
+In releases 1.0 to 1.5 two reset orders leave  After a fabric reset that takes effect one
+the last loaded set in force after both        ``core_clk`` edge before the core reset ends,
+resets                                         or one that follows a core reset at
+                                               power-up, STATUS reads 0x0000_0001 and the
+                                               core runs with the last loaded set (at
+                                               power-up, unknown) until the next frame
+                                               start; fixed in 1.4.1 and 1.5.1
 Three control mutants survive the testbench    None: each changes internal state that no
 (runs record of the verification)              port sequence reaches
 About 34 nets route round the east ends of     None in this layout (routed clean); a larger

@@ -73,8 +73,9 @@ and holds ``s_axis_tready`` low. No word is lost or repeated.
 Register map
 ------------
 
-Registers are 32 bits at byte addresses with bits 1:0 zero. Write strobes
-select bytes. Bits not listed read as zero and ignore writes. An address not
+Registers are 32 bits at byte addresses with bits 1:0 zero. Address bits
+1:0 are ignored, so an access reaches the register of its word. Write
+strobes select bytes. Bits not listed read as zero and ignore writes. An address not
 listed reads as zero and ignores writes, with an OKAY response.
 
 =======  ================  ======  ===========  ================================================
@@ -95,13 +96,13 @@ Address  Name              Access  Default      Fields
 =======  ================  ======  ===========  ================================================
 
 In CAPABILITY, L stands for the value of LANES and R for REVISION, so the
-register reads 0x0000_0134 in release 1.3 and 0x0000_0104 in releases 1.0 to
-1.2. Release 1.1 keeps the version at 1, so that its
+register reads 0x0000_0134 from release 1.3 on and 0x0000_0104 in releases
+1.0 to 1.2. Release 1.1 keeps the version at 1, so that its
 register reads are those of release 1.0 wherever ``STREAM_END`` is not
 written. In release 1.0, ``STREAM_END`` has no effect and ``END_ARMED``
 reads 0. STATUS reads 0 after both
-resets, and 0x0000_0001 after a fabric reset alone, because the defaults then
-wait to be loaded at the next frame start (0x0000_0003 if an end request had
+resets, in either order (see Resets), and 0x0000_0001 after a fabric reset
+alone, because the defaults then wait to be loaded at the next frame start (0x0000_0003 if an end request had
 reached the core and is still armed). Reads of 0x10 to 0x20 return
 the staging registers, which is what software last wrote, not the set in
 force. COMMIT reads as zero.
@@ -176,10 +177,13 @@ A staging write while COMMIT_PENDING is set  Taken. It changes only the staging
                                              later commit.
 A staging write after a commit and before    As above: the frame uses the committed set.
 the next frame start
-A commit in the same core_clk cycle as a     The core loads the committed set as it was
-frame start                                  before the commit. The new set waits for the
-                                             next frame start and COMMIT_PENDING stays
-                                             set.
+A commit near a frame start                  With A the edge that accepts the frame's
+                                             first pilot, the core loads the committed
+                                             set on edge A + 1. A commit taken on A or
+                                             earlier is in that load. A commit or a read
+                                             on A + 1 still sees COMMIT_PENDING as before
+                                             the load, and from A + 2 on the bit shows
+                                             the load.
 A configuration write in the middle of a     No effect on that frame.
 frame
 STATUS write of 1 to a bit whose event       The bit stays set.
@@ -198,21 +202,41 @@ Core reset during an AXI4-Lite transfer      The transfer completes. A STATUS re
                                              core reset is in effect.
 Fabric reset during an AXI4-Lite transfer    The transfer is abandoned. No response is
                                              sent for it.
-Fabric reset in the cycle that the core      The core loads either the old committed set
-loads the committed set                      or the defaults, never a mix; in either case
-                                             COMMIT_PENDING is set after the reset and
-                                             the defaults load at the next frame start.
-Core reset while COMMIT_PENDING is set       The core loads the committed set when the
-                                             reset ends, and COMMIT_PENDING clears.
+A frame start while a fabric reset is in     The core loads the old committed set or the
+effect                                       defaults, never a mix: with F the edge on
+                                             which the reset takes effect, a load on F
+                                             takes the old set and a later one the
+                                             defaults. COMMIT_PENDING is set after the
+                                             reset, and the defaults load at the next
+                                             frame start. A load on the edge on which
+                                             the reset ends takes the defaults and
+                                             leaves COMMIT_PENDING at 0.
+Core reset while COMMIT_PENDING is set       With C the edge on which the reset takes
+                                             effect, the core loads the committed set on
+                                             every edge from C + 1 to the end of the
+                                             reset and once more after it. A commit or a
+                                             read on C + 1 or earlier still sees
+                                             COMMIT_PENDING as before, so a commit then
+                                             is refused. From C + 2 on COMMIT_PENDING
+                                             reads 0, and a commit is taken and loaded
+                                             as the reset ends.
 A commit during a core reset, taken at the   The core loads the new set as the reset
 latest on the ``core_clk`` edge on which     ends, and COMMIT_PENDING reads 0 after it.
 the reset ends                               A commit taken on a later edge waits for
                                              the next frame start.
-Both resets together                         Both domains restart. The core loads the
-                                             defaults when its reset ends.
-``STREAM_END`` reaching the core in the      The sample is searched. The end waits
-cycle that a sample is accepted, or in the   until the sample has reached the buffer.
-three cycles after
+Both resets, together, overlapping or one    Both domains restart, the defaults are in
+after the other                              force and COMMIT_PENDING reads 0. A fabric
+                                             reset that comes after a core reset counts
+                                             as its pair until the input stage takes its
+                                             first data sample (see Resets).
+A fabric reset after the core has taken a    The registers return to their defaults and
+data sample since its own reset              COMMIT_PENDING is set. The core keeps its
+                                             set until the next frame start loads the
+                                             defaults.
+A sample accepted on or before the second    The sample is searched with the end. With W
+``core_clk`` edge after the ``STREAM_END``   the edge of the handshake, the request is
+write's handshake on the W channel           armed on W + 1, and the end waits until the
+                                             sample has reached the buffer.
 ``STREAM_END`` while ``s_axis_tvalid`` is    The end waits until the sample is accepted
 high at a stalled port                       and ``s_axis_tvalid`` is low.
 ``STREAM_END`` during a pilot block          A data sample waiting from before the block
@@ -231,6 +255,10 @@ set
 after a core reset)
 Core reset while ``END_ARMED`` is set        The request is dropped with the rest of the
                                              core's state.
+``STREAM_END`` during a core reset           With R the edge on which the reset ends, a
+                                             write taken on R - 2 or earlier is dropped
+                                             with the core's state, and one taken on
+                                             R - 1 or later is armed.
 Fabric reset during a ``STREAM_END`` write   A write abandoned before its address and
                                              data are taken requests nothing. Once they
                                              are taken, the end is requested even if the
@@ -248,12 +276,27 @@ Resets
 
 Each reset pin must be held low for at least four ``fabric_clk`` cycles. A
 reset takes effect two rising edges of its own clock after the pin falls, and
-ends two rising edges after the pin rises. Each port accepts its first
-transfer in the first cycle after its reset ends. After a core reset the
+ends two rising edges after the pin rises. Each port can take its first
+transfer in the first cycle after its reset ends, except an AXI4-Lite write,
+which is taken in the second cycle at the earliest, since its ready outputs
+rise in the cycle after both valids. After a core reset the
 input stage accepts samples at once but drops them until a complete pilot
 block has been correlated, as the specification describes.
 
 At power-up both resets must be applied, together or one after the other,
-before either domain is used. A reset of one domain alone is defined only
-once both have been reset, because the fabric domain's commit state follows
-the core's last loaded set, which is unknown before the first core reset.
+before either domain is used. After both, the defaults are in force and
+STATUS reads 0, whichever reset comes or ends first. A fabric reset that
+comes after a core reset counts as its pair until the input stage takes its
+first data sample after that core reset: with F the edge on which the
+fabric reset takes effect, a first data sample accepted on F + 1 or later.
+The core then loads the defaults while the fabric reset is in effect. If
+that sample is accepted on F, the core loads the defaults on F + 1 but
+COMMIT_PENDING is set, as after a fabric reset alone.
+
+A reset of one domain alone is defined only once both have been reset,
+because the fabric domain's commit state follows the core's last loaded set,
+which is unknown before the first core reset. These outcomes hold from
+releases 1.4.1 and 1.5.1 on. In releases 1.0 to 1.5 a fabric reset that
+takes effect one ``core_clk`` edge before the core reset ends, or that
+follows a core reset as above, leaves the last loaded set in force and
+COMMIT_PENDING set until the next frame start.

@@ -122,12 +122,17 @@ data sample (P = 0), and it ends at its pilot with k = 31.
   The data sample is then handled like any other.
 - F is read only on the pilot with k = 0. There it marks the start of a
   frame. On any other sample it is ignored and sets ``FLAG_MISPLACED``.
+  Pilots dropped while the input stage waits for its first data sample
+  after a core reset are not read, so F on them sets nothing.
 - The number of data samples accepted between the end of one block and the
   start of the next is compared with the pilot spacing in force before the
   new block's first pilot, so that a frame start that loads a new spacing is
   judged by the old one. A difference sets ``SPACING_MISMATCH``. The
   comparison is skipped for the first block after a core reset. A frame
-  whose last epoch is shorter than the spacing sets the bit too.
+  whose last epoch is shorter than the spacing sets the bit too. The count
+  runs from the end of the last complete block, so the data samples on both
+  sides of an abandoned block add up, and the start of an abandoned block is
+  compared too.
 
 An event comes in the cycle after its sample is accepted, and its bit stays
 set until a core reset or a write of 1 to the bit (STATUS bits 11:8) clears
@@ -337,9 +342,9 @@ end, so a stream that stops and later resumes with a new block sets
 To start an unrelated transmission from a fresh phase reference, apply a
 core reset after its last soft-bit word has left.
 
-The request reaches the core within 4 ``core_clk`` cycles of the write's
+The request is armed on the first ``core_clk`` edge after the write's
 handshake on the W channel. It fires at most 3 cycles after
-``s_axis_tvalid`` falls, or after it reaches the core if that is later,
+``s_axis_tvalid`` falls, or after it is armed if that is later,
 unless an earlier padded word still waits. The padded word is written three
 cycles after the fire and is the buffer's last one. With the decoder ready,
 the last soft-bit word leaves within 7 + 12 W + L cycles of the handshake.
@@ -495,11 +500,17 @@ Configuration
 Software writes the staging registers and then the commit register. A commit
 copies every staging register at once into the committed set, in the fabric
 domain, and sets the status bit ``COMMIT_PENDING``. The core loads the
-committed set as its active set at the first pilot of every frame (a pilot
-with k = 0 and F = 1) and when a core reset ends, and ``COMMIT_PENDING``
-clears once the core has loaded the set that was last committed. A commit
-written while ``COMMIT_PENDING`` is set is refused with SLVERR and changes
-nothing. Bit 1 of the commit register ends the stream (see End of a stream)
+committed set as its active set on the edge after the one that accepts the
+first pilot of a frame (a pilot with k = 0 and F = 1), on every edge of a
+core reset and once more after it ends, and while a fabric reset that pairs
+with a core reset is in effect (see Resets). While a fabric reset is in
+effect the core reads the committed set as the defaults. ``COMMIT_PENDING``
+clears once the core has loaded the set that was last committed, and it
+shows a load from the edge after the load on: a commit or a read on the
+load's own edge still sees the bit as before. So a commit taken on or before
+the edge that accepts a frame's first pilot is in that frame's load, and one
+taken later waits for the next frame start. A commit written while
+``COMMIT_PENDING`` is set is refused with SLVERR and changes nothing. Bit 1 of the commit register ends the stream (see End of a stream)
 and is independent of bit 0: a write with both bits set does both, and the
 end is requested whatever the commit's response.
 
@@ -547,10 +558,14 @@ A core reset alone:
   any soft-bit word not yet taken;
 - leaves the registers of the fabric domain and any AXI4-Lite transfer in
   progress as they are;
-- on its end, loads the committed set as the active set, so that the
-  configuration in force is the last committed one, and restarts the input
-  stage's block search. A commit taken on the edge on which the reset ends
-  is loaded too, in the first cycle after it. A status clear whose first
+- loads the committed set as the active set on every edge from the one
+  after the edge on which it takes effect, and once more on the edge after
+  it ends, so that the configuration in force is the last committed one,
+  and restarts the input stage's block search. With C the edge on which
+  the reset takes effect, a commit or a read on C + 1 or earlier still
+  sees ``COMMIT_PENDING`` as before, and from C + 2 on the bit reads 0. A
+  commit taken on the edge on which the reset ends is loaded too, in the
+  first cycle after it. A status clear whose first
   ``core_clk`` cycle is the last of the reset acts in the first cycle after
   it instead, on bits that are all 0. No event can come in that cycle,
   because the port register is empty, so every bit reads 0 until its next
@@ -560,9 +575,10 @@ A fabric reset alone:
 
 - returns the staging and committed registers to their defaults and sets
   ``COMMIT_PENDING``, so that the core loads the defaults at the next frame
-  start (when both resets overlap, the core's load at the end of its reset
-  takes the defaults and ``COMMIT_PENDING`` reads 0 afterwards, whichever
-  reset ends first);
+  start. The core reads the committed set as the defaults while the reset
+  is in effect, also in the ``core_clk`` cycle before the registers take
+  them, so a frame start whose load falls after the edge on which the
+  reset takes effect loads the defaults, never a mix;
 - holds every AXI4-Lite ready and valid output low while it lasts, and
   abandons any transfer in progress, so a ``STREAM_END`` write that it
   abandons requests nothing, while a request that has reached the core stays
@@ -570,6 +586,24 @@ A fabric reset alone:
   takes effect clears its bits in its first ``core_clk`` cycle as usual,
   and one that the reset abandons clears nothing;
 - leaves the core domain running with its active set.
+
+After both resets the defaults are in force and ``COMMIT_PENDING`` reads 0,
+in either order and with any overlap:
+
+- When the fabric reset comes first, or both overlap, the core's loads
+  during its own reset and after it take the defaults.
+- When the core reset comes first, the fabric reset pairs with it until the
+  input stage takes its first data sample after the core reset. The core
+  has used nothing of its set until then, so it loads the defaults on every
+  edge while the fabric reset is in effect, and the register file holds the
+  commit sequence equal to the core's copy. With F the edge on which the
+  fabric reset takes effect, the pair needs a first data sample accepted on
+  F + 1 or later. If that sample is accepted on F, the core loads the
+  defaults on F + 1 but ``COMMIT_PENDING`` is set, as after a fabric reset
+  alone.
+
+A fabric reset after the core has taken a data sample since its own reset
+is a fabric reset alone.
 
 No port accepts a transfer while the logic behind it is in reset.
 

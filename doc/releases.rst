@@ -310,6 +310,13 @@ gives the effect at the ports of all but the size):
 - A fabric reset alone before any core reset leaves the commit state
   unknown, so both resets are needed at power-up. This holds for every
   release.
+- Two reset orders that the interface allows leave the last loaded set in
+  force and ``COMMIT_PENDING`` set after both resets, until the next frame
+  start: a fabric reset that takes effect one ``core_clk`` edge before the
+  core reset ends, and a fabric reset that follows a core reset at
+  power-up, where the set loaded is the committed registers' power-up
+  value. This holds for releases 1.0 to 1.5, and releases 1.4.1 and 1.5.1
+  fix it (``runs/17_reset_fix.rst``).
 - The design is 1.7 times the planned 31,000 cells.
 - In releases 1.0 and 1.1 a status clear can undo an event of its first
   core cycle. Release 1.2 fixes that.
@@ -706,6 +713,8 @@ Weaknesses found in release 1.4's work (``runs/13_grade.rst``):
   diodes are left out, as in 1.2 and 1.3.
 - 1.4 was signed off with the 1.3 bench unchanged; the test update after
   1.4 signs it off again with the new bench.
+- As in 1.0 to 1.3, two reset orders leave the last loaded set in force
+  after both resets (see the list of 1.0); release 1.4.1 fixes it.
 
 Test update after release 1.4
 -----------------------------
@@ -921,3 +930,96 @@ Weaknesses found in release 1.5's work (``runs/15_low_power.rst``):
 - The 1.5 insertion is 0.038 ns later at the slow corner than 1.3's, and
   the port timing moves by up to 1.15 ns within the budgets (the AXI4-Lite
   outputs), so the chip's timing must be run again with the 1.5 views (Q5).
+- As in 1.0 to 1.4, two reset orders leave the last loaded set in force
+  after both resets (see the list of 1.0); release 1.5.1 fixes it.
+
+Releases 1.4.1 and 1.5.1
+------------------------
+
+Releases 1.5.1 and 1.4.1 are 1.5 and 1.4 with the reset-order fix. In
+releases 1.0 to 1.5 two reset orders that the interface allows left the
+last loaded set in force and ``COMMIT_PENDING`` set after both resets (see
+the weaknesses of 1.0). The fix is the patch in ``eco/reset_order/``: the
+input stage reads the committed set as the defaults while a fabric reset
+is in effect, and while it still waits for its first data sample after a
+core reset it loads them during a fabric reset, with the register file
+holding the commit sequence equal to the core's copy (specification,
+Configuration and Resets). Registers, CAPABILITY (REVISION stays 3), pins,
+outline, budgets and latencies are the release's.
+
+Each is a functional ECO on its release's final database (``reset_fix.mk``),
+as 1.1 and 1.2 were: the fixed RTL is synthesized as its release was, the
+changed cones are copied into the layout with every cell of the release
+held, new gates reach the release's nets through tap buffers beside their
+drivers, and the touched nets are routed again. The ECO stage leaves out
+the global route overflow of the release's own routes (11 tracks on 1.5,
+which its detailed routes resolve) and counts only what the ECO adds, which
+is none.
+
+=====================================  ================  ================
+Figure                                 1.5.1             1.4.1
+=====================================  ================  ================
+Cells added (gates, taps, repair)      111 (81, 21, 9)   109 (78, 23, 8)
+Cells removed, moved, resized          72, 0, 0          68, 0, 0
+Nets routed again                      343               324
+Setup slack, slow corner               +0.160 ns         +0.114 ns
+Hold slack, fast corner                +0.054 ns         +0.075 ns
+Power on the workload                  42.34 mW          53.35 mW
+Port timing against the release        within 0.06 ns    within 0.03 ns
+=====================================  ================  ================
+
+The figures come from the recorded sign-offs of the working build (run
+49), and the fresh clone of run 50 gave the same. The release before each
+fix, signed off in the same run, gave +0.160 ns, +0.054 ns and 42.33 mW
+(1.5) and +0.114 ns, +0.075 ns and 53.35 mW (1.4);
+``runs/17_reset_fix_timing.rst`` and ``runs/17_grade_reset_fix_timing.rst``
+compare the worst slack by mode and corner. The new test runs after the
+resets-together run of the bench (``+next=reset_order``, cases in
+``tests/cases/reset_order/``): from a committed and loaded set that differs
+from the defaults, it sweeps the fabric reset across the end of the core
+reset, the core reset first with gaps of 2 to 12 cycles, the first data
+sample around the fabric reset, and a fabric reset alone after data
+samples. Each configuration's fault builds the copy without the RTL patch,
+and the bench must fail on it. The unit bench ``commit_edges_tb`` times a
+frame start against a fabric reset. Records: ``runs/17_reset_fix.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make reset-fix-final reset-fix-views``
+     - the 1.5.1 patched copy, its synthesis, the layout patch, the functional ECO on the 1.5 database, fill, GDS and views under ``build/spume_msd_reset_fix/``
+   * - ``make grade-reset-fix-final grade-reset-fix-views``
+     - the same for 1.4.1 on the 1.4 database, under ``build/spume_msd_160_reset_fix/``
+   * - ``make reset-fix-signoff``, ``make grade-reset-fix-signoff``
+     - the project's own checks on each layout, then the sign-off run of ``signoff/spume_msd_reset_fix.toml`` or ``signoff/spume_msd_160_reset_fix.toml``
+   * - ``make reset-fix-cases``, ``make check-reset-fix-cases``
+     - writes the cases of the new test with the patched generator, or checks that the committed ones match it
+   * - ``make reset-fix-picture``, ``make grade-reset-fix-picture``
+     - the layout pictures with the cells that the ECO added marked
+   * - ``make reset-fix-unit-picture``
+     - the small 1.5.1 layout picture of the README, coloured by unit
+   * - ``make reset-fix-timing``, ``make grade-reset-fix-timing``
+     - the tables of worst setup and hold before and after each ECO, from the sign-off runs
+   * - ``make release-defs-1.5.1``
+     - rewrites the record of all eight final DEFs that ``make check-release-defs`` compares with
+
+Weaknesses found in this work (``runs/17_reset_fix.rst``):
+
+- The 1.5 database that 1.5.1 starts from is 1.5 as the flow builds it on
+  the current build machine, which is not bit for bit the layout of the
+  1.5 release runs (final DEF e1fbd4a2... against b752409f..., 62,993
+  cells against 62,988; two builds here agree). Its sign-off passes with
+  figures within 2% of the 1.5 record. The cause was not found; 1.0 to 1.4
+  rebuild to their release DEFs on the same machine.
+- The bench allows twelve runs, so the new test runs inside the
+  resets-together run rather than as a run of its own.
+- The sign-off's mutant draw has no mutant in the fix's logic; the test is
+  seen to catch the fault only on the unfixed RTL and on the broken unit
+  copies.
+- A fabric reset that takes effect on the edge that accepts the first data
+  sample after a core reset gives the core the defaults but leaves
+  ``COMMIT_PENDING`` set, as a fabric reset alone would; the defaults load
+  again at the next frame start (interface, Resets).

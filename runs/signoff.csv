@@ -36,6 +36,26 @@ spume_msd_160,setup_slack_ns,0.114212
 spume_msd_160,synth_cells,51677
 spume_msd_160,timed_endpoints,25978
 spume_msd_160,wire_length_um,3.52721e+06
+spume_msd_160_reset_fix,bench_cycles_per_symbol,12
+spume_msd_160_reset_fix,bench_end_last_word_cycles,14640
+spume_msd_160_reset_fix,bench_end_single_word_cycles,94
+spume_msd_160_reset_fix,bench_short_cycles_per_symbol,8
+spume_msd_160_reset_fix,bench_steady_end_ns,77187.5
+spume_msd_160_reset_fix,bench_steady_start_ns,11637.5
+spume_msd_160_reset_fix,bench_word_latency_cycles,97
+spume_msd_160_reset_fix,cell_area_um2,987979
+spume_msd_160_reset_fix,core_area_um2,2.42218e+06
+spume_msd_160_reset_fix,die_area_um2,2.49155e+06
+spume_msd_160_reset_fix,excepted_endpoints,4
+spume_msd_160_reset_fix,exceptions,8
+spume_msd_160_reset_fix,hold_slack_ns,0.075207
+spume_msd_160_reset_fix,max_delays_ns,6.25
+spume_msd_160_reset_fix,period_ns,6.25
+spume_msd_160_reset_fix,power_mw,53.3527
+spume_msd_160_reset_fix,setup_slack_ns,0.114212
+spume_msd_160_reset_fix,synth_cells,52512
+spume_msd_160_reset_fix,timed_endpoints,25978
+spume_msd_160_reset_fix,wire_length_um,3.53282e+06
 spume_msd_flush,bench_cycles_per_symbol,12
 spume_msd_flush,bench_end_last_word_cycles,14640
 spume_msd_flush,bench_end_single_word_cycles,94
@@ -76,6 +96,26 @@ spume_msd_low_power,setup_slack_ns,0.15863
 spume_msd_low_power,synth_cells,52022
 spume_msd_low_power,timed_endpoints,25990
 spume_msd_low_power,wire_length_um,3.28054e+06
+spume_msd_reset_fix,bench_cycles_per_symbol,12
+spume_msd_reset_fix,bench_end_last_word_cycles,14640
+spume_msd_reset_fix,bench_end_single_word_cycles,94
+spume_msd_reset_fix,bench_short_cycles_per_symbol,8
+spume_msd_reset_fix,bench_steady_end_ns,88213.6
+spume_msd_reset_fix,bench_steady_start_ns,13299.9
+spume_msd_reset_fix,bench_word_latency_cycles,97
+spume_msd_reset_fix,cell_area_um2,937346
+spume_msd_reset_fix,core_area_um2,2.42218e+06
+spume_msd_reset_fix,die_area_um2,2.49155e+06
+spume_msd_reset_fix,excepted_endpoints,4
+spume_msd_reset_fix,exceptions,8
+spume_msd_reset_fix,hold_slack_ns,0.054128
+spume_msd_reset_fix,max_delays_ns,7.1428
+spume_msd_reset_fix,period_ns,7.1428
+spume_msd_reset_fix,power_mw,42.3367
+spume_msd_reset_fix,setup_slack_ns,0.159634
+spume_msd_reset_fix,synth_cells,52267
+spume_msd_reset_fix,timed_endpoints,25990
+spume_msd_reset_fix,wire_length_um,3.2879e+06
 spume_msd_revision,bench_cycles_per_symbol,12
 spume_msd_revision,bench_end_last_word_cycles,14640
 spume_msd_revision,bench_end_single_word_cycles,94
