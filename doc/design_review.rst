@@ -1239,3 +1239,77 @@ answered before the release's own layout.
      - 1.5 has its own RTL, so its checks are not a repeat. CI time is
        measured on a clean clone and given in the record.
      - ``.ci/run``.
+
+Reset-order fix (releases 1.4.1 and 1.5.1)
+------------------------------------------
+
+Rows R1 and R2 are the fault that releases 1.4.1 and 1.5.1 fix. Rows R3 to
+R6 were found while the fix was made and laid out, by reading the fixed
+logic against the interface and by the ECO's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fabric reset that takes effect one ``core_clk`` edge before the
+       core reset ends leaves the old set in force and ``COMMIT_PENDING``
+       set: the register file writes the defaults on the same edge as the
+       core's last load, and the commit sequence misses the core reset.
+     - high
+     - The input stage reads the committed set as the defaults while the
+       fabric reset is in effect, and the register file holds the commit
+       sequence while the input stage has used nothing since its reset.
+     - The bench's ``reset_order`` run (fabric reset from R + 1 to R - 30);
+       the proof ``reset_pair`` (pair); the fault ``reset_fix_rtl`` of both
+       configurations.
+   * - R2
+     - At power-up with the core reset first, the core keeps the committed
+       registers' power-up value and ``COMMIT_PENDING`` is set after both
+       resets.
+     - high
+     - A fabric reset that comes before the input stage's first data
+       sample after a core reset pairs with it: the core loads the
+       defaults while it is in effect.
+     - ``reset_order`` (gaps of 2 to 12 cycles, and 200 idle cycles);
+       ``reset_pair`` (pair).
+   * - R3
+     - A frame start on the edges between the fabric reset taking effect
+       and the register file writing the defaults could load part of a
+       set if only some fields read the defaults.
+     - medium
+     - Every field of the set reads the defaults under the same term.
+     - ``commit_edges_tb`` (loads from F - 2 to F + 10, failing with one
+       field left out); ``reset_pair`` (whole).
+   * - R4
+     - The pair's edge: a first data sample accepted on the edge on which
+       the fabric reset takes effect gives the core the defaults but
+       leaves ``COMMIT_PENDING`` set.
+     - low
+     - None in the logic; the interface's Resets section states the edge,
+       and the next frame start loads the defaults again.
+     - ``reset_order`` (first data sample from F - 2 to F + 6);
+       ``reset_pair`` (alone).
+   * - R5
+     - The ECO's new gates hung on the synchronized resets' nets, and
+       repair put fanout buffers in front of their old loads, so the
+       reset-to-output paths grew by up to 0.71 ns.
+     - medium
+     - New loads on a net of the release with functional loads take a tap
+       buffer beside the net's driver.
+     - ``make reset-fix-port-timing`` and ``make
+       grade-reset-fix-port-timing`` (within 0.06 and 0.03 ns of the
+       release); run 48.
+   * - R6
+     - The ECO stage stopped on global route overflow that belonged to the
+       1.5 start's own routes, and its relief rounds rerouted nets of 1.5
+       for it.
+     - low
+     - The stage counts only overflow above the start's, by gcell edge.
+     - Run 48 (11 tracks of 1.5's own, none added); the sign-off's
+       ``routing`` check.

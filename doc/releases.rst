@@ -2,10 +2,10 @@ Spume-MSD releases
 ==================
 
 Spume-MSD is delivered as the hard macro ``spume_msd`` in one outline and
-with one set of pins in every release. Release 1.5 (140 MHz, a drop-in
-replacement for 1.3) and release 1.4 (160 MHz) are current. Releases 1.0
-to 1.3 are superseded, and ``make signoff`` still builds and signs them
-off. This page gives every release in the order released, with its
+with one set of pins in every release. Release 1.5.1 (140 MHz, a drop-in
+replacement for 1.3 and 1.5) and release 1.4.1 (160 MHz) are current; each
+is its release with the reset-order fix. Releases 1.0 to 1.5 are
+superseded, and ``make signoff`` still builds and signs them off. This page gives every release in the order released, with its
 figures, runs, commits, commands, pictures and known weaknesses. Run
 numbers are those of the runs table (``runs/README.rst``).
 
@@ -42,12 +42,17 @@ The figures of each column come from these runs, each of which ended with
   after this page was written, gave SIGNOFF PASS on every configuration
   with the same figures and final DEFs, and read the figures that no
   earlier record held (``runs/16_documents.rst``).
+- Releases 1.4.1 and 1.5.1: the recorded sign-offs of the working build of
+  the design, flow and configurations of commit e3d9168 (run 49, rows in
+  ``runs/signoff.csv``). FRESH_BULLET
 
 The 1.0 RTL is frozen at commit e1bb77b (the RTL of 4d04c4d). Release 1.1
 is that RTL with the patch in ``eco/stream_flush/``, 1.2 adds the patch in
 ``eco/status_clear/``, and 1.3 the patch in ``eco/revision/``. Release 1.4
 is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
 1.3 RTL with the patch in ``eco/low_power/``, laid out anew at 140 MHz.
+Releases 1.4.1 and 1.5.1 add the patch in ``eco/reset_order/`` to the RTL
+of 1.4 and 1.5, by functional ECOs on their final databases.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +65,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - Release 1.3 (run 25)
      - Release 1.4, 160 MHz (run 31)
      - Release 1.5, low power (run 43)
+     - Release 1.4.1, 160 MHz (run 49)
+     - Release 1.5.1, 140 MHz (run 49)
    * - Core clock, slow corner (1.08 V, 125 C), 5% OCV, 210 ps setup uncertainty
      - 140 MHz; 160 MHz for the 1.4 grade
      - met, setup slack +0.450 ns
@@ -68,6 +75,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - met, +0.447 ns
      - met at 160 MHz (6.25 ns), setup slack +0.114 ns: the worst path closes at 6.14 ns, 163 MHz
      - met, setup slack +0.159 ns (goal at least +0.10 ns)
+     - met at 160 MHz, setup slack +0.114 ns, as 1.4
+     - met, setup slack +0.160 ns (goal at least +0.10 ns)
    * - Hold, fast and slow corners, 50 ps uncertainty
      - met in both modes
      - +0.093 ns functional and +0.061 ns shift at the fast corner; +0.234 ns at the slow corner
@@ -76,6 +85,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - +0.093 ns and +0.062 ns at the fast corner; +0.236 ns at the slow corner
      - +0.101 ns functional and +0.075 ns shift at the fast corner; +0.283 ns at the slow corner
      - +0.094 ns functional and +0.055 ns shift at the fast corner; +0.193 ns at the slow corner
+     - +0.096 ns functional and +0.075 ns shift at the fast corner
+     - +0.091 ns functional and +0.054 ns shift at the fast corner
    * - Fabric clock
      - 70 MHz (1.4: 80 MHz), edge-aligned
      - met; mean clock arrival 1.518 ns against 1.520 ns for core_clk at the slow corner
@@ -84,6 +95,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - met; 1.521 ns against 1.525 ns
      - met at 80 MHz; mean clock arrival 1.369 ns against 1.458 ns for core_clk at the slow corner
      - met; mean clock arrival 1.488 ns against 1.543 ns for core_clk at the slow corner
+     - met at 80 MHz; mean clock arrival 1.372 ns against 1.459 ns for core_clk (slow)
+     - met; mean clock arrival 1.489 ns against 1.545 ns for core_clk (slow)
    * - Scan shift mode
      - 25 MHz, 8 chains
      - met; chains of 785 and 786 flops, shift simulation passes
@@ -92,6 +105,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - met; the chains of 1.2, unchanged; shift simulation passes
      - met; chains of 787 and 788 flops, 140 spare flops on none, shift simulation passes
      - met; chains of 787 and 788 flops, 142 spare flops on none, shift simulation passes
+     - met; 1.4's chains of 787 and 788 flops
+     - met; 1.5's chains of 787 and 788 flops
    * - Throughput
      - one symbol per 48/4 = 12 cycles at four lanes
      - 12.00 cycles a symbol on the sustained workload; 8.000 with 8-cycle symbols
@@ -99,6 +114,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - the same
      - the same
      - the same (12.00 and 8.000), now 13.3 Msym/s
+     - the same (12.00 and 8.000)
+     - the same (12.00 and 8.000)
      - the same (12.00 and 8.000)
    * - End of a stream
      - every accepted sample's word sent, within 7 + 12 W + 94 cycles
@@ -108,6 +125,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - the same as 1.1
      - the same as 1.1; word latency 97 cycles, as in 1.3
      - the same as 1.1; word latency 97 cycles, as in 1.3
+     - the same as 1.1; word latency 97 cycles
+     - the same as 1.1; word latency 97 cycles
    * - Port budgets
      - 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite
      - met at every corner; port register skew 0.081 ns (limit 0.5)
@@ -116,6 +135,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - met at every corner; 0.083 ns
      - met at every corner at 6.25 ns; port register skew 0.256 ns (limit 0.5)
      - met at every corner; port register skew 0.061 ns functional (limit 0.5) and 0.083 ns shift (limit 1.2), read in run 47
+     - met at every corner; within 0.03 ns of 1.4's port timing; port register skew 0.256 ns
+     - met at every corner; within 0.06 ns of 1.5's port timing; port register skew 0.055 ns functional
    * - Size
      - about 31,000 cells (estimate), 62,000 ceiling
      - 52,449 synthesized cells; 51,263 without buffers and ties
@@ -124,6 +145,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - 52,195 synthesized cells of the patched RTL, for the equivalence check; the layout is 1.2's with no cell added, removed, moved or resized
      - 51,677 synthesized cells of the 1.3 RTL (6.8 ns aim, high effort); 65,852 placed cells, 1,960 of them spares
      - 52,022 synthesized cells of the patched RTL (204 flip-flops behind ten new clock gates); 62,988 placed cells, 1,988 of them spares
+     - 52,512 synthesized cells of the fixed RTL; the ECO adds 109 cells to 1.4 and removes 68
+     - 52,267 synthesized cells of the fixed RTL; the ECO adds 111 cells to 1.5 and removes 72
    * - Outline
      - 3:2 at 56% starting utilization, fixed outline of 2,491,547 um^2 (locked goal)
      - 1,932.96 x 1,288.98 um, 2.492 mm^2; 56.08% at the start, 58.3% placed, 59.3% final
@@ -132,6 +155,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - the same outline (frozen)
      - the 1.3 outline and pins (frozen against 1.3); 55.92% at the start, 58.6% placed, 62.0% final
      - the 1.3 outline and pins (frozen against 1.3); 55.98% at the start, 57.8% placed, 59.9% final
+     - 1.4's outline, pins, placement and clock tree; 62.0% final
+     - 1.5's outline, pins, placement and clock tree; 59.9% final
    * - Static IR drop
      - 3% per rail
      - 0.077% (VDD), 0.073% (VSS)
@@ -140,6 +165,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - 0.077% (VDD), 0.074% (VSS)
      - 0.088% (VDD), 0.074% (VSS)
      - 0.059% (VDD), 0.073% (VSS)
+     - 0.088% (VDD), 0.074% (VSS)
+     - 0.066% (VDD), 0.063% (VSS)
    * - Power on the workload
      - none given
      - 45.8 mW (typical corner)
@@ -148,8 +175,12 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - 45.7 mW (the 1.3 bench's workload)
      - 53.3 mW (the 1.3 bench's workload at 160 MHz)
      - 42.3 mW (the 1.3 bench's workload; goal at most 43.4 mW)
+     - 53.35 mW (1.4 in the same run: 53.35 mW)
+     - 42.34 mW (1.5 in the same run: 42.33 mW; goal at most 43.4 mW)
    * - Bit slices
      - no register out of its slice
+     - 0 of 1,253
+     - 0 of 1,253
      - 0 of 1,253
      - 0 of 1,253
      - 0 of 1,253
@@ -164,6 +195,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - 0 tracks (the 11 changed nets)
      - 0 tracks
      - 0 tracks
+     - none added by the ECO
+     - none added by the ECO (1.5 as built in run 48 shows 11 tracks of its own, resolved by its routes)
    * - DRC, LVS, antennas
      - clean
      - clean (kit deck with its extra rules)
@@ -172,8 +205,12 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - clean (the same); no opens
      - clean (kit deck with its extra rules)
      - clean (kit deck with its extra rules)
+     - clean (kit deck with its extra rules)
+     - clean (kit deck with its extra rules)
    * - Coverage
      - 90% of lines and branches
+     - 100% and 99.9%
+     - 100% and 99.9%
      - 100% and 99.9%
      - 100% and 99.9%
      - 100% and 99.9%
@@ -188,6 +225,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - 30 of 30, 17 of 20
      - 30 of 30, 17 of 20
      - 30 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+     - 30 of 30, 17 of 20
    * - ECO: cells added, removed, moved; nets rerouted
      - within the configuration's goals
      - -
@@ -196,6 +235,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - 0, 0, 0 (0 resized); 11, against goals of 0, 0, 0 and exactly 11
      - - (a new layout)
      - - (a new layout)
+     - 109, 68, 0; 324 nets (goals 200, 68, 0; 600)
+     - 111, 72, 0; 343 nets (goals 200, 72, 0; 600)
    * - ECO: frozen ports, pins, pin order, outline, placement, clock tree
      - unchanged but for listed exceptions
      - -
@@ -204,11 +245,15 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - pass, with base layers and the layers from Via4 up
      - pass against 1.3: ports, pins, pin order, outline, TopMetal1, TopVia2 and TopMetal2
      - pass against 1.3: ports, pins, pin order, outline, TopMetal1, TopVia2 and TopMetal2
+     - pass against 1.4: ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopMetal2
+     - pass against 1.5: ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopMetal2
    * - Status clear
      - acts in one core cycle; an event in either cycle keeps its bit
      - two cycles (F8)
      - two cycles (F8)
      - met; 224 checks of ``pilot_faults`` pass, 8 fail on the 1.1 RTL
+     - the same as 1.2
+     - the same as 1.2
      - the same as 1.2
      - the same as 1.2
      - the same as 1.2
@@ -220,6 +265,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - 0x0000_0134, REVISION 3; the bench reads the word and each field in every run, and fails on the 1.2 RTL
      - 0x0000_0134, as 1.3
      - 0x0000_0134, as 1.3
+     - 0x0000_0134, as 1.3
+     - 0x0000_0134, as 1.3
    * - Spare cells
      - every standard cell within 150 um of a cluster holding the mix
      - none
@@ -228,6 +275,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - 5 used, 1,386 left; reach by function from its nearest unused spare 140.0 to 146.6 um for five functions, over 150 um for the flip-flop (184.4), multiplexer (161.2) and inverter (158.5), as on 1.2
      - 1,960 in 132 clusters (3.3% of the 59,984 cells placed when they were added), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 119.9 um, none over 150 um
      - 1,988 in 130 clusters (3.2% of the 62,988 final cells), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 118.4 um, none over 150 um
+     - 1.4's, none in use; reach 112.4 to 119.9 um by function
+     - 1.5's, none in use; reach 112.5 to 118.3 um by function
    * - Clock slew
      - sign-off: 150 ps at register clock pins, typical corner; 1.5: 0.20 ns at every clock tree pin, three corners, both modes
      - 71 ps at register pins, typical (sign-off)
@@ -236,6 +285,8 @@ is the 1.3 RTL, unchanged, laid out anew for 160 MHz. Release 1.5 is the
      - 90 ps; every tree pin 0.255 ns slow, 0.153 ns typical (``make clock-slew-baseline``, no limit set)
      - 88 ps
      - 96 ps at register pins, typical; every tree pin within 0.176 ns slow, 0.109 ns typical, 0.069 ns fast (``make low-power-clock-slew``)
+     - 88 ps
+     - 97 ps at register pins, typical; every tree pin within 0.197 ns (slow)
 
 Release 1.0
 -----------
@@ -981,7 +1032,13 @@ reset, the core reset first with gaps of 2 to 12 cycles, the first data
 sample around the fabric reset, and a fabric reset alone after data
 samples. Each configuration's fault builds the copy without the RTL patch,
 and the bench must fail on it. The unit bench ``commit_edges_tb`` times a
-frame start against a fabric reset. Records: ``runs/17_reset_fix.rst``.
+frame start against a fabric reset. The proof ``reset_pair`` joins the
+register file and the input stage under the interface's reset rules and
+proves by k-induction that a pair of resets leaves the defaults in force
+with nothing pending, that a fabric reset alone keeps the active set until
+the next frame start, and that no load mixes two sets; ten broken copies,
+each half of the fix taken out among them, fail. Records:
+``runs/17_reset_fix.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -1005,6 +1062,10 @@ frame start against a fabric reset. Records: ``runs/17_reset_fix.rst``.
      - the tables of worst setup and hold before and after each ECO, from the sign-off runs
    * - ``make release-defs-1.5.1``
      - rewrites the record of all eight final DEFs that ``make check-release-defs`` compares with
+   * - ``make reset-fix-formal``, ``make grade-reset-fix-formal``
+     - every unit proof that fits the 1.5.1 or 1.4.1 sources (34 and 31 tasks), ``reset_pair`` among them
+   * - ``make reset-fix-formal-broken``, ``make grade-reset-fix-formal-broken``
+     - the broken copies of ``reset_pair`` and of the proofs around the input stage, every one of which must fail
 
 Weaknesses found in this work (``runs/17_reset_fix.rst``):
 

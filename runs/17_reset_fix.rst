@@ -95,6 +95,36 @@ reset for loads up to F + 7 and 0 from F + 8 on. With the defaults taken
 out of the ring ratio's load, it fails on F + 1 and F + 2. The interface's
 row on a frame start during a fabric reset states these edges.
 
+Proofs
+------
+
+``make reset-fix-formal`` and ``make grade-reset-fix-formal`` prove every
+unit proof that fits the 1.5.1 and 1.4.1 sources (34 and 31 tasks, 149 and
+160 s). The five harnesses around the input stage take its new
+``fabric_rst_n_s`` as a free input under a define that ``formal_run.py``
+sets for those releases, and a task whose model leaves an input port open
+now ends in ERROR (seen on the unchanged harnesses, one of which would
+otherwise have passed). ``reset_pair`` joins the register file and the input
+stage: ``fabric_clk`` divides ``core_clk`` by two, each reset is a register
+of its own clock with at least 7 core or 3 fabric cycles, the AXI4-Lite
+valids hold until their handshake, and the start state is free. It proves by
+k-induction (20 steps, with invariants that are themselves proved):
+
+- pair: after a core reset and a fabric reset that pairs with it, once
+  both have ended, the active set is the defaults and nothing is pending,
+  until the next commit;
+- alone: a fabric reset after the first data sample keeps the active set
+  until the next frame-start load or core reset, and COMMIT_PENDING is set
+  after it;
+- whole: every load takes the whole committed set or the whole defaults.
+
+Ten broken copies fail on both releases, among them each half of the fix
+taken out and the 1.5 logic as a whole (``pending`` at step 25). ``make
+formal`` (24 tasks on 1.3) and ``make low-power-formal`` (25 on 1.5) prove
+what they proved before. Not covered: ``test_mode`` and scan, the fabric
+synchronizer's own length (taken from the core_reset proof's argument), and
+STATUS through an AXI4-Lite read (the properties read the units' ports).
+
 ECO
 ---
 

@@ -138,7 +138,27 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
                 signoff of 1.0 to
                 1.5, figures for the
                 documents
+48    9f5bcfb   1.5.1 and 1.4.1 ECO    +0.131     0         +0.100     0         0      -           ``17_reset_fix.rst``
+                stages, three tries
+                (flow figures)
+49    e3d9168   1.5.1 and 1.4.1        +0.160     0         +0.054     0         0      937,346     ``17_reset_fix.rst``
+                working build,
+                sign-off with
+                --record; 1.5 and
+                1.4 signed off
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
+
+Rows 48 to 51 are releases 1.4.1 and 1.5.1, the reset-order fix made by
+functional ECOs on the final databases of 1.4 and 1.5, on a replaced build
+machine. Run 48 gives the 1.5.1 ECO stage's own figures at the slow corner
+(setup, as 1.5's by the same measure) and the worse of both corners (hold);
+the first try stopped on the 1.5 start's own global route overflow, and the
+second moved the port timing until the tap buffers went in. Run 49 is the
+recorded sign-off of the working build; its row gives 1.5.1's figures, and
+1.4.1 signed off with +0.114 ns setup, +0.075 ns hold and 987,979 um^2.
+The releases before the fix, 1.5 and 1.4, signed off in the same build with
+their record checks passing, although 1.5's final DEF is not that of runs
+43 to 47 (``17_reset_fix.rst``, The build machine). RUNS_50_51
 
 Run 47 rebuilt all six configurations from a fresh clone after the README
 was cut to the current releases and the history moved to
