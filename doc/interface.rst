@@ -291,12 +291,12 @@ first data sample after that core reset: with F the edge on which the
 fabric reset takes effect, a first data sample accepted on F + 1 or later.
 The core then loads the defaults while the fabric reset is in effect. If
 that sample is accepted on F, the core loads the defaults on F + 1 but
-COMMIT_PENDING is set, as after a fabric reset alone.
-
-A reset of one domain alone is defined only once both have been reset,
-because the fabric domain's commit state follows the core's last loaded set,
-which is unknown before the first core reset. These outcomes hold from
-releases 1.4.1 and 1.5.1 on. In releases 1.0 to 1.5 a fabric reset that
+COMMIT_PENDING is set, as after a fabric reset alone. These outcomes hold
+from releases 1.4.1 and 1.5.1 on. In releases 1.0 to 1.5 a fabric reset that
 takes effect one ``core_clk`` edge before the core reset ends, or that
 follows a core reset as above, leaves the last loaded set in force and
 COMMIT_PENDING set until the next frame start.
+
+A reset of one domain alone is defined only once both have been reset,
+because the fabric domain's commit state follows the core's last loaded set,
+which is unknown before the first core reset.
