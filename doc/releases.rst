@@ -44,7 +44,12 @@ The figures of each column come from these runs, each of which ended with
   earlier record held (``runs/16_documents.rst``).
 - Releases 1.4.1 and 1.5.1: the recorded sign-offs of the working build of
   the design, flow and configurations of commit e3d9168 (run 49, rows in
-  ``runs/signoff.csv``). FRESH_BULLET
+  ``runs/signoff.csv``). The ``make -j3 signoff`` of a fresh clone of
+  83dad0c (run 50) rebuilt all eight configurations and gave SIGNOFF PASS
+  on each with the same figures and final DEFs (both record checks matched
+  run 49's rows, and ``check-release-defs`` passed on the 1.3, 1.4 and
+  1.5.1 records), and the ``--release`` runs of both in that clone (run
+  51) passed.
 
 The 1.0 RTL is frozen at commit e1bb77b (the RTL of 4d04c4d). Release 1.1
 is that RTL with the patch in ``eco/stream_flush/``, 1.2 adds the patch in

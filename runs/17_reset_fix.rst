@@ -208,6 +208,38 @@ mutant draw's three control survivors are those of every release
 (``runs/14_test_update.rst``); no mutant of the draw falls in the fix's
 logic.
 
+Run 50, a fresh clone of 83dad0c with ``make -j3 signoff`` (97 minutes,
+part of them beside a CI run), rebuilt all eight configurations::
+
+  SIGNOFF PASS spume_msd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS spume_msd_flush: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_reset_fix: 32 passed; not applicable: rebuilt, levels
+  check-release-defs: PASS, the final DEFs match runs/release_1.3_defs.sha256
+  check-release-defs: PASS, the final DEFs match runs/release_1.4_defs.sha256
+  check-release-defs: PASS, the final DEFs match runs/release_1.5.1_defs.sha256
+  SIGNOFF PASS spume_msd_spares: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_160_reset_fix: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_revision: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_160: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS spume_msd_low_power: 31 passed; not applicable: rebuilt, levels, faults
+
+The 1.5.1 and 1.4.1 figures equal run 49's, their record checks matched its
+rows, and both faults (the copy without the RTL patch) failed the bench as
+they must. Run 51, the ``--release`` runs in that clone (12 minutes each)::
+
+  PASS  frozen       10 of 10 items passed, 298 s
+  PASS  drc          3 of 3 items passed, 642 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 40 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS spume_msd_reset_fix: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS spume_msd_160_reset_fix: 32 passed; not applicable: rebuilt, levels
+
+(the first five lines are 1.5.1's; 1.4.1 passed the same checks, with 7
+goals). ``.ci/run`` on a clean clone of 20986f0 with an empty HOME gave
+``ci: 31 passed, 0 failed`` in 18.4 minutes, beside run 50.
+
 The build machine
 -----------------
 

@@ -146,6 +146,12 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
                 sign-off with
                 --record; 1.5 and
                 1.4 signed off
+50    83dad0c   fresh clone, make -j3  +0.160     0         +0.054     0         0      937,346     ``17_reset_fix.rst``
+                signoff of 1.0 to
+                1.5.1
+51    83dad0c   releases 1.4.1 and     +0.160     0         +0.054     0         0      937,346     ``17_reset_fix.rst``
+                1.5.1: --release of
+                both configurations
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
 
 Rows 48 to 51 are releases 1.4.1 and 1.5.1, the reset-order fix made by
@@ -158,7 +164,11 @@ recorded sign-off of the working build; its row gives 1.5.1's figures, and
 1.4.1 signed off with +0.114 ns setup, +0.075 ns hold and 987,979 um^2.
 The releases before the fix, 1.5 and 1.4, signed off in the same build with
 their record checks passing, although 1.5's final DEF is not that of runs
-43 to 47 (``17_reset_fix.rst``, The build machine). RUNS_50_51
+43 to 47 (``17_reset_fix.rst``, The build machine). Run 50
+rebuilt all eight configurations from a fresh clone of 83dad0c and signed
+them off with the figures of run 49, and ``check-release-defs`` passed on
+the 1.3, 1.4 and 1.5.1 records. Run 51 is the ``--release`` run of both
+configurations in that clone: SIGNOFF PASS, 32 checks each.
 
 Run 47 rebuilt all six configurations from a fresh clone after the README
 was cut to the current releases and the history moved to

@@ -9,55 +9,57 @@ soft bits per own symbol to the LDPC decoder. It is hardened as one flat IHP
 SG13G2 macro, `spume_msd`, with six SRAMs.
 
 Two releases are current, both in the same outline and with the same pins.
-Release 1.5 runs at 140 MHz and is a drop-in replacement for release 1.3 at
-7.5% lower power, and release 1.4 runs at 160 MHz. Releases 1.0 to 1.3 are
-superseded, but they stay buildable and `make signoff` still signs them off.
+Release 1.5.1 runs at 140 MHz and is a drop-in replacement for releases 1.3
+and 1.5, at 7.5% lower power than 1.3, and release 1.4.1 runs at 160 MHz.
+Each is its release (1.5 or 1.4) with the reset-order fix, made by a
+functional ECO: after both resets, in either order, the defaults are in
+force and STATUS reads 0. Releases 1.0 to 1.5 are superseded, but they stay
+buildable and `make signoff` still signs them off.
 
-![Layout of release 1.5, coloured by unit](doc/spume_msd_low_power_layout.png)
+![Layout of release 1.5.1, coloured by unit](doc/spume_msd_reset_fix_layout.png)
 
-The picture shows the final 1.5 layout with each cell coloured by its unit:
+The picture shows the final 1.5.1 layout with each cell coloured by its unit:
 input stage blue, derotator cyan, phase tracker purple, gain estimator pink,
 elastic buffer brown, search orange, lanes red, list insertion green, list
 store olive, LLR unit yellow and register file lavender. Dark grey cells
 belong to no single unit (clock tree, ties and spares among them). The six
 SRAMs are the grey blocks with white frames, and the pins are the white
-marks on the edges. `make low-power-unit-picture` draws it from the 1.5
-database, which `make low-power-final` rebuilds.
+marks on the edges. `make reset-fix-unit-picture` draws it from the 1.5.1
+database, which `make reset-fix-final` rebuilds.
 
 ## Targets and results
 
-The 1.5 figures come from the recorded sign-off of the working build of
-commit 80595fa (run 43), and a fresh clone of 6703d0f gave the same (runs 45
-and 46). The 1.4 figures come from the recorded sign-off of commit 6b3d804
-(run 31), and fresh clones of 74052fc (runs 32 and 33) and e65a0e5 (run 39)
-gave the same. The 1.5 port register skew is read from run 47, a fresh
-clone of e710179 that rebuilt the same layouts. Run numbers are those of
-`runs/README.rst`, and the figures of every release are in
-`doc/releases.rst`.
+The figures of both current releases come from their recorded sign-offs
+on the working build of the design, flow and configurations of commit
+e3d9168 (run 49), and a fresh clone of 83dad0c gave the same figures and
+final DEFs (run 50), with the release runs of both in that clone (run 51).
+Run numbers are those of `runs/README.rst`, and the figures of every
+release are in `doc/releases.rst`.
 
-| Target | Requirement | 1.5, 140 MHz (run 43, 80595fa) | 1.4, 160 MHz (run 31, 6b3d804) |
+| Target | Requirement | 1.5.1, 140 MHz (run 49) | 1.4.1, 160 MHz (run 49) |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz (1.4: 160 MHz) | setup slack +0.159 ns | setup slack +0.114 ns |
-| Hold, fast corner | met in both modes | +0.094 ns functional, +0.055 ns shift | +0.101 ns functional, +0.075 ns shift |
-| Fabric clock | 70 MHz (1.4: 80 MHz), edge-aligned | met | met |
+| Core clock, slow corner | 140 MHz (1.4.1: 160 MHz) | setup slack +0.160 ns | setup slack +0.114 ns |
+| Hold, fast corner | met in both modes | +0.091 ns functional, +0.054 ns shift | +0.096 ns functional, +0.075 ns shift |
+| Fabric clock | 70 MHz (1.4.1: 80 MHz), edge-aligned | met | met |
 | Scan shift | 25 MHz, 8 chains | met, chains of 787 and 788 flops | met, chains of 787 and 788 flops |
 | Throughput | one symbol per 12 cycles | 12.00 cycles | 12.00 cycles (13.3 Msym/s) |
 | End of a stream | every word sent within 7 + 12 W + 94 cycles | met, a single held word out in 94 cycles | met, a single held word out in 94 cycles |
-| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met, core_clk port register skew 0.061 ns (limit 0.5) | met, core_clk port register skew 0.256 ns (limit 0.5) |
-| Size | about 31,000 cells, 62,000 ceiling | 52,022 synthesized cells | 51,677 synthesized cells |
-| Outline | 2,491,547 um^2 at 56% starting utilization | 55.98% start, 59.9% final | 55.92% start, 62.0% final |
-| Static IR drop | 3% per rail | 0.059% VDD, 0.073% VSS | 0.088% VDD, 0.074% VSS |
-| Power on the workload | 1.5: at most 43.4 mW | 42.3 mW | 53.3 mW |
-| Clock slew | 150 ps at register pins (1.5: 0.20 ns at every tree pin) | 96 ps (tree pins 0.176 ns slow) | 88 ps |
+| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met, core_clk port register skew 0.055 ns (limit 0.5) | met, core_clk port register skew 0.256 ns (limit 0.5) |
+| Size | about 31,000 cells, 62,000 ceiling | 52,267 synthesized cells; the ECO adds 111 cells to 1.5 and removes 72 | 52,512 synthesized cells; the ECO adds 109 cells to 1.4 and removes 68 |
+| Outline | 2,491,547 um^2 at 56% starting utilization | 59.9% final (1.5 started at 55.98%) | 62.0% final (1.4 started at 55.92%) |
+| Static IR drop | 3% per rail | 0.066% VDD, 0.063% VSS | 0.088% VDD, 0.074% VSS |
+| Power on the workload | 1.5.1: at most 43.4 mW | 42.34 mW | 53.35 mW |
+| Clock slew | 150 ps at register pins (1.5.1: 0.20 ns at every tree pin) | 97 ps (tree pins 0.197 ns slow) | 88 ps |
 | Bit slices | no register out of its slice | 0 of 1,253 | 0 of 1,253 |
-| Global route | no overflow | 0 tracks | 0 tracks |
+| Global route | no overflow | none added by the ECO | none added by the ECO |
 | DRC, LVS, antennas | clean | clean | clean |
 | Coverage | 90% of lines and branches | 100%, 99.9% | 100%, 99.9% |
 | Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
 | Status clear | one core cycle | met | met |
+| Both resets | defaults in force and STATUS 0, in either order | met (new test, proof reset_pair) | met (new test, proof reset_pair) |
 | CAPABILITY | tells software the release | 0x0000_0134 (REVISION 3, as 1.3) | 0x0000_0134 (REVISION 3, as 1.3) |
-| Spare cells | every standard cell within 150 um of a cluster holding the mix | 1,988 in 130 clusters; every logic cell within 118.4 um of a spare of each function | 1,960 in 132 clusters; every logic cell within 119.9 um of a spare of each function |
-| Outline and pins | those of 1.3 | frozen check passes | frozen check passes |
+| Spare cells | every standard cell within 150 um of a cluster holding the mix | 1.5's 1,988 in 130 clusters, none in use; every logic cell within 118.3 um of a spare of each function | 1.4's 1,960 in 132 clusters, none in use; every logic cell within 119.9 um of a spare of each function |
+| Outline, pins, placement | those of 1.3; the ECO keeps the release's placement and clock tree | frozen checks pass | frozen checks pass |
 
 ## Releases
 
@@ -69,13 +71,20 @@ clone of e710179 that rebuilt the same layouts. Run numbers are those of
 | 1.3 | REVISION field, by a metal-only fix of 1.2 | `signoff/spume_msd_revision.toml` | 783854b | 25, 26, 27 |
 | 1.4 | 160 MHz speed grade, a new layout of the 1.3 RTL | `signoff/spume_msd_160.toml` | 74052fc | 31, 32, 33 |
 | 1.5 | 140 MHz at lower power, replaces 1.3 | `signoff/spume_msd_low_power.toml` | 45a1f99 | 43, 45, 46 |
+| 1.4.1 | 1.4 with the reset-order fix, by a functional ECO on 1.4 | `signoff/spume_msd_160_reset_fix.toml` | 83dad0c | 49, 50, 51 |
+| 1.5.1 | 1.5 with the reset-order fix, by a functional ECO on 1.5 | `signoff/spume_msd_reset_fix.toml` | 83dad0c | 49, 50, 51 |
 
 A release's commit can add records and documents to the commit that its
 runs were made on, and `doc/releases.rst` names both. After release 1.4 the
 bench and the proofs were updated, with no layout change, and all five
 configurations of that time were signed off again from a fresh clone of
 e65a0e5 (run 39). A fresh clone of e710179 signed off all six again with
-the same figures (run 47).
+the same figures (run 47). On the build machine of runs 48 to 51, 1.0 to 1.4
+rebuild to their release layouts, but the 1.5 flow gives a slightly
+different layout than in runs 43 to 47 (see the open items), and 1.5.1 is
+the ECO on 1.5 as built there. Releases 1.4.1 and 1.5.1 are the design,
+flow and configurations of 83dad0c; the commits after it add documents and
+records only.
 
 ## What is closed and what is open
 
@@ -90,11 +99,14 @@ release in `doc/releases.rst`.
 
 | Open item or weakness | Where |
 |---|---|
-| Release 1.5 moves the clock insertion at the slow corner (core_clk 0.038 ns later, fabric_clk 0.064 ns earlier) and the port timing (up to 1.15 ns, within the budgets), so re-time the chip with the 1.5 views | integration notes, Low-power release (release 1.5) |
+| Release 1.5.1, like 1.5, moves the clock insertion and the port timing against 1.3 (up to 1.15 ns, within the budgets), and the ECO moves port timing by up to 0.06 ns against 1.5, so re-time the chip with the 1.5.1 views | integration notes, Low-power release (release 1.5) and Reset-order fix |
+| On the current build machine the 1.5 flow builds a final DEF other than that of the 1.5 release runs (62,993 cells against 62,988, sign-off figures within 2%); the cause is not found, and 1.5.1 is the ECO on 1.5 as built here | releases, Releases 1.4.1 and 1.5.1 |
+| A fabric reset that takes effect on the edge that accepts the first data sample after a core reset gives the defaults but leaves COMMIT_PENDING set until the next frame start | interface, Resets |
+| The bench allows twelve runs, so the reset-order test runs inside the resets-together run, and the sign-off's mutant draw has no mutant in the fix's logic | releases, Releases 1.4.1 and 1.5.1 |
 | Apply both resets at power-up, since a fabric reset alone leaves the commit state unknown | integration notes, Resets and Known weaknesses |
-| A spare flip-flop fix on 1.5 needs a clock leaf with fewer than eight sinks or a buffer of its own, and no trial fix has been timed on 1.5 | design review, Release 1.5 (Q3, Q4) |
-| 1.4's synthesis aims at 6.8 ns to stay within the outline, so its setup margin is +0.114 ns | releases, Release 1.4 |
-| 1.4 clocks five memories' capture registers late to close the memory reads, so its core_clk port register skew is 0.256 ns (limit 0.5 ns) | releases, Release 1.4 |
+| A spare flip-flop fix on 1.5.1 needs a clock leaf with fewer than eight sinks or a buffer of its own, and no trial fix has been timed on 1.5 or 1.5.1 | design review, Release 1.5 (Q3, Q4) |
+| 1.4's synthesis aims at 6.8 ns to stay within the outline, so its setup margin, and 1.4.1's, is +0.114 ns | releases, Release 1.4 |
+| 1.4 clocks five memories' capture registers late to close the memory reads, so its core_clk port register skew, and 1.4.1's, is 0.256 ns (limit 0.5 ns) | releases, Release 1.4 |
 | Three control mutants of the sign-off's draw survive; proofs show that none changes anything at the ports | releases, Test update after release 1.4 |
 | In 1.5, two new clock gates and two reset terms change nothing at the ports, so a later mutant draw may count them | releases, Release 1.5 |
 | Two broken copies of older proofs do not apply to the 1.5 sources, so those two properties have not been seen to fail on 1.5 | releases, Release 1.5 |
@@ -107,25 +119,32 @@ release in `doc/releases.rst`.
 ## Building and testing
 
 The test command is `make -j2 ci`. `.ci/run` installs what it needs and
-calls it. It runs the bench, coverage and mutants of all six
-configurations, the flows of 1.0, 1.4 and 1.5 through placement with their
-constraint, floorplan and equivalence checks, and an early sign-off of
-each. A clean clone of 490306e passed all 27 in 8.2 minutes.
+calls it. It runs the bench, coverage and mutants of all eight
+configurations, the cases check of the reset-order test, the flows of 1.0,
+1.4 and 1.5 through placement with their constraint, floorplan and
+equivalence checks, and an early sign-off of each. A clean clone of
+20986f0 passed all 31 in 18.4 minutes, beside the sign-off of run 50.
 
 `make signoff` rebuilds every release from a clean checkout, runs the
 project's own checks on each layout and then the sign-off command on each
-configuration. Run it with `-j3` at most, since four sign-off runs at once
-used up the machine's 47 GB. On a fresh clone of 6703d0f it took 68
-minutes (run 45).
+configuration, and compares all eight final DEFs with the release records.
+Run it with `-j3` at most, since four sign-off runs at once used up the
+machine's 47 GB (three together with the proofs did too, run 49). On a
+fresh clone of 83dad0c, with eight configurations, it took 97 minutes (run
+50), part of them beside a CI run.
 
-`make low-power-views` builds the hand-off views of release 1.5 (GDS, LEF,
-Liberty at the slow and fast corners, netlist, SPEF and SDC) under
-`build/spume_msd_low_power/`, and `make grade-views` those of release 1.4
-under `build/spume_msd_160/`. `make views` builds those of release 1.0
-under `build/spume_msd/`. Every later release has targets of the same
-pattern, `make PREFIX-final PREFIX-views PREFIX-signoff PREFIX-picture`,
-with the prefix `flush` (1.1), `spares` (1.2), `revision` (1.3), `grade`
-(1.4) or `low-power` (1.5). `doc/releases.rst` lists every command beside
+`make reset-fix-views` builds the hand-off views of release 1.5.1 (GDS,
+LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC) under
+`build/spume_msd_reset_fix/`, and `make grade-reset-fix-views` those of
+release 1.4.1 under `build/spume_msd_160_reset_fix/`. `make views` builds
+those of release 1.0 under `build/spume_msd/`. Every later release has
+targets of the same pattern, `make PREFIX-final PREFIX-views PREFIX-signoff
+PREFIX-picture`, with the prefix `flush` (1.1), `spares` (1.2), `revision`
+(1.3), `grade` (1.4), `low-power` (1.5), `grade-reset-fix` (1.4.1) or
+`reset-fix` (1.5.1). The proofs, outside CI, are `make formal` (1.3),
+`make low-power-formal` (1.5) and `make reset-fix-formal` and `make
+grade-reset-fix-formal` (1.5.1 and 1.4.1), each with a `-broken` target
+that runs its broken copies. `doc/releases.rst` lists every command beside
 its release.
 
 The build folder is `build/`. Every stage saves a database that the next
