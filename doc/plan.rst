@@ -510,9 +510,10 @@ shows a load from the edge after the load on: a commit or a read on the
 load's own edge still sees the bit as before. So a commit taken on or before
 the edge that accepts a frame's first pilot is in that frame's load, and one
 taken later waits for the next frame start. A commit written while
-``COMMIT_PENDING`` is set is refused with SLVERR and changes nothing. Bit 1 of the commit register ends the stream (see End of a stream)
-and is independent of bit 0: a write with both bits set does both, and the
-end is requested whatever the commit's response.
+``COMMIT_PENDING`` is set is refused with SLVERR and changes nothing. Bit 1
+of the commit register ends the stream (see End of a stream) and is
+independent of bit 0: a write with both bits set does both, and the end is
+requested whatever the commit's response.
 
 Each unit uses the active set as follows, so that every frame is detected
 with one committed set whatever the buffer holds:
@@ -1016,6 +1017,27 @@ trial, so synthesis maps as for 1.3.
 Spares are placed with the netlist before the tree, as in 1.4: the 1.2 mix
 and one antenna diode a cluster, every placed cell within 120 um of a spare
 of each function, and every logic cell of the final layout within 150 um.
+
+Reset-order fix (releases 1.4.1 and 1.5.1)
+------------------------------------------
+
+The fix changes two units. The input stage loads each field of the active
+set as ``fabric_rst_n_s ? cfg_* : *_DEFAULT``, and its load enable gains the
+term ``core_unused & ~fabric_rst_n_s``, where ``core_unused`` is high while
+the input stage waits for its first data sample after a core reset. The
+register file holds the commit sequence during a fabric reset while
+``core_unused`` is high, and notes the pair as it notes a core reset seen
+during the fabric reset. The outcome of each reset order is in
+Configuration and Resets above.
+
+Both releases take the fix as a functional ECO on their release's final
+database, with every cell of the release held: a two-input gate for each
+of the set's 62 bits, the changed load enable and commit-sequence cones,
+and a buffer beside the driver of each net of the release that gains new
+loads. Release 1.5.1 adds 111 cells to 1.5 and removes 72, and release
+1.4.1 adds 109 to 1.4 and removes 68, the removed ones mostly hold delay
+cells on the committed set's old path into the core. No cell is moved or
+resized.
 
 Sizes and margins
 -----------------
