@@ -123,7 +123,7 @@ calls it. It runs the bench, coverage and mutants of all eight
 configurations, the cases check of the reset-order test, the flows of 1.0,
 1.4 and 1.5 through placement with their constraint, floorplan and
 equivalence checks, and an early sign-off of each. A clean clone of
-20986f0 passed all 31 in 18.4 minutes, beside the sign-off of run 50.
+628d8a7 passed all 31 in 10.1 minutes.
 
 `make signoff` rebuilds every release from a clean checkout, runs the
 project's own checks on each layout and then the sign-off command on each
