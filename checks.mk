@@ -116,7 +116,7 @@ units:
 # Everything CI runs, in order of cost
 CI_CHECKS := check-feed-points bench-signoff check-flush-cases flush-bench check-spares-cases spares-bench check-revision-cases revision-bench place check-constraints check-floorplan equiv early \
   check-grade-description check-grade-description-fails grade-bench grade-place grade-check-constraints grade-check-floorplan grade-equiv grade-early \
-  low-power-bench low-power-place low-power-check-constraints low-power-check-floorplan low-power-equiv low-power-early \
+  low-power-bench low-power-place low-power-check-constraints low-power-check-floorplan low-power-equiv low-power-early check-spare-plans \
   check-reset-fix-cases reset-fix-bench check-grade-reset-fix-description grade-reset-fix-bench
 
 # Make stops at the first check that fails, so reaching the end means all passed

@@ -2,14 +2,42 @@
 """Plan the spare-cell clusters in the free sites of a routed layout"""
 
 import argparse
+import os
 import re
 import sys
 
-import numpy as np
+# numpy picks each sort kernel by the processor, and its x86-64-v3 (AVX2) and AVX-512 kernels
+# put rows at equal distance from a cluster centre in different orders, which moves spare cells
+# between rows. The plan is made with the x86-64-v3 kernels, the level that synthesis and the
+# router need anyway, so that every build machine gives the same plan; the release layouts were
+# planned with them.
+NUMPY_KERNELS = "X86_V3"
+NUMPY_KERNELS_OFF = ("X86_V4", "AVX512_ICL", "AVX512_SPR")
+os.environ.pop("NPY_DISABLE_CPU_FEATURES", None)
+os.environ["NPY_ENABLE_CPU_FEATURES"] = NUMPY_KERNELS
+
+import numpy as np  # noqa: E402 (after the kernel level is set)
 
 
 def fail(message):
     sys.exit(f"spare_plan: FAIL, {message}")
+
+
+def check_kernels(features):
+    """Stop unless numpy runs its x86-64-v3 kernels and none above; features: name to enabled"""
+    if not features.get(NUMPY_KERNELS):
+        fail(f"numpy {np.__version__} does not run its {NUMPY_KERNELS} kernels on this machine")
+    above = [name for name in NUMPY_KERNELS_OFF if features.get(name)]
+    if above:
+        fail(f"numpy {np.__version__} runs kernels above {NUMPY_KERNELS}: {' '.join(above)}")
+
+
+def numpy_features():
+    try:
+        from numpy._core._multiarray_umath import __cpu_features__
+    except ImportError:
+        fail(f"numpy {np.__version__} does not tell which kernels it runs")
+    return __cpu_features__
 
 
 def read_lef(paths):
@@ -99,6 +127,7 @@ def read_def(path):
 
 
 def main():
+    check_kernels(numpy_features())
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="routed layout to add spares to")
     parser.add_argument("--lef", action="append", required=True)
