@@ -103,19 +103,19 @@ spume_msd_reset_fix,bench_short_cycles_per_symbol,8
 spume_msd_reset_fix,bench_steady_end_ns,88213.6
 spume_msd_reset_fix,bench_steady_start_ns,13299.9
 spume_msd_reset_fix,bench_word_latency_cycles,97
-spume_msd_reset_fix,cell_area_um2,937346
+spume_msd_reset_fix,cell_area_um2,937297
 spume_msd_reset_fix,core_area_um2,2.42218e+06
 spume_msd_reset_fix,die_area_um2,2.49155e+06
 spume_msd_reset_fix,excepted_endpoints,4
 spume_msd_reset_fix,exceptions,8
-spume_msd_reset_fix,hold_slack_ns,0.054128
+spume_msd_reset_fix,hold_slack_ns,0.054468
 spume_msd_reset_fix,max_delays_ns,7.1428
 spume_msd_reset_fix,period_ns,7.1428
-spume_msd_reset_fix,power_mw,42.3367
-spume_msd_reset_fix,setup_slack_ns,0.159634
+spume_msd_reset_fix,power_mw,42.3316
+spume_msd_reset_fix,setup_slack_ns,0.15864
 spume_msd_reset_fix,synth_cells,52267
 spume_msd_reset_fix,timed_endpoints,25990
-spume_msd_reset_fix,wire_length_um,3.2879e+06
+spume_msd_reset_fix,wire_length_um,3.28455e+06
 spume_msd_revision,bench_cycles_per_symbol,12
 spume_msd_revision,bench_end_last_word_cycles,14640
 spume_msd_revision,bench_end_single_word_cycles,94

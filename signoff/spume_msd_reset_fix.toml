@@ -32,14 +32,16 @@ except = [
   # Cells of 1.5 that fed only the changed endpoints (the active set's old load with its hold
   # delay cells and buffers, the old load enable and commit-sequence logic), removed with it
   "_053800_", "_054666_", "_069673_", "_069703_", "_069713_", "_071162_", "_071163_", "_071164_",
-  "_071165_", "_071166_", "_071167_", "hold18983", "hold18984", "hold18985", "hold18986", "hold18987",
-  "hold18988", "hold18989", "hold18990", "hold18991", "hold18992", "hold18993", "hold18994", "hold18995",
-  "hold18996", "hold18997", "hold18998", "hold18999", "hold19000", "hold19001", "hold19002", "hold19003",
-  "hold19004", "hold19006", "hold19007", "hold19008", "hold19009", "hold19010", "hold19011", "hold19012",
-  "hold19014", "hold19015", "hold19016", "hold19017", "hold19018", "hold19020", "hold19021", "hold19022",
-  "hold19023", "hold19024", "hold19025", "hold19026", "hold19027", "hold19028", "hold19029", "hold19030",
-  "hold19031", "hold19032", "hold19033", "hold19034", "hold19035", "hold19036", "hold19037", "hold19039",
-  "hold19040", "hold19044", "hold19048", "hold19055", "hold19056", "hold19060", "hold19070", "rebuffer12741"
+  "_071165_", "_071166_", "_071167_", "hold19029", "hold19030", "hold19031", "hold19032",
+  "hold19033", "hold19034", "hold19035", "hold19036", "hold19037", "hold19038", "hold19039",
+  "hold19040", "hold19041", "hold19042", "hold19043", "hold19044", "hold19045", "hold19046",
+  "hold19047", "hold19048", "hold19049", "hold19050", "hold19052", "hold19053", "hold19054",
+  "hold19055", "hold19056", "hold19057", "hold19058", "hold19060", "hold19061", "hold19062",
+  "hold19063", "hold19064", "hold19066", "hold19067", "hold19068", "hold19069", "hold19070",
+  "hold19071", "hold19072", "hold19073", "hold19074", "hold19075", "hold19076", "hold19077",
+  "hold19078", "hold19079", "hold19080", "hold19081", "hold19082", "hold19083", "hold19085",
+  "hold19086", "hold19089", "hold19096", "hold19102", "hold19103", "hold19106", "hold19114",
+  "rebuffer12741"
 ]
 reason = "The gates of 1.5 that fed only the active set's old load are removed with it. Timing repair holds every 1.5 cell, so none is resized or moved."
 
