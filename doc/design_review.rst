@@ -1245,7 +1245,8 @@ Reset-order fix (releases 1.4.1 and 1.5.1)
 
 Rows R1 and R2 are the fault that releases 1.4.1 and 1.5.1 fix. Rows R3 to
 R6 were found while the fix was made and laid out, by reading the fixed
-logic against the interface and by the ECO's own runs.
+logic against the interface and by the ECO's own runs. Row R7 was found
+when a clean rebuild on another build machine failed the 1.5.1 sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -1303,13 +1304,29 @@ logic against the interface and by the ECO's own runs.
      - New loads on a net of the release with functional loads take a tap
        buffer beside the net's driver.
      - ``make reset-fix-port-timing`` and ``make
-       grade-reset-fix-port-timing`` (within 0.06 and 0.03 ns of the
-       release); run 48.
+       grade-reset-fix-port-timing`` (outputs and input setup within
+       0.07 and 0.03 ns of the release, run 52 and run 49); run 48.
    * - R6
      - The ECO stage stopped on global route overflow that belonged to the
        1.5 start's own routes, and its relief rounds rerouted nets of 1.5
        for it.
      - low
      - The stage counts only overflow above the start's, by gcell edge.
-     - Run 48 (11 tracks of 1.5's own, none added); the sign-off's
+     - Run 48 (11 tracks of the start's own, none added) and run 52
+       (6 tracks of the released 1.5's own, none added); the sign-off's
        ``routing`` check.
+   * - R7
+     - 1.5.1 was laid out on a 1.5 database that only build machines with
+       AVX-512 gave: the spare plan's sort ran numpy's AVX-512 kernel
+       there, which orders rows at equal distance from a cluster centre
+       otherwise, and the layout that followed differed. Where 1.5
+       rebuilt as released, 1.5.1's frozen check and the DEF record
+       failed.
+     - high
+     - The spare plan runs numpy's x86-64-v3 kernels on every machine and
+       stops where it cannot. 1.5.1 is the ECO on the released 1.5
+       database, with its frozen exceptions, goals and record taken from
+       it.
+     - ``make check-spare-plans`` (in CI; fails with the earlier script
+       on an AVX-512 machine); the 1.5.1 frozen check and ``make
+       check-release-defs`` in runs 52 and 53.

@@ -548,24 +548,25 @@ The ECO adds about 110 cells next to the register file and the input
 stage and removes about 70. The new gates that read nets of the release
 take them through buffers placed beside the nets' drivers, so the release's
 own paths keep their wires. Run the chip's timing again with the new
-views; the port timing moves by at most 0.06 ns against the release as
-rebuilt in the same run (run 49), from ``make reset-fix-port-timing`` and
-``make low-power-port-timing`` (ns; "need" as in Port timing above):
+views. Against 1.5 in the same build (run 52), the outputs of 1.5.1 come
+at most 0.068 ns later and no input's setup need grows, from ``make
+reset-fix-port-timing`` and ``make low-power-port-timing`` (ns; "need" as
+in Port timing above):
 
 ==============  ======  ============  ============  ============  ============  ==========  ==========
 Interface       Corner  1.5 setup     1.5.1 setup   1.5 output    1.5.1 output  Setup       Output
                         need          need          need          need          budget      budget
 ==============  ======  ============  ============  ============  ============  ==========  ==========
-samples         slow           2.451         2.454         2.962         3.023       4.433       4.433
-soft bits       slow           2.489         2.491         2.321         2.360       3.333       3.333
-configuration   slow           3.722         3.652         2.361         2.416       7.076       7.076
-samples         fast           0.915         0.915         1.087         1.111       4.433       4.433
-soft bits       fast           1.058         1.058         0.871         0.886       3.333       3.333
-configuration   fast           1.419         1.386         0.913         0.934       7.076       7.076
+samples         slow           2.386         2.384         3.016         3.050       4.433       4.433
+soft bits       slow           2.485         2.485         2.303         2.335       3.333       3.333
+configuration   slow           3.728         3.638         2.360         2.428       7.076       7.076
+samples         fast           0.897         0.896         1.106         1.121       4.433       4.433
+soft bits       fast           1.055         1.055         0.857         0.870       3.333       3.333
+configuration   fast           1.422         1.380         0.912         0.937       7.076       7.076
 ==============  ======  ============  ============  ============  ============  ==========  ==========
 
-For 1.4.1 against 1.4, from ``make grade-reset-fix-port-timing`` and
-``make grade-port-timing``:
+For 1.4.1 against 1.4 in the same build (run 49), from ``make
+grade-reset-fix-port-timing`` and ``make grade-port-timing``:
 
 ==============  ======  ============  ============  ============  ============  ==========  ==========
 Interface       Corner  1.4 setup     1.4.1 setup   1.4 output    1.4.1 output  Setup       Output
@@ -579,23 +580,20 @@ soft bits       fast           0.872         0.872         0.513         0.526  
 configuration   fast           1.041         1.045         0.408         0.418       5.290       5.290
 ==============  ======  ============  ============  ============  ============  ==========  ==========
 
-Hold need is -0.235 ns or less at every corner in 1.5.1 and -0.240 ns or
+Hold need is -0.236 ns or less at every corner in 1.5.1 and -0.240 ns or
 less in 1.4.1 (budget -0.05 ns). The Liberty's clock insertion of 1.5.1 is
-1.618 and 0.670 ns (slow and fast) for ``core_clk`` and 1.533 and 0.655 ns
-for ``fabric_clk``, within 0.003 ns of 1.5's, and that of 1.4.1 is 1.682 and
+1.619 and 0.668 ns (slow and fast) for ``core_clk`` and 1.536 and 0.656 ns
+for ``fabric_clk``, within 0.002 ns of 1.5's, and that of 1.4.1 is 1.682 and
 0.707 ns, and 1.495 and 0.598 ns, within 0.001 ns of 1.4's.
 
-Power on the workload is 42.34 mW for 1.5.1 (1.5 in the same run: 42.33
-mW) and 53.35 mW for 1.4.1 (1.4: 53.35 mW), and the static drop stays below 0.1% on
-both rails. The spares of 1.5 and 1.4 are untouched: none is in use, and
-the spare reach by function is the release's.
+Power on the workload is 42.33 mW for 1.5.1 (1.5 in the same build: 42.33
+mW) and 53.35 mW for 1.4.1 (1.4: 53.35 mW), and the static drop stays below
+0.1% on both rails. The spares of 1.5 and 1.4 are untouched: none is in
+use, and the spare reach by function is the release's.
 
-The 1.5 database that 1.5.1 starts from is 1.5 as this project's flow
-builds it from the release's commit on the current build machine. That
-layout is not bit for bit the one of the 1.5 release runs (its final DEF
-differs, with 62,993 cells against 62,988), while 1.0 to 1.4 rebuild to
-their release DEFs; its sign-off figures lie within the 2% of the 1.5
-record. Take the 1.5.1 views, not 1.5's, into the chip.
+1.5.1 starts from the final database of the 1.5 release, which the flow
+rebuilds with the same final DEF (``make check-release-defs``). Take the
+1.5.1 views, not 1.5's, into the chip.
 
 Known weaknesses
 ----------------

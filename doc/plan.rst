@@ -1034,7 +1034,7 @@ Both releases take the fix as a functional ECO on their release's final
 database, with every cell of the release held: a two-input gate for each
 of the set's 62 bits, the changed load enable and commit-sequence cones,
 and a buffer beside the driver of each net of the release that gains new
-loads. Release 1.5.1 adds 111 cells to 1.5 and removes 72, and release
+loads. Release 1.5.1 adds 112 cells to 1.5 and removes 72, and release
 1.4.1 adds 109 to 1.4 and removes 68, the removed ones mostly hold delay
 cells on the committed set's old path into the core. No cell is moved or
 resized.

@@ -42,14 +42,20 @@ The figures of each column come from these runs, each of which ended with
   after this page was written, gave SIGNOFF PASS on every configuration
   with the same figures and final DEFs, and read the figures that no
   earlier record held (``runs/16_documents.rst``).
-- Releases 1.4.1 and 1.5.1: the recorded sign-offs of the working build of
-  the design, flow and configurations of commit e3d9168 (run 49, rows in
+- Release 1.4.1: the recorded sign-off of the working build of the
+  design, flow and configurations of commit e3d9168 (run 49, rows in
   ``runs/signoff.csv``). The ``make -j3 signoff`` of a fresh clone of
-  83dad0c (run 50) rebuilt all eight configurations and gave SIGNOFF PASS
-  on each with the same figures and final DEFs (both record checks matched
-  run 49's rows, and ``check-release-defs`` passed on the 1.3, 1.4 and
-  1.5.1 records), and the ``--release`` runs of both in that clone (run
-  51) passed.
+  83dad0c (run 50) gave SIGNOFF PASS with the same figures and final DEF,
+  and the ``--release`` run in that clone (run 51) passed.
+- Release 1.5.1: the recorded sign-off of the working build of the design,
+  flow and configurations of commit 96875ab (run 52, rows in
+  ``runs/signoff.csv``), the ECO on the final database of the 1.5 release.
+  The ``make -j3 signoff`` of a fresh clone of 9039cb2 (run 53) rebuilt all
+  eight configurations and gave SIGNOFF PASS on each with the same figures
+  and final DEFs (the record checks matched the rows of runs 43, 49 and
+  52, and ``check-release-defs`` passed on the 1.3, 1.4 and 1.5.1
+  records), and the ``--release`` run of 1.5.1 in that clone (run 54)
+  passed.
 
 The 1.0 RTL is frozen at commit e1bb77b (the RTL of 4d04c4d). Release 1.1
 is that RTL with the patch in ``eco/stream_flush/``, 1.2 adds the patch in
@@ -71,7 +77,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - Release 1.4, 160 MHz (run 31)
      - Release 1.5, low power (run 43)
      - Release 1.4.1, 160 MHz (run 49)
-     - Release 1.5.1, 140 MHz (run 49)
+     - Release 1.5.1, 140 MHz (run 52)
    * - Core clock, slow corner (1.08 V, 125 C), 5% OCV, 210 ps setup uncertainty
      - 140 MHz; 160 MHz for the 1.4 grade
      - met, setup slack +0.450 ns
@@ -81,7 +87,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - met at 160 MHz (6.25 ns), setup slack +0.114 ns: the worst path closes at 6.14 ns, 163 MHz
      - met, setup slack +0.159 ns (goal at least +0.10 ns)
      - met at 160 MHz, setup slack +0.114 ns, as 1.4
-     - met, setup slack +0.160 ns (goal at least +0.10 ns)
+     - met, setup slack +0.159 ns (goal at least +0.10 ns)
    * - Hold, fast and slow corners, 50 ps uncertainty
      - met in both modes
      - +0.093 ns functional and +0.061 ns shift at the fast corner; +0.234 ns at the slow corner
@@ -91,7 +97,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - +0.101 ns functional and +0.075 ns shift at the fast corner; +0.283 ns at the slow corner
      - +0.094 ns functional and +0.055 ns shift at the fast corner; +0.193 ns at the slow corner
      - +0.096 ns functional and +0.075 ns shift at the fast corner
-     - +0.091 ns functional and +0.054 ns shift at the fast corner
+     - +0.094 ns functional and +0.054 ns shift at the fast corner
    * - Fabric clock
      - 70 MHz (1.4: 80 MHz), edge-aligned
      - met; mean clock arrival 1.518 ns against 1.520 ns for core_clk at the slow corner
@@ -101,7 +107,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - met at 80 MHz; mean clock arrival 1.369 ns against 1.458 ns for core_clk at the slow corner
      - met; mean clock arrival 1.488 ns against 1.543 ns for core_clk at the slow corner
      - met at 80 MHz; mean clock arrival 1.372 ns against 1.459 ns for core_clk (slow)
-     - met; mean clock arrival 1.489 ns against 1.545 ns for core_clk (slow)
+     - met; mean clock arrival 1.491 ns against 1.545 ns for core_clk (slow)
    * - Scan shift mode
      - 25 MHz, 8 chains
      - met; chains of 785 and 786 flops, shift simulation passes
@@ -141,7 +147,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - met at every corner at 6.25 ns; port register skew 0.256 ns (limit 0.5)
      - met at every corner; port register skew 0.061 ns functional (limit 0.5) and 0.083 ns shift (limit 1.2), read in run 47
      - met at every corner; within 0.03 ns of 1.4's port timing; port register skew 0.256 ns
-     - met at every corner; within 0.06 ns of 1.5's port timing; port register skew 0.055 ns functional
+     - met at every corner; outputs at most 0.068 ns later than 1.5's, no input setup need larger; core_clk port register skew 0.061 ns functional, 0.081 ns shift
    * - Size
      - about 31,000 cells (estimate), 62,000 ceiling
      - 52,449 synthesized cells; 51,263 without buffers and ties
@@ -151,7 +157,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - 51,677 synthesized cells of the 1.3 RTL (6.8 ns aim, high effort); 65,852 placed cells, 1,960 of them spares
      - 52,022 synthesized cells of the patched RTL (204 flip-flops behind ten new clock gates); 62,988 placed cells, 1,988 of them spares
      - 52,512 synthesized cells of the fixed RTL; the ECO adds 109 cells to 1.4 and removes 68
-     - 52,267 synthesized cells of the fixed RTL; the ECO adds 111 cells to 1.5 and removes 72
+     - 52,267 synthesized cells of the fixed RTL; the ECO adds 112 cells to 1.5 and removes 72
    * - Outline
      - 3:2 at 56% starting utilization, fixed outline of 2,491,547 um^2 (locked goal)
      - 1,932.96 x 1,288.98 um, 2.492 mm^2; 56.08% at the start, 58.3% placed, 59.3% final
@@ -171,7 +177,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - 0.088% (VDD), 0.074% (VSS)
      - 0.059% (VDD), 0.073% (VSS)
      - 0.088% (VDD), 0.074% (VSS)
-     - 0.066% (VDD), 0.063% (VSS)
+     - 0.059% (VDD), 0.073% (VSS)
    * - Power on the workload
      - none given
      - 45.8 mW (typical corner)
@@ -181,7 +187,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - 53.3 mW (the 1.3 bench's workload at 160 MHz)
      - 42.3 mW (the 1.3 bench's workload; goal at most 43.4 mW)
      - 53.35 mW (1.4 in the same run: 53.35 mW)
-     - 42.34 mW (1.5 in the same run: 42.33 mW; goal at most 43.4 mW)
+     - 42.33 mW (1.5 in the same build: 42.33 mW; goal at most 43.4 mW)
    * - Bit slices
      - no register out of its slice
      - 0 of 1,253
@@ -201,7 +207,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - 0 tracks
      - 0 tracks
      - none added by the ECO
-     - none added by the ECO (1.5 as built in run 48 shows 11 tracks of its own, resolved by its routes)
+     - none added by the ECO (the 1.5 database shows 6 tracks of its own at global route, resolved by its routes)
    * - DRC, LVS, antennas
      - clean
      - clean (kit deck with its extra rules)
@@ -241,7 +247,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - - (a new layout)
      - - (a new layout)
      - 109, 68, 0; 324 nets (goals 200, 68, 0; 600)
-     - 111, 72, 0; 343 nets (goals 200, 72, 0; 600)
+     - 112, 72, 0; 329 nets (goals 200, 72, 0; 600)
    * - ECO: frozen ports, pins, pin order, outline, placement, clock tree
      - unchanged but for listed exceptions
      - -
@@ -281,7 +287,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - 1,960 in 132 clusters (3.3% of the 59,984 cells placed when they were added), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 119.9 um, none over 150 um
      - 1,988 in 130 clusters (3.2% of the 62,988 final cells), the 1.2 mix and an antenna diode each, placed before the clock tree; reach by function 112.4 to 118.4 um, none over 150 um
      - 1.4's, none in use; reach 112.4 to 119.9 um by function
-     - 1.5's, none in use; reach 112.5 to 118.3 um by function
+     - 1.5's, none in use; reach 112.4 to 118.4 um by function
    * - Clock slew
      - sign-off: 150 ps at register clock pins, typical corner; 1.5: 0.20 ns at every clock tree pin, three corners, both modes
      - 71 ps at register pins, typical (sign-off)
@@ -291,7 +297,7 @@ of 1.4 and 1.5, by functional ECOs on their final databases.
      - 88 ps
      - 96 ps at register pins, typical; every tree pin within 0.176 ns slow, 0.109 ns typical, 0.069 ns fast (``make low-power-clock-slew``)
      - 88 ps
-     - 97 ps at register pins, typical; every tree pin within 0.197 ns (slow)
+     - 96 ps at register pins, typical; every tree pin within 0.176 ns (slow)
 
 Release 1.0
 -----------
@@ -1008,26 +1014,28 @@ as 1.1 and 1.2 were: the fixed RTL is synthesized as its release was, the
 changed cones are copied into the layout with every cell of the release
 held, new gates reach the release's nets through tap buffers beside their
 drivers, and the touched nets are routed again. The ECO stage leaves out
-the global route overflow of the release's own routes (11 tracks on 1.5,
+the global route overflow of the release's own routes (6 tracks on 1.5,
 which its detailed routes resolve) and counts only what the ECO adds, which
-is none.
+is none. Each starts from the final database of its release, which the
+flow rebuilds with the release's final DEF (``make check-release-defs``).
 
 =====================================  ================  ================
 Figure                                 1.5.1             1.4.1
 =====================================  ================  ================
-Cells added (gates, taps, repair)      111 (81, 21, 9)   109 (78, 23, 8)
+Cells added (gates, taps, repair)      112 (81, 21, 10)  109 (78, 23, 8)
 Cells removed, moved, resized          72, 0, 0          68, 0, 0
-Nets routed again                      343               324
-Setup slack, slow corner               +0.160 ns         +0.114 ns
+Nets routed again                      329               324
+Setup slack, slow corner               +0.159 ns         +0.114 ns
 Hold slack, fast corner                +0.054 ns         +0.075 ns
-Power on the workload                  42.34 mW          53.35 mW
-Port timing against the release        within 0.06 ns    within 0.03 ns
+Power on the workload                  42.33 mW          53.35 mW
+Port timing against the release        within 0.07 ns    within 0.03 ns
 =====================================  ================  ================
 
-The figures come from the recorded sign-offs of the working build (run
-49), and the fresh clone of run 50 gave the same. The release before each
-fix, signed off in the same run, gave +0.160 ns, +0.054 ns and 42.33 mW
-(1.5) and +0.114 ns, +0.075 ns and 53.35 mW (1.4);
+The figures come from the recorded sign-offs of the working build (run 52
+for 1.5.1, run 49 for 1.4.1), and the fresh clones of runs 53 and 50 gave
+the same. The release before each fix, signed off in the same build, gave
++0.159 ns, +0.055 ns and 42.33 mW (1.5) and +0.114 ns, +0.075 ns and
+53.35 mW (1.4);
 ``runs/17_reset_fix_timing.rst`` and ``runs/17_grade_reset_fix_timing.rst``
 compare the worst slack by mode and corner. The new test runs after the
 resets-together run of the bench (``+next=reset_order``, cases in
@@ -1043,7 +1051,8 @@ proves by k-induction that a pair of resets leaves the defaults in force
 with nothing pending, that a fabric reset alone keeps the active set until
 the next frame start, and that no load mixes two sets; ten broken copies,
 each half of the fix taken out among them, fail. Records:
-``runs/17_reset_fix.rst``.
+``runs/17_reset_fix.rst`` and, for 1.5.1 on the 1.5 release database,
+``runs/18_release_rebuild.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -1067,19 +1076,23 @@ each half of the fix taken out among them, fail. Records:
      - the tables of worst setup and hold before and after each ECO, from the sign-off runs
    * - ``make release-defs-1.5.1``
      - rewrites the record of all eight final DEFs that ``make check-release-defs`` compares with
+   * - ``make check-spare-plans``, ``make release-spare-plans``
+     - checks the spare plans of 1.4 and 1.5 against ``runs/release_spare_plans.sha256`` and that the plan refuses numpy's AVX-512 kernels (in CI), or rewrites that record
    * - ``make reset-fix-formal``, ``make grade-reset-fix-formal``
      - every unit proof that fits the 1.5.1 or 1.4.1 sources (34 and 31 tasks), ``reset_pair`` among them
    * - ``make reset-fix-formal-broken``, ``make grade-reset-fix-formal-broken``
      - the broken copies of ``reset_pair`` and of the proofs around the input stage, every one of which must fail
 
-Weaknesses found in this work (``runs/17_reset_fix.rst``):
+Weaknesses found in this work (``runs/17_reset_fix.rst`` and
+``runs/18_release_rebuild.rst``):
 
-- The 1.5 database that 1.5.1 starts from is 1.5 as the flow builds it on
-  the current build machine, which is not bit for bit the layout of the
-  1.5 release runs (final DEF e1fbd4a2... against b752409f..., 62,993
-  cells against 62,988; two builds here agree). Its sign-off passes with
-  figures within 2% of the 1.5 record. The cause was not found; 1.0 to 1.4
-  rebuild to their release DEFs on the same machine.
+- The 1.5 layout, and so 1.5.1, rebuilds as released only where the spare
+  plan's sort runs numpy's x86-64-v3 kernels as numpy 2.4.6 has them: the
+  plan stops on a machine or numpy without them, and a later numpy whose
+  kernels order equal keys otherwise would fail ``make check-spare-plans``
+  in CI. Only the plan's argsort was found to depend on the processor:
+  with it pinned, a machine with AVX-512 gives the final DEF that machines
+  without it gave; other processors were not tried.
 - The bench allows twelve runs, so the new test runs inside the
   resets-together run rather than as a run of its own.
 - The sign-off's mutant draw has no mutant in the fix's logic; the test is

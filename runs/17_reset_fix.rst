@@ -254,6 +254,10 @@ the slow corner against 0.176 ns. The cause was not found. 1.5.1 is the ECO
 on the 1.5 database as built here, and ``runs/release_1.5.1_defs.sha256``
 records all eight final DEFs of this machine.
 
+Later: the cause was found and mended, and 1.5.1 was laid out again on
+the 1.5 release database (``18_release_rebuild.rst``, runs 52 to 54). The
+1.5.1 layout of runs 49 to 51 is not a release.
+
 Not done or not checked
 -----------------------
 

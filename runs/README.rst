@@ -152,11 +152,32 @@ Run   Commit    Stage reached          WNS (ns)   TNS (ns)  Hold (ns)  Overflow 
 51    83dad0c   releases 1.4.1 and     +0.160     0         +0.054     0         0      937,346     ``17_reset_fix.rst``
                 1.5.1: --release of
                 both configurations
+52    96875ab   1.5.1 on the released  +0.159     0         +0.054     0         0      937,297     ``18_release_rebuild.rst``
+                1.5: working build,
+                sign-off with
+                --record; 1.5 signed
+                off
+53    9039cb2   fresh clone, make -j3  +0.159     0         +0.054     0         0      937,297     ``18_release_rebuild.rst``
+                signoff of 1.0 to
+                1.5.1
+54    9039cb2   release 1.5.1:         +0.159     0         +0.054     0         0      937,297     ``18_release_rebuild.rst``
+                --release
 ====  ========  =====================  =========  ========  =========  ========  =====  ==========  ============================
 
+Rows 52 to 54 are release 1.5.1 laid out again as the ECO on the final
+database of the 1.5 release, which the 1.5 flow gives on every build
+machine once the spare plan runs numpy's x86-64-v3 kernels
+(``18_release_rebuild.rst``). Run 52 is the recorded sign-off of the
+working build; 1.5 signed off in the same build with its run-43 record.
+Run 53 rebuilt all eight configurations from a fresh clone of 9039cb2 and
+signed them off with the figures of runs 43, 49 and 52, and
+``check-release-defs`` passed on the 1.3, 1.4 and 1.5.1 records. Run 54 is
+the ``--release`` run of 1.5.1 in that clone. The 1.5.1 layout of runs 49
+to 51 was made on another 1.5 database and is not a release.
+
 Rows 48 to 51 are releases 1.4.1 and 1.5.1, the reset-order fix made by
-functional ECOs on the final databases of 1.4 and 1.5, on a replaced build
-machine. Run 48 gives the 1.5.1 ECO stage's own figures at the slow corner
+functional ECOs on the final databases of 1.4 and 1.5, on a build machine
+with AVX-512. Run 48 gives the 1.5.1 ECO stage's own figures at the slow corner
 (setup, as 1.5's by the same measure) and the worse of both corners (hold);
 the first try stopped on the 1.5 start's own global route overflow, and the
 second moved the port timing until the tap buffers went in. Run 49 is the

@@ -29,27 +29,29 @@ database, which `make reset-fix-final` rebuilds.
 
 ## Targets and results
 
-The figures of both current releases come from their recorded sign-offs
-on the working build of the design, flow and configurations of commit
-e3d9168 (run 49), and a fresh clone of 83dad0c gave the same figures and
-final DEFs (run 50), with the release runs of both in that clone (run 51).
-Run numbers are those of `runs/README.rst`, and the figures of every
-release are in `doc/releases.rst`.
+The figures of 1.5.1 come from its recorded sign-off on the working build
+of the design, flow and configurations of commit 96875ab (run 52), and a
+fresh clone of 9039cb2 gave the same figures and final DEFs (run 53), with
+the release run of 1.5.1 in that clone (run 54). Those of 1.4.1 come from
+its recorded sign-off on the working build of e3d9168 (run 49), with the
+fresh clone and release run of 83dad0c (runs 50 and 51); run 53 rebuilt it
+with the same final DEF. Run numbers are those of `runs/README.rst`, and
+the figures of every release are in `doc/releases.rst`.
 
-| Target | Requirement | 1.5.1, 140 MHz (run 49) | 1.4.1, 160 MHz (run 49) |
+| Target | Requirement | 1.5.1, 140 MHz (run 52) | 1.4.1, 160 MHz (run 49) |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz (1.4.1: 160 MHz) | setup slack +0.160 ns | setup slack +0.114 ns |
-| Hold, fast corner | met in both modes | +0.091 ns functional, +0.054 ns shift | +0.096 ns functional, +0.075 ns shift |
+| Core clock, slow corner | 140 MHz (1.4.1: 160 MHz) | setup slack +0.159 ns | setup slack +0.114 ns |
+| Hold, fast corner | met in both modes | +0.094 ns functional, +0.054 ns shift | +0.096 ns functional, +0.075 ns shift |
 | Fabric clock | 70 MHz (1.4.1: 80 MHz), edge-aligned | met | met |
 | Scan shift | 25 MHz, 8 chains | met, chains of 787 and 788 flops | met, chains of 787 and 788 flops |
 | Throughput | one symbol per 12 cycles | 12.00 cycles | 12.00 cycles (13.3 Msym/s) |
 | End of a stream | every word sent within 7 + 12 W + 94 cycles | met, a single held word out in 94 cycles | met, a single held word out in 94 cycles |
-| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met, core_clk port register skew 0.055 ns (limit 0.5) | met, core_clk port register skew 0.256 ns (limit 0.5) |
-| Size | about 31,000 cells, 62,000 ceiling | 52,267 synthesized cells; the ECO adds 111 cells to 1.5 and removes 72 | 52,512 synthesized cells; the ECO adds 109 cells to 1.4 and removes 68 |
+| Port budgets | 2.5 ns samples, 3.6 ns soft bits, 7.0 ns AXI4-Lite | met, core_clk port register skew 0.061 ns (limit 0.5) | met, core_clk port register skew 0.256 ns (limit 0.5) |
+| Size | about 31,000 cells, 62,000 ceiling | 52,267 synthesized cells; the ECO adds 112 cells to 1.5 and removes 72 | 52,512 synthesized cells; the ECO adds 109 cells to 1.4 and removes 68 |
 | Outline | 2,491,547 um^2 at 56% starting utilization | 59.9% final (1.5 started at 55.98%) | 62.0% final (1.4 started at 55.92%) |
-| Static IR drop | 3% per rail | 0.066% VDD, 0.063% VSS | 0.088% VDD, 0.074% VSS |
-| Power on the workload | 1.5.1: at most 43.4 mW | 42.34 mW | 53.35 mW |
-| Clock slew | 150 ps at register pins (1.5.1: 0.20 ns at every tree pin) | 97 ps (tree pins 0.197 ns slow) | 88 ps |
+| Static IR drop | 3% per rail | 0.059% VDD, 0.073% VSS | 0.088% VDD, 0.074% VSS |
+| Power on the workload | 1.5.1: at most 43.4 mW | 42.33 mW | 53.35 mW |
+| Clock slew | 150 ps at register pins (1.5.1: 0.20 ns at every tree pin) | 96 ps (tree pins 0.176 ns slow) | 88 ps |
 | Bit slices | no register out of its slice | 0 of 1,253 | 0 of 1,253 |
 | Global route | no overflow | none added by the ECO | none added by the ECO |
 | DRC, LVS, antennas | clean | clean | clean |
@@ -58,7 +60,7 @@ release are in `doc/releases.rst`.
 | Status clear | one core cycle | met | met |
 | Both resets | defaults in force and STATUS 0, in either order | met (new test, proof reset_pair) | met (new test, proof reset_pair) |
 | CAPABILITY | tells software the release | 0x0000_0134 (REVISION 3, as 1.3) | 0x0000_0134 (REVISION 3, as 1.3) |
-| Spare cells | every standard cell within 150 um of a cluster holding the mix | 1.5's 1,988 in 130 clusters, none in use; every logic cell within 118.3 um of a spare of each function | 1.4's 1,960 in 132 clusters, none in use; every logic cell within 119.9 um of a spare of each function |
+| Spare cells | every standard cell within 150 um of a cluster holding the mix | 1.5's 1,988 in 130 clusters, none in use; every logic cell within 118.4 um of a spare of each function | 1.4's 1,960 in 132 clusters, none in use; every logic cell within 119.9 um of a spare of each function |
 | Outline, pins, placement | those of 1.3; the ECO keeps the release's placement and clock tree | frozen checks pass | frozen checks pass |
 
 ## Releases
@@ -72,19 +74,20 @@ release are in `doc/releases.rst`.
 | 1.4 | 160 MHz speed grade, a new layout of the 1.3 RTL | `signoff/spume_msd_160.toml` | 74052fc | 31, 32, 33 |
 | 1.5 | 140 MHz at lower power, replaces 1.3 | `signoff/spume_msd_low_power.toml` | 45a1f99 | 43, 45, 46 |
 | 1.4.1 | 1.4 with the reset-order fix, by a functional ECO on 1.4 | `signoff/spume_msd_160_reset_fix.toml` | 83dad0c | 49, 50, 51 |
-| 1.5.1 | 1.5 with the reset-order fix, by a functional ECO on 1.5 | `signoff/spume_msd_reset_fix.toml` | 83dad0c | 49, 50, 51 |
+| 1.5.1 | 1.5 with the reset-order fix, by a functional ECO on 1.5 | `signoff/spume_msd_reset_fix.toml` | 9039cb2 | 52, 53, 54 |
 
 A release's commit can add records and documents to the commit that its
 runs were made on, and `doc/releases.rst` names both. After release 1.4 the
 bench and the proofs were updated, with no layout change, and all five
 configurations of that time were signed off again from a fresh clone of
 e65a0e5 (run 39). A fresh clone of e710179 signed off all six again with
-the same figures (run 47). On the build machine of runs 48 to 51, 1.0 to 1.4
-rebuild to their release layouts, but the 1.5 flow gives a slightly
-different layout than in runs 43 to 47 (see the open items), and 1.5.1 is
-the ECO on 1.5 as built there. Releases 1.4.1 and 1.5.1 are the design,
-flow and configurations of 83dad0c; the commits after it add documents and
-records only.
+the same figures (run 47). Release 1.4.1 is the design, flow and
+configurations of 83dad0c, and release 1.5.1 those of 9039cb2, which lays
+1.5.1 out on the final database of the 1.5 release; the commits after
+9039cb2 add documents and records only. Every release rebuilds to its
+recorded final DEF on build machines with or without AVX-512, since the
+spare plan runs numpy's x86-64-v3 kernels on all of them (`make
+check-spare-plans`, `runs/18_release_rebuild.rst`).
 
 ## What is closed and what is open
 
@@ -99,8 +102,8 @@ release in `doc/releases.rst`.
 
 | Open item or weakness | Where |
 |---|---|
-| Release 1.5.1, like 1.5, moves the clock insertion and the port timing against 1.3 (up to 1.15 ns, within the budgets), and the ECO moves port timing by up to 0.06 ns against 1.5, so re-time the chip with the 1.5.1 views | integration notes, Low-power release (release 1.5) and Reset-order fix |
-| On the current build machine the 1.5 flow builds a final DEF other than that of the 1.5 release runs (62,993 cells against 62,988, sign-off figures within 2%); the cause is not found, and 1.5.1 is the ECO on 1.5 as built here | releases, Releases 1.4.1 and 1.5.1 |
+| Release 1.5.1, like 1.5, moves the clock insertion and the port timing against 1.3 (up to 1.15 ns, within the budgets), and the ECO makes outputs up to 0.068 ns later than 1.5's, so re-time the chip with the 1.5.1 views | integration notes, Low-power release (release 1.5) and Reset-order fix |
+| The 1.5 and 1.5.1 layouts rebuild as released only with numpy's x86-64-v3 sort kernels as numpy 2.4.6 has them; the spare plan stops where numpy lacks them, and CI's spare plan check fails if a later numpy orders equal keys otherwise | releases, Releases 1.4.1 and 1.5.1 |
 | A fabric reset that takes effect on the edge that accepts the first data sample after a core reset gives the defaults but leaves COMMIT_PENDING set until the next frame start | interface, Resets |
 | The bench allows twelve runs, so the reset-order test runs inside the resets-together run, and the sign-off's mutant draw has no mutant in the fix's logic | releases, Releases 1.4.1 and 1.5.1 |
 | Apply both resets at power-up, since a fabric reset alone leaves the commit state unknown | integration notes, Resets and Known weaknesses |
@@ -122,16 +125,17 @@ The test command is `make -j2 ci`. `.ci/run` installs what it needs and
 calls it. It runs the bench, coverage and mutants of all eight
 configurations, the cases check of the reset-order test, the flows of 1.0,
 1.4 and 1.5 through placement with their constraint, floorplan and
-equivalence checks, and an early sign-off of each. A clean clone of
-628d8a7 passed all 31 in 10.1 minutes.
+equivalence checks, an early sign-off of each, and the spare plans of 1.4
+and 1.5 against those of the release layouts. A clean clone of 9039cb2
+passed all 32 in 19.6 minutes, beside the full sign-off of run 53.
 
 `make signoff` rebuilds every release from a clean checkout, runs the
 project's own checks on each layout and then the sign-off command on each
 configuration, and compares all eight final DEFs with the release records.
 Run it with `-j3` at most, since four sign-off runs at once used up the
 machine's 47 GB (three together with the proofs did too, run 49). On a
-fresh clone of 83dad0c, with eight configurations, it took 97 minutes (run
-50), part of them beside a CI run.
+fresh clone of 9039cb2, with eight configurations, it took 100 minutes
+(run 53), part of them beside a CI run.
 
 `make reset-fix-views` builds the hand-off views of release 1.5.1 (GDS,
 LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC) under
@@ -154,7 +158,9 @@ changes.
 ## What the project needs
 
 You need the installed sign-off command `signoff`, the IHP SG13G2 kit in
-`$PDK_ROOT`, OpenROAD, KLayout, Verilator, Python 3 with numpy, and for the
+`$PDK_ROOT`, OpenROAD, KLayout, Verilator, Python 3 with numpy 2.4 (the
+spare plan runs its x86-64-v3 kernels, and like synthesis and layout needs
+an x86-64-v3 processor), and for the
 proofs Yosys with SymbiYosys and the Yices and z3 solvers. The synthesis,
 layout, simulation and equivalence tools and the commands that call them
 are described in `tools/README.rst`.
