@@ -126,8 +126,8 @@ calls it. It runs the bench, coverage and mutants of all eight
 configurations, the cases check of the reset-order test, the flows of 1.0,
 1.4 and 1.5 through placement with their constraint, floorplan and
 equivalence checks, an early sign-off of each, and the spare plans of 1.4
-and 1.5 against those of the release layouts. A clean clone of 9039cb2
-passed all 32 in 19.6 minutes, beside the full sign-off of run 53.
+and 1.5 against those of the release layouts. A clean clone of 94e4ae8
+passed all 32 in 10.5 minutes.
 
 `make signoff` rebuilds every release from a clean checkout, runs the
 project's own checks on each layout and then the sign-off command on each
